@@ -95,3 +95,8 @@ export SKIP_REPORT_METRICS = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# Detailed route
+# The engine ports abut their partition pins and get no route, so a hook draws
+# their wires over the shared pins before the flow's routed check.
+export POST_DETAIL_ROUTE_TCL = $(TOP_ROOT)/flow/top/route_post.tcl
