@@ -29,3 +29,4 @@ top-place-4,rke_top,place,-12.9,-18.9,,,,3726.3,25476,placed on the views of par
 top-cts-8,rke_top,cts,,,-59.2,,,,,M5 clock-wire estimate; axi_clk +23.5 ps SS / -21.5 ps FF of clk after 27 delay buffers; 3016 hold buffers at the 10% cap; hold TNS -23.8 ns
 top-grt-3,rke_top,grt,,,,0,,,,global route repair stopped with RSZ-3006 (a dont_touch shift phase driver is a load of a net it buffered); rerun without the stage's repair
 top-route-3,rke_top,route,,,,,0,,,detailed route of top-grt-3 converged from 11086 markers to 0 in 54 iterations (6871 s; 33 GB); the flow then stopped with "Design has unrouted nets" and wrote no database; see top/route-3.rst
+top-route-4,rke_top,route,,,,,0,,,detailed route of top-grt-3 repeated with the hook that draws wires over 9352 abutting port pins; 0 markers in 6405 s (33 GB); routed database written; see top/route-4.rst
