@@ -15,15 +15,21 @@ lassign [rke::master_size $key_slot0] wide_width wide_height
 lassign [rke::master_size $transmit_pn] small_width small_height
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 
+# Leave a gap in each stack
+# An upper SRAM's lowest pin sits 48 nm above its edge, and the macro below
+# blocks all of M4, so abutting stacks break the 72 nm spacing of wide M4.
+# Two M4 pitches keep the pins on their tracks and clear the rule.
+set stack_gap 0.096
+
 # Key slots stacked at the west end, pins facing east
 # Both stacks sit against the inner edge, which leaves the context band along the outer edge.
 lassign [rke::place_macro $key_slot1 $core_x0 [expr {$core_y1 - $wide_height}] MY] x y
-rke::place_macro $key_slot0 $x [expr {$y - $wide_height}] MY
+rke::place_macro $key_slot0 $x [expr {$y - $stack_gap - $wide_height}] MY
 
 # Salts and receive state stacked at the east end, pins facing west
 set east_x [expr {$core_x1 - $wide_width}]
 lassign [rke::place_macro $receive_state $east_x [expr {$core_y1 - $wide_height}] R0] x y
-rke::place_macro $salts $x [expr {$y - $wide_height}] R0
+rke::place_macro $salts $x [expr {$y - $stack_gap - $wide_height}] R0
 
 # Transmit PNs beside the east stack, against the inner edge
 set pn_x [expr {$x - $halo_x - $small_width}]
