@@ -30,3 +30,6 @@ top-cts-8,rke_top,cts,,,-59.2,,,,,M5 clock-wire estimate; axi_clk +23.5 ps SS / 
 top-grt-3,rke_top,grt,,,,0,,,,global route repair stopped with RSZ-3006 (a dont_touch shift phase driver is a load of a net it buffered); rerun without the stage's repair
 top-route-3,rke_top,route,,,,,0,,,detailed route of top-grt-3 converged from 11086 markers to 0 in 54 iterations (6871 s; 33 GB); the flow then stopped with "Design has unrouted nets" and wrote no database; see top/route-3.rst
 top-route-4,rke_top,route,,,,,0,,,detailed route of top-grt-3 repeated with the hook that draws wires over 9352 abutting port pins; 0 markers in 6405 s (33 GB); routed database written; see top/route-4.rst
+top-signoff-1,rke_top,signoff,-242.0,,-375.0,,65138,4080.7,,first whole sign-off run of the top (build/top3 finished to GDS with the partition of part-signoff-2); FAIL with 18 passed (gatesim structure crossings ir drc parasitics slack clocks electrical constrained levels); see top/top-signoff-1.rst
+part-route-3,rke_part,route,-85.6,-3387.3,-36.9,0,0,7024,44707,rebuilt from synthesis (build/part3) with M5 pairs over the row ends and a 0.096 um gap in each SRAM stack; routed to 0 markers in 2332 s; hold repair at global route hit its 3% cap
+part-signoff-3,rke_part,signoff,-35.8,-274.2,0.4,0,0,7123.5,46001,timing ECO (variant eco) on part-route-3 with a full reroute; FAIL with 23 passed (routing and ir only on stale pending rows; clocks port skew 66.6 ps); open slack and electrical; IR 0.39% on both rails; see part/part-signoff-3.rst

@@ -8,15 +8,31 @@ rke_part,bench_paced_end_ns,4713
 rke_part,bench_paced_start_ns,2713
 rke_part,bench_shift_end_ns,2630
 rke_part,bench_shift_start_ns,604
-rke_part,cell_area_um2,7013.84
+rke_part,cell_area_um2,7123.53
 rke_part,core_area_um2,25978.1
 rke_part,die_area_um2,26687.2
 rke_part,excepted_endpoints,0
 rke_part,exceptions,6
-rke_part,hold_slack_ns,-0.005439
+rke_part,hold_slack_ns,0.000432
 rke_part,period_ns,1
-rke_part,power_mw,38.9127
-rke_part,setup_slack_ns,-0.049959
+rke_part,power_mw,38.881
+rke_part,setup_slack_ns,-0.035799
 rke_part,synth_cells,37874
 rke_part,timed_endpoints,60495
-rke_part,wire_length_um,498488
+rke_part,wire_length_um,501678
+rke_top,bench_ib_latency_cycles,5
+rke_top,bench_ib_mpps,333.3
+rke_top,bench_ob_mpps,500
+rke_top,cell_area_um2,4080.71
+rke_top,core_area_um2,264548
+rke_top,die_area_um2,264548
+rke_top,excepted_endpoints,48
+rke_top,exceptions,15
+rke_top,hold_slack_ns,-0.374961
+rke_top,max_delays_ns,1
+rke_top,period_ns,1
+rke_top,power_mw,322.305
+rke_top,setup_slack_ns,-0.242027
+rke_top,synth_cells,24973
+rke_top,timed_endpoints,50309
+rke_top,wire_length_um,434716

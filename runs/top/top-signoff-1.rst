@@ -1,0 +1,104 @@
+Top: first whole sign-off run
+=============================
+
+Run top-signoff-1 was the first whole ``signoff`` run of the top, on the
+database of top-route-4 finished to GDS, with the partition of
+part-signoff-2 (build/part2) as its macro:
+
+.. code-block:: text
+
+   signoff run signoff/rke_top.toml -j 8 -D part_work=build/part2 -D top_work=build/top3 --record
+
+It took 69 minutes, most of them in DRC (551 of the die's 2,754 windows).
+The verdict was FAIL, with 18 checks passed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rke_top (not signed off): 18 passed; failed: gatesim, structure,
+   crossings, ir, drc, parasitics, slack, clocks, electrical, constrained, levels
+
+Passed
+------
+
+Design, lock, placement, size (22,604 cells against 39,000), grid, equivalence
+with the synthesised netlist (every output, register and macro input),
+corners, macros, coverage, bench (333.3 Mpps inbound, 500 outbound),
+power (322.3 mW at full load, TT), routing (0 of 38,897 nets open, 0 rule
+violations), RTL, LVS, exceptions, SDC, mutants and goals. Port skew at the
+top's port registers was at most 18.1 ps on clk and 54.0 ps on axi_clk (SS).
+
+Failed
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 45 37
+
+   * - Check
+     - Figure
+     - Cause
+   * - slack, setup
+     - -242.0 ps at SS, 229 endpoints (``p3_scan_in[14]`` to
+       ``u_part3/scan_in[14]``)
+     - The west-edge scan inputs run the die's width to the far partitions
+       within a 200 ps budget.
+   * - slack, hold
+     - -72.7 ps at FF in func (635 endpoints, partition ``reg_rdata`` to the
+       spine's ``top_reg_rdata``); -375.0 ps in shift at SS (1,027
+       endpoints, engine ports to partition pins)
+     - Hold repair after the tree stopped at its 10% cap (top-cts-8), and
+       the global route ran without repair (RSZ-3006). In shift mode each
+       engine port feeds its partition pin with no cell between, and no
+       repair has run on those paths.
+   * - electrical
+     - 108 pins over the 320 ps slew limit (worst ``clone_1__24613_/A``
+       1.92 ns); 5 shift-phase drivers over 46.08 fF (up to 90.1 fF)
+     - Repair clones the shift-phase drivers' loads, and the phase drivers
+       themselves are kept fixed, so nothing buffers them.
+   * - clocks
+     - Clock-pin slew 60.7 ps against 60 at TT, 2 of 4,677 pins
+     - One spine leaf.
+   * - constrained
+     - 5 partitions' ``shift_clk`` pins have no clock in func and capture;
+       152 engine context outputs are unconstrained
+     - The phase clocks do not reach the pins that the clones drive; the
+       outputs are constant bits of the partition's context word.
+   * - parasitics
+     - 9,352 of 38,835 nets have no parasitics
+     - The engine ports abut their partition pins and have no wire. A wire
+       drawn inside the pin stops the extractor (ODB-0420), so the final
+       stage removes it.
+   * - ir
+     - VSS 1.97% against the top's 1.9% (13.8 mV at ``u_part7``); VDD 1.71%
+     - The top's grid, with its bump feed points.
+   * - drc
+     - 65,138 V6 spacing markers (45 nm rule)
+     - The grid's M6 to M7 via arrays, which need a wider ``-cut_pitch``
+       (``signoff help closing``).
+   * - gatesim
+     - Every test, synthesised and final netlists, from random start states
+       (seeds 2 and 3): "response valid during AXI reset"
+     - The slave's valid outputs leave reset through the AXI reset
+       synchronizer and the slave's reset register, so from a random state
+       they may stay high for up to three ``axi_clk`` edges of reset; the
+       bench allows one.
+   * - structure
+     - ``s_axi_*prot`` unread, ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``
+       constant
+     - Not listed under ``[[allow]]``; the entries were added after this run.
+   * - crossings
+     - 3,520 crossings with no ``[[crossing]]`` entry (resets, AXI to core
+       handshake, partition pins timed by clk and test_clk)
+     - The top's configuration lists no crossing yet.
+   * - levels
+     - The partition's run says FAIL
+     - part-signoff-2.
+
+Not checked
+-----------
+
+DRC ran on 551 of 2,754 windows, as the tool samples them. Each fix above
+except the configuration entries needs the top's flow again (floorplan for
+the grid's via pitch and the engine ports, tree and route for hold and the
+phase drivers) or an RTL change (the AXI valid outputs), so none was made
+on this database.
