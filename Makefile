@@ -18,4 +18,8 @@ help:
 PART_WORK ?= $(CURDIR)/build/part
 TOP_BUILD ?= $(CURDIR)/build/top
 
+# Finished variant of the partition: eco after its timing ECO, or base as the
+# flow left it
+PART_VARIANT ?= eco
+
 include $(sort $(wildcard mk/*.mk))

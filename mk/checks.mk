@@ -14,7 +14,7 @@ CHECKS_BAD := $(CHECKS_DIR)/bad
 # The checks judge the final databases. CHECKS_STAGE=3_place runs them on the
 # placed ones while the flow is still short of routing.
 CHECKS_STAGE ?= 6_final
-CHECKS_PART_BASE = $(PART_WORK)/results/asap7/rke_part/base
+CHECKS_PART_BASE = $(PART_WORK)/results/asap7/rke_part/$(PART_VARIANT)
 CHECKS_TOP_BASE = $(TOP_BUILD)/results/asap7/rke_top/base
 CHECKS_PART_ODB ?= $(CHECKS_PART_BASE)/$(CHECKS_STAGE).odb
 CHECKS_TOP_ODB ?= $(CHECKS_TOP_BASE)/$(CHECKS_STAGE).odb
@@ -145,9 +145,9 @@ CHECKS_IDLE_POWER_DIR := $(CHECKS_DIR)/idle_power
 check-idle-power:
 	$(call checks-run,idle_power_part,rm -rf $(CHECKS_IDLE_POWER_DIR)/paced $(CHECKS_IDLE_POWER_DIR)/idle; \
 	  signoff run signoff/rke_part_paced.toml --only power --out $(CHECKS_IDLE_POWER_DIR)/paced -j 4 \
-	    -D part_work=$(PART_WORK); \
+	    -D part_work=$(PART_WORK) -D part_variant=$(PART_VARIANT); \
 	  signoff run signoff/rke_part_idle.toml --only power --out $(CHECKS_IDLE_POWER_DIR)/idle -j 4 \
-	    -D part_work=$(PART_WORK); \
+	    -D part_work=$(PART_WORK) -D part_variant=$(PART_VARIANT); \
 	  python3 scripts/check_idle_power.py --paced $(CHECKS_IDLE_POWER_DIR)/paced/report.json \
 	    --idle $(CHECKS_IDLE_POWER_DIR)/idle/report.json)
 
@@ -167,7 +167,7 @@ check-clock-slew-part:
 # @CORNER@ stands for SS or FF in the partition views.
 check-clock-slew-top:
 	$(call checks-run,clock_slew_top,RKE_ODB=$(CHECKS_TOP_BASE)/6_final.odb RKE_SPEF=$(CHECKS_TOP_SPEF) \
-	  RKE_MODES="$(CHECKS_TOP_MODES)" RKE_MACRO_LIBS="$(PART_WORK)/views/rke_part_@CORNER@.lib" \
+	  RKE_MODES="$(CHECKS_TOP_MODES)" RKE_MACRO_LIBS="$(PART_VIEWS)/rke_part_@CORNER@.lib" \
 	  $(CHECKS_OPENROAD) scripts/check_clock_slew.tcl)
 
 # Every check, carrying on past a failure so that each one reports
@@ -246,7 +246,7 @@ checks-bad: $(CHECKS_PART_ODB) $(CHECKS_TOP_ODB) $(CHECKS_PART_CHAINS) $(CHECKS_
 	$(call checks-expect-fail,idle_power_busy,over the limit of 15.0%,python3 scripts/check_idle_power.py \
 	  --paced tests/cases/check_idle_power_busy/paced/report.json \
 	  --idle tests/cases/check_idle_power_busy/idle/report.json)
-	$(call checks-expect-fail,clock_slew_unrouted,has no routed nets,RKE_ODB=$(CHECKS_PART_BASE)/3_place.odb \
+	$(call checks-expect-fail,clock_slew_unrouted,has no routed nets,RKE_ODB=$(PART_WORK)/results/asap7/rke_part/base/3_place.odb \
 	  RKE_SPEF=$(CHECKS_PART_SPEF) RKE_MODES="$(CHECKS_PART_MODES)" RKE_MACRO_LIBS="$(CHECKS_MACRO_LIBS)" \
 	  $(CHECKS_OPENROAD) scripts/check_clock_slew.tcl)
 	@echo "checks-bad: every check failed on its bad input"

@@ -13,8 +13,8 @@ FLAT_BAD := $(FLAT_DIR)/bad
 # after it has reported.
 FLAT_PART_WORK ?= $(PART_WORK)
 FLAT_TOP_WORK ?= $(TOP_BUILD)
-FLAT_PART_NETLIST ?= $(FLAT_PART_WORK)/results/asap7/rke_part/base/6_final.v
-FLAT_PART_SPEF ?= $(FLAT_PART_WORK)/results/asap7/rke_part/base/6_final.spef
+FLAT_PART_NETLIST ?= $(FLAT_PART_WORK)/results/asap7/rke_part/$(PART_VARIANT)/6_final.v
+FLAT_PART_SPEF ?= $(FLAT_PART_WORK)/results/asap7/rke_part/$(PART_VARIANT)/6_final.spef
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_WORK)/results/asap7/rke_top/base/6_final.v
 FLAT_TOP_SPEF ?= $(FLAT_TOP_WORK)/results/asap7/rke_top/base/6_final.spef
 FLAT_COPIES ?= u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7
@@ -116,7 +116,7 @@ endef
 $(FLAT_BAD)/%/flat.log: flat-force
 	$(call flat-session,func,SS,$(@D),$@)
 
-FLAT_VIEW_SS ?= $(FLAT_PART_WORK)/views/rke_part_SS.lib
+FLAT_VIEW_SS ?= $(PART_VIEWS)/rke_part_SS.lib
 FLAT_TRUNCATED_SPEFS = $(foreach copy,$(FLAT_COPIES),$(copy) \
   $(if $(filter u_part5,$(copy)),tests/cases/flat_timing_truncated.spef,$(FLAT_PART_SPEF)))
 

@@ -1,9 +1,13 @@
 # Partition flow
 
 .PHONY: part-synth part-floorplan part-gpl part-place part-check part-check-bad part-early \
-  part-cts part-grt part-route part-final part-views part-image
+  part-cts part-grt part-route part-final part-eco part-views part-image
 
 FLOW_HOME ?= /opt/orfs/flow
+
+# Keep the build folder absolute, because ORFS runs in its own directory and
+# every stage key holds the path.
+override PART_WORK := $(abspath $(PART_WORK))
 
 PART_RESULTS := $(PART_WORK)/results/asap7/rke_part/base
 PART_REPORTS := $(PART_WORK)/reports/asap7/rke_part/base
@@ -143,17 +147,77 @@ part-final: part-route
 	  echo "$$mode:"; grep -E "^rke: (cells|util|setup|hold)" $(PART_REPORTS)/timing_final_$$mode.log; \
 	done
 
+# Timing ECO on the finished partition, written as variant eco
+# The script's repair step works on the finished database and stops after
+# global routing, and the flow's own steps route and finish it. Its finishing
+# step then buffers what the new wires leave over the slew limit and closes
+# setup by threshold-voltage swaps, which leave the wires as they are. The
+# variant keeps its key, logs and ORFS folders apart, so that the base results
+# stay as they are.
+PART_ECO_INPUTS = flow/part/eco.tcl flow/lib/setup.tcl flow/lib/report.tcl flow/part/layout.mk flow/part/report_timing.tcl \
+  constraints/rke_part.flow.sdc constraints/rke_part.func.sdc constraints/rke_part.capture.sdc \
+  constraints/rke_part.shift.sdc $(PART_RESULTS)/keys/final
+PART_ECO_RESULTS := $(PART_WORK)/results/asap7/rke_part/eco
+PART_ECO_SETTINGS := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(PART_SETTINGS))
+
+# Folders of variant eco, for every stage that runs on it
+define part-eco-folders
+$(1): private PART_SETTINGS := $(PART_ECO_SETTINGS)
+$(1): private PART_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) $(PART_ECO_SETTINGS)
+$(1): private PART_OBJECTS := $(PART_WORK)/objects/asap7/rke_part/eco
+$(1): private PART_REPORTS := $(PART_WORK)/reports/asap7/rke_part/eco
+$(1): private PART_KEYS := $(PART_ECO_RESULTS)/keys
+$(1): private PART_LOGS := $(PART_WORK)/logs/asap7/rke_part/eco
+endef
+
+$(eval $(call part-eco-folders,part-eco))
+part-eco: part-final
+	$(call part-stage,eco,$(PART_ECO_INPUTS),, \
+	  mkdir -p $(PART_REPORTS) && \
+	  $(call PART_OPENROAD,$(CURDIR)/flow/part/eco.tcl,eco_repair, \
+	    RKE_ECO_STEP=repair RKE_ODB=$(PART_RESULTS)/6_final.odb RKE_SPEF=$(PART_RESULTS)/6_final.spef) && \
+	  $(PART_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
+	    do-6_final.sdc do-6_report && \
+	  violations=$$(grep -o "Number of violations = [0-9]*" $(PART_LOGS)/5_2_route.log | tail -1 | grep -o "[0-9]*$$") && \
+	  echo "eco: detailed routing left $$violations violations" && test "$$violations" -eq 0 && \
+	  $(call PART_OPENROAD,$(CURDIR)/flow/part/eco.tcl,eco_finish, \
+	    RKE_ECO_STEP=finish RKE_ODB=$(PART_ECO_RESULTS)/6_final.odb RKE_SPEF=$(PART_ECO_RESULTS)/6_final.spef) && \
+	  $(PART_ORFS) do-6_report && \
+	  $(PART_ORFS) do-gds && \
+	  for mode in flow func capture shift; do \
+	    $(call PART_OPENROAD,$(CURDIR)/flow/part/report_timing.tcl,timing_eco_$$mode, \
+	      RKE_ODB=$(PART_ECO_RESULTS)/6_final.odb RKE_SPEF=$(PART_ECO_RESULTS)/6_final.spef \
+	      RKE_SDC=$(CURDIR)/constraints/rke_part.$$mode.sdc RKE_STAGE=eco_$$mode) || exit 1; \
+	  done)
+	@grep -E "^rke: (repair|finish|after|cells|lowered|moved|destroyed|detailed|[0-9]+ nets)" \
+	  $(PART_REPORTS)/eco_repair.log $(PART_REPORTS)/eco_finish.log
+	@for mode in flow func capture shift; do \
+	  echo "$$mode:"; grep -E "^rke: (cells|util|setup|hold)" $(PART_REPORTS)/timing_eco_$$mode.log; \
+	done
+
+# Finished variant that later stages take (PART_VARIANT, set in the Makefile)
+# The views of variant eco go beside its results, so that the base views stay.
+ifeq ($(filter base eco,$(PART_VARIANT)),)
+$(error PART_VARIANT is base or eco, not $(PART_VARIANT))
+endif
+PART_FINISHED := $(PART_WORK)/results/asap7/rke_part/$(PART_VARIANT)
+PART_FINISH_STAGE := $(if $(filter base,$(PART_VARIANT)),final,eco)
+ifeq ($(PART_VARIANT),eco)
+PART_VIEWS := $(PART_ECO_RESULTS)/views
+$(eval $(call part-eco-folders,part-views))
+endif
+
 # Timing views for the top, one corner a session
 # The SDC keeps both clocks and leaves the test inputs free, so the top sees the
 # arcs of every mode. Its driving cells are dropped, because the timing model
 # would count the driver's delay into every arc.
-part-views: part-final
-	$(call part-stage,views,$(PART_VIEWS_INPUTS),final, \
-	  mkdir -p $(PART_VIEWS) && \
+part-views: part-$(PART_FINISH_STAGE)
+	$(call part-stage,views,$(PART_VIEWS_INPUTS),$(PART_FINISH_STAGE), \
+	  mkdir -p $(PART_VIEWS) $(PART_REPORTS) && \
 	  grep -v set_driving_cell constraints/rke_part.flow.sdc > $(PART_VIEWS)/rke_part.views.sdc && \
 	  for corner in SS TT FF; do \
 	    $(call PART_OPENROAD,$(CURDIR)/flow/part/views.tcl,views_$$corner, \
-	      RKE_ODB=$(PART_RESULTS)/6_final.odb RKE_SPEF=$(PART_RESULTS)/6_final.spef \
+	      RKE_ODB=$(PART_FINISHED)/6_final.odb RKE_SPEF=$(PART_FINISHED)/6_final.spef \
 	      RKE_SDC=$(PART_VIEWS)/rke_part.views.sdc RKE_VIEWS=$(PART_VIEWS) RKE_VIEW_CORNER=$$corner) || exit 1; \
 	  done)
 	@ls -l $(PART_VIEWS)/rke_part.lef $(PART_VIEWS)/rke_part_*.lib
@@ -161,8 +225,8 @@ part-views: part-final
 # Layout picture for the documents
 part-image: doc/images/rke_part.png
 
-doc/images/rke_part.png: $(PART_RESULTS)/6_final.odb flow/part/image.tcl
+doc/images/rke_part.png: $(PART_FINISHED)/6_final.odb flow/part/image.tcl
 	@mkdir -p doc/images
-	RKE_ODB=$(PART_RESULTS)/6_final.odb RKE_PNG=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
+	RKE_ODB=$(PART_FINISHED)/6_final.odb RKE_PNG=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash -threads 4 flow/part/image.tcl
 	@ls -l $@

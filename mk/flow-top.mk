@@ -1,12 +1,12 @@
 # Top flow targets
 
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/rke_top/base
-TOP_PART_RESULTS := $(PART_WORK)/results/asap7/rke_part/base
+TOP_PART_RESULTS := $(PART_FINISHED)
 
 # Partition views
 # The top is placed on views of the placed partition until the partition's
 # routed views exist. Select those with TOP_PART_VIEWS=$(TOP_ROUTED_VIEWS).
-TOP_ROUTED_VIEWS := $(PART_WORK)/views
+TOP_ROUTED_VIEWS := $(PART_VIEWS)
 TOP_PLACED_VIEWS := $(TOP_BUILD)/part-views-placed
 TOP_PART_VIEWS ?= $(TOP_PLACED_VIEWS)
 TOP_PART_GDS = $(if $(filter $(TOP_ROUTED_VIEWS),$(TOP_PART_VIEWS)),$(TOP_PART_RESULTS)/6_final.gds)
@@ -24,7 +24,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 # Views of the placed partition
 # The database is copied first, because the partition's flow may rewrite it
 # during the run.
-TOP_PART_PLACED ?= $(TOP_PART_RESULTS)/3_place.odb
+TOP_PART_PLACED ?= $(PART_WORK)/results/asap7/rke_part/base/3_place.odb
 TOP_PART_LIB_LIST = $(MAKE) -s -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/part/config.mk RKE_ROOT=$(CURDIR) \
 	WORK_HOME=$(TOP_PLACED_VIEWS)/work
 

@@ -6,7 +6,8 @@
 # partition's verdict; runs of some checks only get folders of their own.
 SIGNOFF_OUT := build/signoff-only
 SIGNOFF_JOBS ?= 8
-SIGNOFF_VARS = -D part_work=$(PART_WORK) -D top_work=$(TOP_BUILD)
+SIGNOFF_PART_VARS = -D part_work=$(PART_WORK) -D part_variant=$(PART_VARIANT)
+SIGNOFF_VARS = $(SIGNOFF_PART_VARS) -D part_views=$(PART_VIEWS) -D top_work=$(TOP_BUILD)
 
 # Bump feed points for the top's IR runs, from its power grid
 bumps: signoff/rke_top.bumps.toml
@@ -17,8 +18,8 @@ signoff/rke_top.bumps.toml: $(TOP_RESULTS)/2_floorplan.odb scripts/bump_sources.
 
 # Partition: the whole run, then power and IR in shift mode
 signoff-part: part-views part-image
-	signoff run signoff/rke_part.toml -j $(SIGNOFF_JOBS) -D part_work=$(PART_WORK)
-	signoff run signoff/rke_part_shift.toml -j $(SIGNOFF_JOBS) -D part_work=$(PART_WORK) --only power,ir \
+	signoff run signoff/rke_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_PART_VARS)
+	signoff run signoff/rke_part_shift.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_PART_VARS) --only power,ir \
 	  --out $(SIGNOFF_OUT)/rke_part_shift
 
 # Top on the routed partition's views

@@ -3,14 +3,16 @@ include = "signoff/rke_part.limits.toml"
 design = "designs/rke_part.json"
 
 
-# Build folders, which a run can point elsewhere with -D
+# Build folder and finished variant (base, or eco after the timing ECO), which
+# a run can point elsewhere with -D. The ECO keeps the synthesized netlist.
 [vars]
 part_work = "build/part"
+part_variant = "eco"
 
 [files]
 synth = "$part_work/results/asap7/rke_part/base/1_2_yosys.v"
-odb = "$part_work/results/asap7/rke_part/base/6_final.odb"
-gds = "$part_work/results/asap7/rke_part/base/6_final.gds"
+odb = "$part_work/results/asap7/rke_part/$part_variant/6_final.odb"
+gds = "$part_work/results/asap7/rke_part/$part_variant/6_final.gds"
 
 # Modes
 [[mode]]

@@ -3,10 +3,18 @@ include = "signoff/rke_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# Related clocks
+# axi_clk is clk divided by two outside the block with rising edges aligned,
+# so paths between the two are timed as synchronous and need no synchronizer.
+related_clocks = [["clk", "axi_clk"]]
 
-# Build folders, which a run can point elsewhere with -D
+
+# Build folders, the partition's finished variant (base, or eco after its
+# timing ECO) and its views, which a run can point elsewhere with -D
 [vars]
 part_work = "build/part"
+part_variant = "eco"
+part_views = "build/part/results/asap7/rke_part/eco/views"
 top_work = "build/top"
 
 [files]
@@ -30,9 +38,9 @@ sdc = ["constraints/rke_top.shift.sdc"]
 # Hardened partition
 [[macro]]
 name = "rke_part"
-lef = "$part_work/views/rke_part.lef"
-gds = "$part_work/results/asap7/rke_part/base/6_final.gds"
-lib = { slow = "$part_work/views/rke_part_SS.lib", typical = "$part_work/views/rke_part_TT.lib", fast = "$part_work/views/rke_part_FF.lib" }
+lef = "$part_views/rke_part.lef"
+gds = "$part_work/results/asap7/rke_part/$part_variant/6_final.gds"
+lib = { slow = "$part_views/rke_part_SS.lib", typical = "$part_views/rke_part_TT.lib", fast = "$part_views/rke_part_FF.lib" }
 
 # Memories inside the partition
 [[macro]]
@@ -123,3 +131,55 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["top_scan_in*", "top_scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+# Unused AXI4-Lite fields, as the interface document gives them
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot[0]", "s_axi_awprot[1]", "s_axi_awprot[2]", "s_axi_arprot[0]", "s_axi_arprot[1]", "s_axi_arprot[2]"]
+reason = "the slave ignores the protection type of every access"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, never EXOKAY or DECERR, so the low response bit is always 0"
+
+# Raw resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the core reset is asserted asynchronously and released through two-flop synchronizers on clk, axi_clk and test_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+reason = "the AXI reset is asserted asynchronously and released through a two-flop synchronizer on axi_clk"
+
+# Spine and partition pins
+[[crossing]]
+scheme = "other"
+from = ["slice[*].u_spine.part_*"]
+to = ["u_part*.*"]
+modes = ["func", "capture"]
+reason = "The partition's clock root selects clk while scan_en is 0, so its pin registers run on clk in func and capture. The view's shift_clk arcs apply in shift mode only."
+
+[[crossing]]
+scheme = "other"
+from = ["u_part*.*"]
+to = ["slice[*].u_spine.top_*"]
+modes = ["func", "capture"]
+reason = "The partition's clock root selects clk while scan_en is 0, so its pin registers run on clk in func and capture. The view's shift_clk arcs apply in shift mode only."
+
+# Constant context bits
+[[crossing]]
+scheme = "static"
+from = ["u_part*.ib_ctx_data[388]", "u_part*.ib_ctx_data[395]",
+  "u_part*.ib_ctx_data[397]", "u_part*.ib_ctx_data[398]",
+  "u_part*.ib_ctx_data[399]", "u_part*.ob_ctx_data[440]",
+  "u_part*.ob_ctx_data[441]", "u_part*.ob_ctx_data[442]",
+  "u_part*.ob_ctx_data[443]", "u_part*.ob_ctx_data[444]",
+  "u_part*.ob_ctx_data[445]", "u_part*.ob_ctx_data[446]",
+  "u_part*.ob_ctx_data[447]", "u_part*.ob_ctx_data[456]",
+  "u_part*.ob_ctx_data[459]", "u_part*.ob_ctx_data[460]",
+  "u_part*.ob_ctx_data[461]", "u_part*.ob_ctx_data[462]",
+  "u_part*.ob_ctx_data[463]"]
+reason = "These bits are constant in the partition's RTL, so its view has no arc for them. They are the reserved bits, PN bits 63:56, tag_index bit 4 (14 tracker entries) and the reason bit that no drop reason of that direction sets."

@@ -102,3 +102,61 @@ except the configuration entries needs the top's flow again (floorplan for
 the grid's via pitch and the engine ports, tree and route for hold and the
 phase drivers) or an RTL change (the AXI valid outputs), so none was made
 on this database.
+
+Second run on the rebuilt partition
+-----------------------------------
+
+Once the rebuilt partition of part-signoff-3 (build/part3, variant eco) was
+finished, the top's GDS was merged again with its layout, whose LEF is the
+same, and run top-signoff-2 took every check but the RTL, bench, gate
+simulation, DRC and level checks on its views:
+
+.. code-block:: text
+
+   signoff run signoff/rke_top.toml -j 6 -D part_work=build/part3 -D part_variant=eco \
+     -D part_views=build/part3/results/asap7/rke_part/eco/views -D top_work=build/top3 \
+     --only structure,crossings,parasitics,electrical,slack,macros,power,ir,lvs,routing,clocks,constrained,grid \
+     --out build/signoff-only/rke_top_p3
+
+Structure, grid, macros, LVS and routing passed. Slack moved little: setup
+-278.1 ps at SS (220 endpoints, the same scan inputs), hold -75.0 ps at FF
+in func and -381.4 ps in shift. Electrical, clocks, constrained and
+parasitics failed as before. Crossings failed because the run read the
+configuration before its ``[[crossing]]`` entries were written; a run of
+that check alone with them (``--only crossings``) passed, with the
+spine-to-partition entries and the constant context bits taken on their
+reasons and not verified by the tool. The power and IR figures of this run
+(11.0 mW, drop under 0.5%) are not valid: the partition's own run was being
+rewritten at the time, so no partition power was counted.
+
+Shift mode
+----------
+
+``signoff run signoff/rke_top_shift.toml --only power,ir`` could not run
+its workload: the top bench's shift test expects every scan output low,
+which holds at RTL, where scan is not inserted, but not on the final
+netlist, whose top chains shift data out:
+
+.. code-block:: text
+
+   error run: the workload test=shift fails on the final netlist: BENCH FAIL,
+   after: ERROR: 675000 [shift] scan output not low
+
+The top bench must let the inserted chains' outputs move with the shift
+clock, as the partition's bench does. Until then the top's shift-mode power
+and IR stay open.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the two final netlists (build/part3 variant eco,
+build/top3) stopped in every mode and corner at its annotation gate, before
+any timing:
+
+.. code-block:: text
+
+   flat: FAIL u_part0: 886 drivers have parasitics to only part of their loads (at most 10), see annotation.rpt
+
+The drivers are the engine ports, whose nets run from the top port into
+the partition with no top wire (the parasitics miss above). Flat timing
+therefore has no figures yet.

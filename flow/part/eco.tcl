@@ -1,0 +1,433 @@
+# rke_part timing ECO
+
+source $::env(RKE_FLOW)/lib/report.tcl
+
+# Report slack and electrical violations at both corners
+proc rke::eco_figures {label} {
+  set figures [dict create]
+  foreach corner {slow fast} {
+    dict set figures setup_$corner [worst_slack -max -corner $corner]
+    dict set figures hold_$corner [worst_slack -min -corner $corner]
+  }
+  dict set figures tns [total_negative_slack -max -corner slow]
+  dict set figures slew [sta::max_slew_violation_count]
+  dict set figures capacitance [sta::max_capacitance_violation_count]
+  rke::step [format "%s: setup %.1f ps (tns %.1f ps) at slow, %.1f ps at fast; hold %.1f ps at slow, %.1f ps at fast;\
+    %d slew and %d capacitance violations" $label \
+    [dict get $figures setup_slow] [dict get $figures tns] [dict get $figures setup_fast] \
+    [dict get $figures hold_slow] [dict get $figures hold_fast] \
+    [dict get $figures slew] [dict get $figures capacitance]]
+}
+
+# Whether a box overlaps a rectangle
+proc rke::overlaps {box x0 y0 x1 y1} {
+  return [expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}]
+}
+
+# Via of a supply shape, or NULL for a wire
+proc rke::sbox_via {sbox} {
+  if {![$sbox isVia]} {
+    return NULL
+  }
+  set via [$sbox getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$sbox getTechVia]
+  }
+  return $via
+}
+
+# Lowest layer of a supply shape
+proc rke::sbox_layer {sbox} {
+  set via [rke::sbox_via $sbox]
+  if {$via eq "NULL"} {
+    return [[$sbox getTechLayer] getName]
+  }
+  return [[$via getBottomLayer] getName]
+}
+
+# Supply shapes of the block
+proc rke::supply_boxes {} {
+  set boxes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      lappend boxes {*}[$swire getWires]
+    }
+  }
+  return $boxes
+}
+
+# Route in detail and return the router's violation count
+# DRT-1231 (a pin without access point) can stop an ECO route on a net that the
+# ECO did not touch. The error carries only its number, so the router's log is
+# kept to find the pin, and that net is routed again without its wires.
+proc rke::route_detail {route_args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt == 5 || ![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
+      rke::fail "detailed routing stopped: $message"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+      rke::fail "detailed routing stopped at $inst_name/$pin_name, which is not in the database"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    rke::step "no access point for $inst_name/$pin_name, routing again without the wires of [$net getName]"
+  }
+  set violations [drt::detailed_route_num_drvs]
+  rke::step "detailed routing left $violations violations"
+  return $violations
+}
+
+# Count the signal nets without wires
+proc rke::unrouted_nets {} {
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      incr unrouted
+    }
+  }
+  return $unrouted
+}
+
+# Record the master of every cell
+proc rke::record_masters {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set ::master_of([$inst getName]) [[$inst getMaster] getName]
+  }
+}
+
+# Legalize the cells that were added or resized since the masters were
+# recorded, and return how many there are
+# A threshold-voltage swap keeps the cell's layout and pins, so it stays put.
+proc rke::legalize_changed {} {
+  set block [ord::get_db_block]
+  set changed {}
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![info exists ::master_of($name)]} {
+      lappend changed $inst
+    } elseif {$master ne $::master_of($name)} {
+      if {[regsub {_ASAP7_75t_[A-Z]+$} $master {}] eq [regsub {_ASAP7_75t_[A-Z]+$} $::master_of($name) {}]} {
+        incr swapped
+      } else {
+        lappend changed $inst
+      }
+    }
+  }
+  rke::step "cells added or resized [llength $changed], threshold-voltage swaps $swapped"
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  return [llength $changed]
+}
+
+# Take out the fill and let the global router follow the changes
+# The resizer needs the router's incremental state, and without it a cell
+# swap on a routed database crashes in the router's callback.
+proc rke::start_changes {} {
+  remove_fillers
+  source $::env(FASTROUTE_TCL)
+  rke::record_masters
+  global_route -start_incremental
+}
+
+# Next faster threshold voltage of a master, or nothing
+proc rke::faster_master {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base vt]} {
+    return ""
+  }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $master]} {
+      return ""
+    }
+  }
+  set faster $base[dict get {R L L SL} $vt]
+  if {[[ord::get_db] findMaster $faster] eq "NULL"} {
+    return ""
+  }
+  return $faster
+}
+
+# Open a routed database of the partition with its extracted parasitics
+# Placement is set as the source of estimates, so that the resizer times the
+# nets that it changes with an estimated wire. Every other net keeps its
+# extracted parasitics, and without a source the new nets have no wire at all.
+set step $::env(RKE_ECO_STEP)
+if {$step ni {repair finish}} {
+  rke::fail "RKE_ECO_STEP is repair or finish, not $step"
+}
+foreach input {RKE_ODB RKE_SPEF RKE_FLOW_SDC} {
+  if {![file readable $::env($input)]} {
+    rke::fail "cannot read $input ($::env($input))"
+  }
+}
+rke::open_database $::env(RKE_ODB)
+set block [ord::get_db_block]
+set unrouted [rke::unrouted_nets]
+if {$unrouted > 0} {
+  rke::fail "$unrouted signal nets of [file tail $::env(RKE_ODB)] have no wires, so it is not a routed database"
+}
+set ::clock_tree_built 1
+read_sdc $::env(RKE_FLOW_SDC)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RKE_SPEF)
+}
+est::set_parasitics_src placement
+set_dont_use $::env(DONT_USE_CELLS)
+rke::eco_figures "$step, before"
+
+# Finish the variant that the flow routed after the repair step
+# The repair step itself follows below.
+if {$step eq "finish"} {
+
+  # Close setup by threshold-voltage swaps on the failing paths
+  # A swap keeps the cell's layout, so every wire and its extracted parasitics
+  # stay and the slack seen here is the routed slack. The cells are swapped
+  # directly and before the global router follows changes, because swaps by
+  # the resizer under incremental routing took the wires of 603 nets away.
+  set setup_margin 10
+  set swaps 0
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    set paths [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+      -group_path_count 2000 -endpoint_path_count 1]
+    set cells [dict create]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+          set cell [get_cells -of_objects $pin]
+          dict set cells [get_full_name $cell] $cell
+        }
+      }
+    }
+    set swapped 0
+    dict for {name cell} $cells {
+      set faster [rke::faster_master [get_property $cell ref_name]]
+      if {$faster ne ""} {
+        replace_cell $cell $faster
+        incr swapped
+      }
+    }
+    incr swaps $swapped
+    if {$swapped == 0} {
+      break
+    }
+  }
+  rke::eco_figures "after $swaps threshold-voltage swaps"
+
+  # Repair slew on the routed wires
+  # A route on M2 and M3 instead of M4 and M5 can take a high-fanout net over
+  # the limit although its placement estimate had margin, so the remaining
+  # misses are buffered here with 10% of margin.
+  rke::start_changes
+  repair_design -slew_margin 10 -cap_margin 10
+  rke::eco_figures "after slew repair"
+
+  # Route the new and moved cells' nets
+  if {[rke::legalize_changed] > 0} {
+    global_route -end_incremental
+    rke::step "[rke::unrouted_nets] nets to route"
+    set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
+    foreach {variable flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k \
+        VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer \
+        REPAIR_PDN_VIA_LAYER -repair_pdn_vias} {
+      if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+        lappend route_args $flag $::env($variable)
+      }
+    }
+    set violations [rke::route_detail $route_args]
+    if {$violations > 0} {
+      write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
+      rke::fail "$violations routing violations after the slew repair, database kept as 6_1_fill-failed.odb"
+    }
+  }
+  set unrouted [rke::unrouted_nets]
+  if {$unrouted > 0} {
+    rke::fail "$unrouted nets have no wires"
+  }
+
+  # Fill, connect the supplies and write the filled database of this variant
+  # No extraction may run before the database is written, because it drops the
+  # router's patches.
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  file delete $::env(RESULTS_DIR)/6_1_fill-failed.odb
+  rke::step "wrote $::env(RESULTS_DIR)/6_1_fill.odb"
+  exit
+}
+
+# Start the repair of the finished partition
+rke::start_changes
+
+# Find stacked macros that abut
+# A fakeram's lowest pin sits 48 nm above its edge, and the macro below blocks
+# all of M4, so an abutting stack breaks the 72 nm spacing of wide M4 there.
+set wide_spacing [rke::dbu 0.072]
+set macros [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set inst
+}]
+set clearances [dict create]
+foreach upper $macros {
+  set upper_box [$upper getBBox]
+  set pin_bottom [$upper_box yMax]
+  foreach iterm [$upper getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      set pin_bottom [expr {min($pin_bottom, [[$iterm getBBox] yMin])}]
+    }
+  }
+  foreach lower $macros {
+    set lower_box [$lower getBBox]
+    if {$lower eq $upper || [$lower_box xMax] <= [$upper_box xMin] || [$lower_box xMin] >= [$upper_box xMax]} {
+      continue
+    }
+    set gap [expr {$pin_bottom - [$lower_box yMax]}]
+    if {$gap >= 0 && $gap < $wide_spacing} {
+      rke::step "[$upper getName] has a pin [rke::um $gap] um above [$lower getName]"
+      set clearance [expr {$wide_spacing - $gap}]
+      if {![dict exists $clearances $lower] || [dict get $clearances $lower] < $clearance} {
+        dict set clearances $lower $clearance
+      }
+    }
+  }
+}
+
+# Lower the bottom macro of each such stack by whole M4 tracks
+# The move is the smallest that clears the spacing and keeps the pins on their
+# tracks. The macro's M4-M5 grid vias move with it along the M5 straps, so
+# every rail keeps its vias and none is left in the gap.
+set track [[[ord::get_db_tech] findLayer M4] getPitch]
+dict for {macro clearance} $clearances {
+  set shift [expr {$track * int(ceil(double($clearance) / $track))}]
+  set box [$macro getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  set bottom [expr {$y0 - $shift}]
+  if {$bottom < [[$block getCoreArea] yMin]} {
+    rke::fail "no room below [$macro getName] for [rke::um $shift] um"
+  }
+  foreach inst [$block getInsts] {
+    if {$inst ne $macro && [rke::overlaps [$inst getBBox] $x0 $bottom $x1 $y0]} {
+      rke::fail "[$inst getName] lies below [$macro getName], where it would move"
+    }
+  }
+
+  # Check that no supply shape lies where the macro will block
+  set blocked_layers [lsort -unique [lmap obstruction [[$macro getMaster] getObstructions] {
+    [$obstruction getTechLayer] getName
+  }]]
+  foreach sbox [rke::supply_boxes] {
+    if {[rke::sbox_layer $sbox] in $blocked_layers && [rke::overlaps $sbox $x0 $bottom $x1 $y0]} {
+      rke::fail "a supply shape on [rke::sbox_layer $sbox] lies below [$macro getName], where it would move"
+    }
+  }
+
+  set status [$macro getPlacementStatus]
+  $macro setPlacementStatus PLACED
+  lassign [$macro getLocation] x y
+  $macro setLocation $x [expr {$y - $shift}]
+  $macro setPlacementStatus $status
+  rke::step "lowered [$macro getName] by [rke::um $shift] um"
+
+  set moved 0
+  foreach sbox [rke::supply_boxes] {
+    set via [rke::sbox_via $sbox]
+    if {$via eq "NULL" || [[$via getBottomLayer] getName] ni $blocked_layers} {
+      continue
+    }
+    lassign [$sbox getViaXY] via_x via_y
+    if {$via_x > $x0 && $via_x < $x1 && $via_y > $y0 && $via_y < $y1} {
+      odb::dbSBox_create [$sbox getSWire] $via $via_x [expr {$via_y - $shift}] [$sbox getWireShapeType]
+      odb::dbSBox_destroy $sbox
+      incr moved
+    }
+  }
+  if {$moved == 0} {
+    rke::fail "[$macro getName] has no grid vias to move with it"
+  }
+  rke::step "moved $moved grid vias with [$macro getName]"
+}
+
+# Repair slew and capacitance with margin
+# The margin is the clock tree stage's, because routed wires came out up to 7%
+# slower than their placement estimate there.
+repair_design -slew_margin 20 -cap_margin 20
+rke::eco_figures "after slew repair"
+
+# Repair setup by sizing, then by buffering what is left
+# The nets that the repair changes are timed on placement estimates, which
+# came out up to 90 ps fast on the high-fanout nets once routed, so this
+# margin only narrows the work left to the finishing step.
+set setup_margin 30
+repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(TNS_END_PERCENT) \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal
+rke::eco_figures "after sizing"
+if {[worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(TNS_END_PERCENT)
+  rke::eco_figures "after buffering"
+}
+
+# Repair hold with 10 ps of margin, keeping the setup margin
+# The flow's 5 ps is doubled, because sign-off read hold at the fast corner
+# 1.5 ps worse than the flow, and hold inside a partition reads 4 to 6 ps worse
+# in flat timing of the whole hierarchy.
+repair_timing -hold -hold_margin 10 -setup_margin $setup_margin
+rke::eco_figures "after hold repair"
+rke::legalize_changed
+global_route -end_incremental
+
+# Check that every net has route guides
+set unguided 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1 && [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+if {$unguided > 0} {
+  rke::fail "$unguided signal nets have no route guides"
+}
+
+# Destroy every signal wire
+# Routed in detail around the fixed wires of all other nets, the nets of the
+# lowered macros and the repair left 4,870 violations that the router stopped
+# working on after four passes. The flow's detailed routing therefore routes
+# every net again, on the global route guides kept from the finished partition.
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+rke::step "destroyed the wires of $destroyed nets"
+
+# Write the globally routed database of this variant
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
+rke::step "wrote $::env(RESULTS_DIR)/5_1_grt.odb"

@@ -12,44 +12,51 @@ counters and the shift-clock generator for staggered-clock scan.
 
 ![Routed partition: five SRAM macros along the edges, logic between them](doc/images/rke_part.png)
 
-The design is **not signed off**. The partition is routed, finished to GDS
-and judged by a whole `signoff` run: 24 checks pass and 4 fail (setup,
-slew, IR drop and two M4 spacing markers), listed in `signoff/pending`. The
-top is placed and has its clock trees and global route. Its detailed route
-converged to zero markers after 54 iterations, but the flow then stopped on
-unrouted nets without writing the database (runs/top/route-3.rst), so the
-top has no GDS and no whole `signoff` run yet. Figures name their run; the
-run table is `runs/runs.csv`. The RTL is frozen at commit 301dff0.
+The design is **not signed off**. Both levels are routed to GDS and judged
+by whole `signoff` runs. The partition (part-signoff-3, build of
+`make part-eco`) passes 23 checks; setup (-35.8 ps, 19 endpoints), slew
+(10 pins) and port skew at one register (66.6 ps) remain. The top
+(top-signoff-1) is routed to zero markers and passes 18 checks, and fails
+11, among them hold, gate simulation from a random start state, DRC in the
+grid's via arrays and parasitics of the abutting engine ports. Every miss
+stands in `signoff/pending` with its figure. Figures name their run; the
+run table is `runs/runs.csv`, and the recorded sign-off figures are in
+`runs/signoff.csv`. The RTL is frozen at commit 301dff0.
+
+![Routed top: eight partitions in two rows, the top's logic in the spine between them](doc/images/rke_top.png)
 
 ## Targets and measured figures
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Inbound throughput, half ambiguous | at least 298 Mpps | 333.2 (partition), 333.3 (worst top port) | `signoff run`, bench run `workload` (part-signoff-2; top at commit 0edb2ba) |
+| Inbound throughput, half ambiguous | at least 298 Mpps | 333.2 (partition), 333.3 (worst top port) | bench run `workload` (part-signoff-3, top-signoff-1) |
 | Outbound throughput | at least 298 Mpps | 500.0 | same |
 | Descriptor to first context, from idle | at most 6 cycles | 5 (gate closed) | bench run `latency` |
-| Partition setup, routed, SS, 5% OCV | slack not negative | -50.0 ps, 105 endpoints (func and capture); shift +7.19 ns | part-signoff-2 (open) |
-| Partition hold, routed, every mode | slack not negative | -5.4 ps worst (shift, FF), 6 endpoints; +9.1 ps at SS | part-signoff-2 (open) |
-| Partition clock tree | port registers within 50 ps of the mean | latency 430.5 ps, skew 67.7 ps, port skew 33.6 ps, clock-pin slew 43.9 ps | part-signoff-2 |
-| Partition slew | Liberty's 320 ps | 13 pins over at SS, worst 331.6 ps | part-signoff-2 (open) |
-| Partition routing, DRC, LVS | clean | 2 M4 spacing markers at two SRAM pins; DRC and LVS pass | part-signoff-2 (open) |
-| Partition static IR drop | 0.5% a rail, at full load and in shift | full load: VDD 1.13%, VSS 0.51%; shift: 0.48% | part-signoff-2 and `signoff run signoff/rke_part_shift.toml --only power,ir` (open at full load) |
-| Partition power | as measured | 38.9 mW at full load (25.5 mW the SRAM estimates), 15.5 mW in shift | same |
-| Idle standard-cell power | at most 15% of full load | 6.3% (0.898 of 14.237 mW) | `make check-idle-power` on part-signoff-2's database |
-| Hold buffers | under 8% of cell area | partition 3.41% (3,285 buffers, 239.5 um2); top 5.39% after its tree (3,016, 219.9 um2) | `make check-hold-buffers-part`, `-top` on top-cts-8 |
-| Partition size | 26,000 placed cells (estimate), ceiling 52,000 | 37,874 at synthesis, 44,518 placed (with taps, tree and repair) | part-signoff-2 |
-| Partition outline and utilization | 52% | 190.08 x 140.4 um, 26,687.2 um2 die, 52.6% | part-signoff-2, `make check-utilization` |
-| Top's own size | 13,000 placed cells (estimate), ceiling 26,000 | 25,476 placed before the tree | runs.csv top-place-4 |
-| Top after placement and tree | slack not negative | setup -12.9 ps placed; hold -59.2 ps after the tree with repair capped | runs.csv top-place-4, top-cts-8 (open) |
-| Block outline | about 2.5:1 | 800.5 x 330.5 um, 264,547.9 um2, 2.42:1 | runs.csv top-place-4 |
-| Channels between partitions | at most 10 um | 9.936 um (partitions), 9.72 um (spine) | same |
-| Scan chains | 16 per partition, 8 at the top, within 5% | 16 of 562 to 563 flops; 8 of 582 to 583; 3.74% across the levels | `make check-chains` (top on top-cts-8), `doc/scan_chains.csv` |
-| Scan flush | every chain | 16 partition chains on the final netlist; 8 top chains on the netlist after the tree | `make check-scan-flush`, `make check-scan-flush-top` |
-| Four-state outputs after reset | no unknown control output | 0 unknown of 10,368 samples (partition, RTL) | `make check-four-state-part` |
-| SLVT share | at most 28% of cells | 5.4% (partition, routed), 5.9% (top, after its tree) | `make check-slvt` |
+| Partition setup, routed, SS, 5% OCV | slack not negative | -35.8 ps, 19 endpoints (func and capture) | part-signoff-3 (open) |
+| Partition hold, routed, every mode | slack not negative | +0.4 ps worst | part-signoff-3 |
+| Partition clock tree | port registers within 50 ps of the mean | port skew 66.6 ps at SS (`reset_n` register, 2 of 1,433 over) | part-signoff-3 (open) |
+| Partition slew | Liberty's 320 ps | 10 pins over at SS, worst 364.5 ps | part-signoff-3 (open) |
+| Partition routing, DRC, LVS | clean | 0 routing violations; DRC and LVS pass | part-signoff-3 |
+| Partition static IR drop | 0.5% a rail, at full load and in shift | full load: VDD 0.39%, VSS 0.39%; shift: VDD 0.15%, VSS 0.16% | part-signoff-3, `signoff run signoff/rke_part_shift.toml --only power,ir` on the same build |
+| Partition power | as measured | 38.9 mW at full load (25.5 mW the SRAM estimates), 15.6 mW in shift | same |
+| Idle standard-cell power | at most 15% of full load | 6.4% (0.913 of 14.226 mW) | `make check-idle-power` on part-signoff-3's database |
+| Hold buffers | under 8% of cell area | partition 4.92% (4,812 buffers, 350.8 um2); top 5.39% (3,016, 219.9 um2) | `make check-hold-buffers` on the final databases |
+| Partition size | 26,000 placed cells (estimate), ceiling 52,000 | 37,874 at synthesis, 46,001 placed (with taps, tree, repair and ECO) | part-signoff-3 |
+| Partition outline and utilization | 52% | 190.08 x 140.4 um, 26,687.2 um2 die, 53.0% | part-signoff-3, `make check-utilization` |
+| Top's own size | 13,000 placed cells (estimate), ceiling 26,000 | 22,604 cells without buffers and ties (sign-off's count); 25,476 placed before the tree | top-signoff-1, runs.csv top-place-4 |
+| Top setup, routed, SS | slack not negative | -242.0 ps, 229 endpoints (scan inputs to the far partitions) | top-signoff-1 (open) |
+| Top hold, routed | slack not negative | -72.7 ps at FF in func (635 endpoints); -375.0 ps in shift | top-signoff-1 (open) |
+| Top static IR drop | 1.9% a rail (the top's share) | VDD 1.71%, VSS 1.97% | top-signoff-1 (open); shift mode not run |
+| Top power | as measured | 322.3 mW at full load | top-signoff-1 |
+| Block outline | about 2.5:1 | 800.5 x 330.5 um, 264,547.9 um2, 2.42:1 | top-signoff-1 |
+| Channels between partitions | at most 10 um | 9.936 um (partitions), 9.72 um (spine) | `make check-channels` |
+| Scan chains | 16 per partition, 8 at the top, within 5% | 16 of 562 to 563 flops; 8 of 582 to 583; 3.74% across the levels | `make check-chains`, `doc/scan_chains.csv` |
+| Scan flush | every chain | 16 partition chains and 8 top chains, on the final netlists | `make check-scan-flush`, `make check-scan-flush-top` |
+| Four-state outputs after reset | no unknown control output | 0 unknown of 10,368 samples (partition), 42,075 (top) | `make check-four-state` |
+| SLVT share | at most 28% of cells | 5.7% (partition), 5.9% (top) | `make check-slvt` |
 | Coverage | 90% of lines and branches | partition 99.72% / 99.43%, top 99.45% / 98.48% | CI at commit 0edb2ba |
 | Mutants | 26 of 30, 14 of 20 | partition 26 / 18, top 28 / 20 | same |
-| Flat timing of the hierarchy | as the levels | not run on a final top | open |
+| Flat timing of the hierarchy | as the levels | not measured: every session stops at its annotation gate, because the abutting engine port nets have no top parasitics | `make flat-timing` on build/part3 and build/top3 (open) |
 
 ## State
 
@@ -67,32 +74,37 @@ Closed:
 - Constraints for func, capture and shift at both levels, passing
   `signoff run --early` at both levels in CI.
 - The partition from synthesis to GDS and views (LEF, Liberty at SS, TT and
-  FF written one corner a session), with chains stitched again by clock
-  leaf after the tree, and a whole `signoff` run (runs/part/part-signoff-2.rst).
-- The project's own checks (`make checks`), each seen to fail on a bad
-  input (`make checks-bad`), and flat timing (`make flat-timing`, with
-  `make flat-timing-bad`).
+  FF written one corner a session), finished by a timing ECO on its routed
+  database (`make part-eco`, variant `eco`), with IR drop, routing, DRC, LVS
+  and hold clean in its whole `signoff` run (runs/part/part-signoff-3.rst).
+- The top routed with the eight partitions (runs/top/route-4.rst) and
+  finished to GDS, with a whole `signoff` run (runs/top/top-signoff-1.rst).
+- The project's own checks (`make checks`) on both final databases, each
+  seen to fail on a bad input (`make checks-bad`); flat timing
+  (`make flat-timing`, with `make flat-timing-bad`).
 
-Open:
-- Partition: setup (-50.0 ps), slew (13 pins), two M4 spacing markers at
-  SRAM pins, and IR drop at full load (1.13% against 0.5%), which needs
-  denser M5 straps. An ECO stage on the routed database repaired timing and
-  slew before rerouting (setup +10.1 ps, hold +5.0 ps, no slew miss), but
-  its first incremental route ended with 7,253 markers and setup at
-  -64.5 ps, so it has not landed.
-- Top: routed to zero markers in 6,871 s, but the flow's check found
-  unrouted nets and wrote no database, so the top has no GDS and no whole
-  `signoff` run. Its hold after the tree is -59.2 ps with repair capped at
-  10%, and the global-route repair stopped on a fixed shift-phase driver
-  (RSZ-3006), so it ran without repair. The top was placed and routed on the
-  views of the earlier partition (part-route-2), whose LEF equals the
-  current one.
-- Flat timing, the top's hold-buffer area and its chain check need the
-  top's final database.
+Open (each in `signoff/pending` with its figure):
+- Partition: setup -35.8 ps (19 endpoints) and 10 slew misses, which the
+  ECO's full reroute left after its repair had met both before routing,
+  and port skew at the `reset_n` register (66.6 ps).
+- Top, needing its flow again: hold (repair after the tree capped at 10%,
+  none at global route because fixed shift-phase drivers stop it,
+  RSZ-3006), the scan-input setup budget to the far partitions, the cloned
+  shift-phase loads (slew, capacitance and unclocked `shift_clk` pins), the
+  grid's M6 to M7 via pitch (DRC), its VSS drop (1.97% against 1.9%), and
+  the engine ports, which lie over their partition pins with no wire, so
+  that neither sign-off's parasitics nor flat timing can annotate them.
+- Top gate simulation from a random start state: the AXI valid outputs
+  stay high for up to three `axi_clk` edges of reset; the fix is an RTL
+  change (gate them with the raw reset), then the top's flow again.
+- Top shift-mode power and IR: the top bench expects the scan outputs low
+  in shift mode, which holds only before scan insertion.
+- The top's flow stages follow file dates (ORFS), not content as the
+  partition's do, so a touched script can start the top again from
+  synthesis; the runs above used the flow's `do-` steps one by one.
 - `STATUS` bit 3 can never be read as 1 (`doc/design_review.rst`, P3).
 - The clock-slew check has nothing to measure: no SDC sets a clock-path
-  slew limit. `signoff` measures the slew at the registers' clock pins
-  (43.9 ps against 60 ps at TT in the partition).
+  slew limit. `signoff` measures the slew at the registers' clock pins.
 
 ## Use
 
@@ -102,7 +114,7 @@ Open:
 | `make signoff` | Both levels from a clean checkout to GDS, every `signoff` run (with the shift-mode power and IR runs) and the project's own checks |
 | `make sim-part`, `make sim-top` | The testbenches in Verilator |
 | `make model`, `make model-cex` | The Murphi models, and their counterexamples shown again (outside CI) |
-| `make part-place` ... `part-views`, `top-place` ... `top-final` | The flows stage by stage; `PART_WORK` and `TOP_BUILD` choose the build folders |
+| `make part-place` ... `part-eco`, `part-views`, `top-place` ... `top-final` | The flows stage by stage; `PART_WORK` and `TOP_BUILD` choose the build folders, and `PART_VARIANT` (`eco` by default, or `base`) the partition that later stages take |
 | `make checks`, `make checks-bad` | The project's own checks, and each one shown failing on its bad input |
 | `make flat-timing` | Flat timing of the whole hierarchy in every mode at SS and FF |
 | `make doc-chains` | The chain and phase description, `doc/scan_chains.csv` |
