@@ -33,3 +33,4 @@ top-route-4,rke_top,route,,,,,0,,,detailed route of top-grt-3 repeated with the 
 top-signoff-1,rke_top,signoff,-242.0,,-375.0,,65138,4080.7,,first whole sign-off run of the top (build/top3 finished to GDS with the partition of part-signoff-2); FAIL with 18 passed (gatesim structure crossings ir drc parasitics slack clocks electrical constrained levels); see top/top-signoff-1.rst
 part-route-3,rke_part,route,-85.6,-3387.3,-36.9,0,0,7024,44707,rebuilt from synthesis (build/part3) with M5 pairs over the row ends and a 0.096 um gap in each SRAM stack; routed to 0 markers in 2332 s; hold repair at global route hit its 3% cap
 part-signoff-3,rke_part,signoff,-35.8,-274.2,0.4,0,0,7123.5,46001,timing ECO (variant eco) on part-route-3 with a full reroute; FAIL with 23 passed (routing and ir only on stale pending rows; clocks port skew 66.6 ps); open slack and electrical; IR 0.39% on both rails; see part/part-signoff-3.rst
+part-signoff-4,rke_part,signoff,11.0,0,0.4,0,0,7123.5,46001,finishing step of the timing ECO (131 threshold-voltage swaps on the routed database) on part-signoff-3; FAIL only on the stale pending row for slack, 25 passed; open electrical (9 slew pins to 359.1 ps) and clocks (port skew 66.6 ps); see part/part-signoff-3.rst

@@ -15,8 +15,8 @@ rke_part,excepted_endpoints,0
 rke_part,exceptions,6
 rke_part,hold_slack_ns,0.000432
 rke_part,period_ns,1
-rke_part,power_mw,38.881
-rke_part,setup_slack_ns,-0.035799
+rke_part,power_mw,38.8826
+rke_part,setup_slack_ns,0.010969
 rke_part,synth_cells,37874
 rke_part,timed_endpoints,60495
 rke_part,wire_length_um,501678

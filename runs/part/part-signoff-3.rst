@@ -105,3 +105,37 @@ slew of a few long nets. A second round on this database that reroutes
 only the changed nets was not run. The ``reset_n`` register sits on a late
 clock leaf after the ECO's placement changes, which a tree or ECO move can
 take.
+
+Finishing step (part-signoff-4)
+-------------------------------
+
+The ECO stage now ends with a finishing step on the routed database
+(``RKE_ECO_STEP=finish`` in ``flow/part/eco.tcl``): threshold-voltage swaps
+on the cells of every path under 10 ps of setup slack, which keep each
+cell's layout and so every wire and its extracted parasitics, then slew
+repair with an incremental route of whatever it changes. It was run once on
+this build's ECO result, followed by the flow's final report and GDS steps
+of variant ``eco``, and judged by the same whole run (part-signoff-4, 24
+minutes):
+
+.. code-block:: text
+
+   rke: finish, before: setup -35.8 ps (tns -274.2 ps) at slow, 219.3 ps at fast; ...; 10 slew and 0 capacitance violations
+   rke: after 131 threshold-voltage swaps: setup 11.0 ps (tns 0.0 ps) at slow, ...; 9 slew and 0 capacitance violations
+   rke: after slew repair: setup 11.0 ps ...; 9 slew and 0 capacitance violations
+   rke: cells added or resized 0, threshold-voltage swaps 0
+
+   SIGNOFF FAIL rke_part (not signed off): 25 passed; failed: slack; open: clocks, electrical
+   fail pending/*: nothing fails under the pending row rke_part:slack: remove the row
+
+Setup is met in every mode (+11.0 ps at SS) and hold too (+0.4 ps); slack
+failed only on its pending row, which was removed after the run. Nine pins
+stay over the slew limit (worst 359.1 ps), because the slew repair found
+nothing to change on them, and the ``reset_n`` register's port skew is
+unchanged (66.6 ps at SS). IR, DRC, LVS, routing and gate simulation pass as
+before.
+
+The step ran by hand on the database of part-signoff-3 with the committed
+script. A rebuild runs the whole stage under ``make part-eco``, whose
+repair step has also changed since part-signoff-3's database was made, so
+its figures can differ from these.

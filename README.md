@@ -13,9 +13,9 @@ counters and the shift-clock generator for staggered-clock scan.
 ![Routed partition: five SRAM macros along the edges, logic between them](doc/images/rke_part.png)
 
 The design is **not signed off**. Both levels are routed to GDS and judged
-by whole `signoff` runs. The partition (part-signoff-3, build of
-`make part-eco`) passes 23 checks; setup (-35.8 ps, 19 endpoints), slew
-(10 pins) and port skew at one register (66.6 ps) remain. The top
+by whole `signoff` runs. The partition (part-signoff-4, finished by its
+timing ECO) passes 25 checks and meets setup and hold in every mode; slew
+(9 pins) and port skew at one register (66.6 ps) remain. The top
 (top-signoff-1) is routed to zero markers and passes 18 checks, and fails
 11, among them hold, gate simulation from a random start state, DRC in the
 grid's via arrays and parasitics of the abutting engine ports. Every miss
@@ -32,11 +32,11 @@ run table is `runs/runs.csv`, and the recorded sign-off figures are in
 | Inbound throughput, half ambiguous | at least 298 Mpps | 333.2 (partition), 333.3 (worst top port) | bench run `workload` (part-signoff-3, top-signoff-1) |
 | Outbound throughput | at least 298 Mpps | 500.0 | same |
 | Descriptor to first context, from idle | at most 6 cycles | 5 (gate closed) | bench run `latency` |
-| Partition setup, routed, SS, 5% OCV | slack not negative | -35.8 ps, 19 endpoints (func and capture) | part-signoff-3 (open) |
-| Partition hold, routed, every mode | slack not negative | +0.4 ps worst | part-signoff-3 |
-| Partition clock tree | port registers within 50 ps of the mean | port skew 66.6 ps at SS (`reset_n` register, 2 of 1,433 over) | part-signoff-3 (open) |
-| Partition slew | Liberty's 320 ps | 10 pins over at SS, worst 364.5 ps | part-signoff-3 (open) |
-| Partition routing, DRC, LVS | clean | 0 routing violations; DRC and LVS pass | part-signoff-3 |
+| Partition setup, routed, SS, 5% OCV | slack not negative | +11.0 ps (func and capture); -35.8 ps before the ECO's finishing step | part-signoff-4, part-signoff-3 |
+| Partition hold, routed, every mode | slack not negative | +0.4 ps worst (shift, FF) | part-signoff-4 |
+| Partition clock tree | port registers within 50 ps of the mean | port skew 66.6 ps at SS (`reset_n` register, 2 of 1,433 over) | part-signoff-4 (open) |
+| Partition slew | Liberty's 320 ps | 9 pins over at SS, worst 359.1 ps | part-signoff-4 (open) |
+| Partition routing, DRC, LVS | clean | 0 routing violations; DRC and LVS pass | part-signoff-4 |
 | Partition static IR drop | 0.5% a rail, at full load and in shift | full load: VDD 0.39%, VSS 0.39%; shift: VDD 0.15%, VSS 0.16% | part-signoff-3, `signoff run signoff/rke_part_shift.toml --only power,ir` on the same build |
 | Partition power | as measured | 38.9 mW at full load (25.5 mW the SRAM estimates), 15.6 mW in shift | same |
 | Idle standard-cell power | at most 15% of full load | 6.4% (0.913 of 14.226 mW) | `make check-idle-power` on part-signoff-3's database |
@@ -84,9 +84,10 @@ Closed:
   (`make flat-timing`, with `make flat-timing-bad`).
 
 Open (each in `signoff/pending` with its figure):
-- Partition: setup -35.8 ps (19 endpoints) and 10 slew misses, which the
-  ECO's full reroute left after its repair had met both before routing,
-  and port skew at the `reset_n` register (66.6 ps).
+- Partition: 9 slew misses on nets that the ECO's full reroute lengthened,
+  and port skew at the `reset_n` register (66.6 ps). The ECO's finishing
+  step ran by hand on the database of part-signoff-3 (runs/part/part-signoff-3.rst);
+  its views for the top were written before that step.
 - Top, needing its flow again: hold (repair after the tree capped at 10%,
   none at global route because fixed shift-phase drivers stop it,
   RSZ-3006), the scan-input setup budget to the far partitions, the cloned
