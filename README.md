@@ -21,7 +21,11 @@ timing ECO) passes 25 checks and meets setup and hold in every mode; slew
 grid's via arrays and parasitics of the abutting engine ports. Every miss
 stands in `signoff/pending` with its figure. Figures name their run; the
 run table is `runs/runs.csv`, and the recorded sign-off figures are in
-`runs/signoff.csv`. The RTL is frozen at commit 301dff0.
+`runs/signoff.csv`. They come from the partition built with the flow of
+commit ab12db7 and finished by the ECO script of commit 03af4bd (its repair
+step from an earlier revision, as runs/part/part-signoff-3.rst says), and
+from the top routed at commit 7feb130 and finished at 33ce0d6. The RTL is
+frozen at commit 301dff0.
 
 ![Routed top: eight partitions in two rows, the top's logic in the spine between them](doc/images/rke_top.png)
 
