@@ -122,7 +122,9 @@ Review of the plan
        footprint, and the limit split as 0.5% for the partition and 1.9%
        for the top
      - ``signoff run`` IR check at both levels, in func and shift, with the
-       bump sources
+       bump sources: partition 0.39% at full load and 0.16% in shift
+       (part-signoff-4); top VSS 1.97% and VDD 1.71% at full load
+       (top-signoff-1, over its share); the top's shift run has not run
    * - R10
      - SRAM input hold buffers exceeded 8% of cell area. The 1,129 clocked
        macro inputs of a partition at about five BUFx2 each come to
@@ -131,10 +133,10 @@ Review of the plan
      - The macros' clock pins are hung one or two levels above the register
        leaves after the tree is built, so the macros are clocked about 60 ps
        early and their input hold closes by skew.
-     - Hold-buffer area script, every mode, both levels: 3.41% of the
-       partition's cell area after routing, 5.39% of the top's after its
-       tree. The macros were clocked 18 ps late to 48 ps early of the
-       registers' mean, not 60 ps early at every macro.
+     - Hold-buffer area script, every mode, both levels: 4.92% of the
+       partition's cell area after its timing ECO (part-signoff-4), 5.39% of
+       the routed top's. The macros were clocked 18 ps late to 48 ps early
+       of the registers' mean, not 60 ps early at every macro.
    * - R11
      - About 430 west pins fitted the spine's 30 um mouth only at 78 to 85%
        of the M4 and M6 tracks, beside the spine's own buses.
@@ -150,9 +152,10 @@ Review of the plan
      - Budgets derived from the spine distance. Install, register and reset
        nets are registered in the spine beside each partition and again at
        the partition pins.
-     - Flat timing script of the whole hierarchy (``make flat-timing``),
-       not yet run on a routed top. ``signoff run --early`` of the
-       partition.
+     - Flat timing script of the whole hierarchy (``make flat-timing``):
+       on the routed top it stops at its annotation gate, because the
+       engine ports abut their partition pins and have no top wire.
+       ``signoff run --early`` of the partition.
 
 The review also raised these points without a full failing case, and the
 plan carries each of them: a status word that failed its check is never
