@@ -133,19 +133,29 @@ part-route: part-grt
 	  $(PART_ORFS) do-5_2_route)
 	@grep -E "Number of violations|Total wire length" $(PART_WORK)/logs/asap7/rke_part/base/5_2_route.log | tail -3
 
+# Time a finished database in every mode at both corners, and show the figures
+# $(1) results folder, $(2) stage name
+define part-mode-timing
+for mode in flow func capture shift; do \
+	  $(call PART_OPENROAD,$(CURDIR)/flow/part/report_timing.tcl,timing_$(2)_$$mode, \
+	    RKE_ODB=$(1)/6_final.odb RKE_SPEF=$(1)/6_final.spef \
+	    RKE_SDC=$(CURDIR)/constraints/rke_part.$$mode.sdc RKE_STAGE=$(2)_$$mode) || exit 1; \
+	done
+endef
+
+define part-mode-summary
+@for mode in flow func capture shift; do \
+	  echo "$$mode:"; grep -E "^rke: (cells|util|setup|hold)" $(PART_REPORTS)/timing_$(1)_$$mode.log; \
+	done
+endef
+
 # Fill, final database, extraction, netlist and GDS, then each mode at both corners
 part-final: part-route
 	$(call part-stage,final,$(PART_FINAL_INPUTS),route, \
 	  $(PART_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
 	  $(PART_ORFS) do-gds && \
-	  for mode in flow func capture shift; do \
-	    $(call PART_OPENROAD,$(CURDIR)/flow/part/report_timing.tcl,timing_final_$$mode, \
-	      RKE_ODB=$(PART_RESULTS)/6_final.odb RKE_SPEF=$(PART_RESULTS)/6_final.spef \
-	      RKE_SDC=$(CURDIR)/constraints/rke_part.$$mode.sdc RKE_STAGE=final_$$mode) || exit 1; \
-	  done)
-	@for mode in flow func capture shift; do \
-	  echo "$$mode:"; grep -E "^rke: (cells|util|setup|hold)" $(PART_REPORTS)/timing_final_$$mode.log; \
-	done
+	  $(call part-mode-timing,$(PART_RESULTS),final))
+	$(call part-mode-summary,final)
 
 # Timing ECO on the finished partition, written as variant eco
 # The script's repair step works on the finished database and stops after
@@ -184,16 +194,10 @@ part-eco: part-final
 	    RKE_ECO_STEP=finish RKE_ODB=$(PART_ECO_RESULTS)/6_final.odb RKE_SPEF=$(PART_ECO_RESULTS)/6_final.spef) && \
 	  $(PART_ORFS) do-6_report && \
 	  $(PART_ORFS) do-gds && \
-	  for mode in flow func capture shift; do \
-	    $(call PART_OPENROAD,$(CURDIR)/flow/part/report_timing.tcl,timing_eco_$$mode, \
-	      RKE_ODB=$(PART_ECO_RESULTS)/6_final.odb RKE_SPEF=$(PART_ECO_RESULTS)/6_final.spef \
-	      RKE_SDC=$(CURDIR)/constraints/rke_part.$$mode.sdc RKE_STAGE=eco_$$mode) || exit 1; \
-	  done)
+	  $(call part-mode-timing,$(PART_ECO_RESULTS),eco))
 	@grep -E "^rke: (repair|finish|after|cells|lowered|moved|destroyed|detailed|[0-9]+ nets)" \
 	  $(PART_REPORTS)/eco_repair.log $(PART_REPORTS)/eco_finish.log
-	@for mode in flow func capture shift; do \
-	  echo "$$mode:"; grep -E "^rke: (cells|util|setup|hold)" $(PART_REPORTS)/timing_eco_$$mode.log; \
-	done
+	$(call part-mode-summary,eco)
 
 # Finished variant that later stages take (PART_VARIANT, set in the Makefile)
 # The views of variant eco go beside its results, so that the base views stay.

@@ -9,20 +9,11 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47030E-01
 # Take off the wires drawn over abutting port pins
 # The routed check needed them, but the extractor stops on a wire that lies
 # wholly inside a pin (ODB-0420). The shared pin still joins each net.
+source $::env(TOP_ROOT)/flow/top/abutting.tcl
 set removed 0
 foreach net [[ord::get_db_block] getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1} {
-    continue
-  }
-  set bpins [[lindex [$net getBTerms] 0] getBPins]
-  if {[llength $bpins] != 1} {
-    continue
-  }
-  set pin [lindex [[lindex $bpins 0] getBoxes] 0]
-  set iterm [[lindex [$net getITerms] 0] getBBox]
-  if {[$pin xMin] == [$iterm xMin] && [$pin yMin] == [$iterm yMin] && [$pin xMax] == [$iterm xMax] && [$pin yMax] == [$iterm yMax]} {
-    odb::dbWire_destroy $wire
+  if {[$net getWire] ne "NULL" && [rke::abutting_box $net] ne ""} {
+    odb::dbWire_destroy [$net getWire]
     incr removed
   }
 }

@@ -4,29 +4,15 @@
 # The engine ports lie exactly over the partition pins that they feed, so the
 # router leaves those nets without a wire and the flow's routed check calls
 # them open. A wire drawn inside the shared pin adds no shape to the layout.
+source $::env(TOP_ROOT)/flow/top/abutting.tcl
 set block [ord::get_db_block]
 set joined 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] ne "NULL"} {
     continue
   }
-  set iterms [$net getITerms]
-  set bterms [$net getBTerms]
-  if {[llength $iterms] != 1 || [llength $bterms] != 1} {
-    continue
-  }
-  set iterm [lindex $iterms 0]
-  set bpins [[lindex $bterms 0] getBPins]
-  if {![[[$iterm getInst] getMaster] isBlock] || [llength $bpins] != 1} {
-    continue
-  }
-  set boxes [[lindex $bpins 0] getBoxes]
-  if {[llength $boxes] != 1} {
-    continue
-  }
-  set box [lindex $boxes 0]
-  set pin [$iterm getBBox]
-  if {[$box xMin] != [$pin xMin] || [$box yMin] != [$pin yMin] || [$box xMax] != [$pin xMax] || [$box yMax] != [$pin yMax]} {
+  set box [rke::abutting_box $net]
+  if {$box eq ""} {
     continue
   }
 
