@@ -34,3 +34,7 @@ top-signoff-1,rke_top,signoff,-242.0,,-375.0,,65138,4080.7,,first whole sign-off
 part-route-3,rke_part,route,-85.6,-3387.3,-36.9,0,0,7024,44707,rebuilt from synthesis (build/part3) with M5 pairs over the row ends and a 0.096 um gap in each SRAM stack; routed to 0 markers in 2332 s; hold repair at global route hit its 3% cap
 part-signoff-3,rke_part,signoff,-35.8,-274.2,0.4,0,0,7123.5,46001,timing ECO (variant eco) on part-route-3 with a full reroute; FAIL with 23 passed (routing and ir only on stale pending rows; clocks port skew 66.6 ps); open slack and electrical; IR 0.39% on both rails; see part/part-signoff-3.rst
 part-signoff-4,rke_part,signoff,11.0,0,0.4,0,0,7123.5,46001,finishing step of the timing ECO (131 threshold-voltage swaps on the routed database) on part-signoff-3; FAIL only on the stale pending row for slack, 25 passed; open electrical (9 slew pins to 359.1 ps) and clocks (port skew 66.6 ps); see part/part-signoff-3.rst
+top-signoff-2,rke_top,signoff,-278.1,,-381.4,,,4080.7,,all but RTL bench gatesim DRC and levels on the views and GDS of part-signoff-3 (out build/signoff-only/rke_top_p3); slack electrical clocks constrained parasitics fail as in top-signoff-1; crossings failed (entries written after the run started); power and IR invalid (no partition power counted); see top/top-signoff-1.rst
+part-shift-3,rke_part,signoff,,,,,,,,shift-mode power and IR of part-signoff-3's database (signoff/rke_part_shift.toml --only power,ir): 15.56 mW; drop VDD 0.15% and VSS 0.16%; pass
+top-shift-1,rke_top,signoff,,,,,,,,shift-mode power and IR of the top (signoff/rke_top_shift.toml --only power,ir): not run; the workload test=shift fails on the final netlist (scan output not low); see top/top-signoff-1.rst
+flat-3,both,flat,,,,,,,,make flat-timing on build/part3 (eco) and build/top3: every session stopped at its annotation gate (886 drivers per copy with partial parasitics, the abutting engine port nets); no figures; see top/top-signoff-1.rst
