@@ -70,6 +70,8 @@ module rke_axi_slave
   logic        awready_q;
   logic        wready_q;
   logic        arready_q;
+  logic        bvalid_q;
+  logic        rvalid_q;
   logic        aw_fire;
   logic        w_fire;
   logic        ar_fire;
@@ -107,13 +109,16 @@ module rke_axi_slave
   logic        write_reset;
   logic        held_reset;
 
-  // Gate the ready outputs with both resets
+  // Gate the handshake outputs with the resets
   // core_rst_n and rst_n are the AXI-domain synchronizer outputs, which fall
-  // as soon as a reset port is asserted, so no ready is high during a reset
-  // even before the registers below have seen it.
+  // as soon as a reset port is asserted. The registers behind these outputs
+  // clear only on later clock edges, so the synchronizers mask them at once,
+  // whatever state they power up in.
   assign s_axi_awready = awready_q && rst_n && core_rst_n;
   assign s_axi_wready = wready_q && rst_n && core_rst_n;
   assign s_axi_arready = arready_q && rst_n && core_rst_n;
+  assign s_axi_bvalid = bvalid_q && rst_n;
+  assign s_axi_rvalid = rvalid_q && rst_n;
 
   assign aw_fire = s_axi_awvalid && s_axi_awready;
   assign w_fire = s_axi_wvalid && s_axi_wready;
@@ -257,8 +262,8 @@ module rke_axi_slave
       state <= IDLE;
       read_first <= 1'b0;
       request <= 1'b0;
-      s_axi_bvalid <= 1'b0;
-      s_axi_rvalid <= 1'b0;
+      bvalid_q <= 1'b0;
+      rvalid_q <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -270,7 +275,7 @@ module rke_axi_slave
               state <= CORE_REQUEST;
             end else begin
               state <= WRITE_RESPONSE;
-              s_axi_bvalid <= 1'b1;
+              bvalid_q <= 1'b1;
             end
           end else if (start_read) begin
             read_first <= 1'b0;
@@ -280,7 +285,7 @@ module rke_axi_slave
               state <= CORE_REQUEST;
             end else begin
               state <= READ_RESPONSE;
-              s_axi_rvalid <= 1'b1;
+              rvalid_q <= 1'b1;
             end
           end
         end
@@ -304,10 +309,10 @@ module rke_axi_slave
             request <= 1'b0;
             if (request_write) begin
               state <= WRITE_RESPONSE;
-              s_axi_bvalid <= 1'b1;
+              bvalid_q <= 1'b1;
             end else begin
               state <= READ_RESPONSE;
-              s_axi_rvalid <= 1'b1;
+              rvalid_q <= 1'b1;
             end
           end else if (core_lost && request_kind == KIND_PARTITION) begin
             state <= CORE_RESET;
@@ -318,23 +323,23 @@ module rke_axi_slave
           if (!core_lost) begin
             if (request_write) begin
               state <= WRITE_RESPONSE;
-              s_axi_bvalid <= 1'b1;
+              bvalid_q <= 1'b1;
             end else begin
               state <= READ_RESPONSE;
-              s_axi_rvalid <= 1'b1;
+              rvalid_q <= 1'b1;
             end
           end
         end
         WRITE_RESPONSE: begin
           if (s_axi_bready) begin
             state <= IDLE;
-            s_axi_bvalid <= 1'b0;
+            bvalid_q <= 1'b0;
           end
         end
         default: begin
           if (s_axi_rready) begin
             state <= IDLE;
-            s_axi_rvalid <= 1'b0;
+            rvalid_q <= 1'b0;
           end
         end
       endcase
