@@ -198,6 +198,15 @@ module rke_axi_master (
   // first edge in reset may still show a response
   int reset_edges = 0;
 
+  // Hold the handshake checks until the next AXI reset. On a netlist whose
+  // slave registers are scan flops, shift mode leaves scan data in them, so
+  // a response may be pending that no request asked for.
+  bit handshake_hold = 0;
+
+  function automatic void hold_until_reset();
+    handshake_hold = 1;
+  endfunction
+
   always @(posedge axi_clk) begin
     reset_edges = axi_rst_n ? 0 : reset_edges + 1;
     if (!axi_rst_n) begin
@@ -206,17 +215,20 @@ module rke_axi_master (
       b_count = 0;
       ar_count = 0;
       r_count = 0;
+      handshake_hold = 0;
       if (reset_edges > 1 && (bvalid || rvalid))
         protocol_error("response valid during AXI reset");
     end else begin
-      if (bvalid_q && !bready_q && (!bvalid || bresp != bresp_q))
-        protocol_error("write response changed before bready");
-      if (rvalid_q && !rready_q && (!rvalid || rdata != rdata_q || rresp != rresp_q))
-        protocol_error("read response changed before rready");
-      if (bvalid && (aw_count <= b_count || w_count <= b_count))
-        protocol_error("write response before its address and data were accepted");
-      if (rvalid && ar_count <= r_count)
-        protocol_error("read response before its address was accepted");
+      if (!handshake_hold) begin
+        if (bvalid_q && !bready_q && (!bvalid || bresp != bresp_q))
+          protocol_error("write response changed before bready");
+        if (rvalid_q && !rready_q && (!rvalid || rdata != rdata_q || rresp != rresp_q))
+          protocol_error("read response changed before rready");
+        if (bvalid && (aw_count <= b_count || w_count <= b_count))
+          protocol_error("write response before its address and data were accepted");
+        if (rvalid && ar_count <= r_count)
+          protocol_error("read response before its address was accepted");
+      end
       if (awvalid && awready)
         aw_count++;
       if (wvalid && wready)

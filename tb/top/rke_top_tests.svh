@@ -708,14 +708,109 @@
         shift_change(n);
   end
 
+  // Scan outputs, with the top's own chains as the last group
+  // The RTL ties scan outputs low and a stitched netlist shifts data out of
+  // them. A bit that moves must change only in the half period after its
+  // phase rises, and a bit that never moves must be low.
+  localparam int SCAN_GROUPS = PORTS + 1;
+
+  // The longest chain of either level holds about 600 scan flops, so the
+  // first pattern shifts 640 periods to fill every chain
+  localparam int SCAN_FLUSH_PERIODS = 640;
+
+  int scan_move_group[$];
+  realtime scan_move_time[$];
+  logic [15:0] scan_seen_high[SCAN_GROUPS];
+  logic [15:0] scan_seen_low[SCAN_GROUPS];
+  int shift_edges = 0;
+  bit scan_moved[SCAN_GROUPS];
+  bit pattern_scan_moved = 0;
+
+  function automatic logic [15:0] scan_value(int group);
+    if (group == PORTS)
+      return {8'b0, top_scan_out};
+    return scan_out[group];
+  endfunction
+
+  function automatic int scan_phase(int group);
+    if (group == PORTS)
+      return 0;
+    return phase_of[group];
+  endfunction
+
+  function automatic string scan_name(int group);
+    if (group == PORTS)
+      return "top_scan_out";
+    return $sformatf("p%0d_scan_out", group);
+  endfunction
+
+  function automatic void scan_change(int group);
+    if (shift_parked)
+      fail($sformatf("%s moved with the shift clocks parked", scan_name(group)));
+    scan_move_group.push_back(group);
+    scan_move_time.push_back($realtime);
+    scan_moved[group] = 1;
+    pattern_scan_moved = 1;
+  endfunction
+
+  for (genvar n = 0; n < PORTS; n++) begin : g_scan_watch
+    always @(scan_out[n])
+      if (shift_watch)
+        scan_change(n);
+  end
+
+  always @(top_scan_out)
+    if (shift_watch)
+      scan_change(PORTS);
+
+  // Record the values seen, and reject X or Z once the chains are full
   always @(posedge test_clk)
     if (shift_watch) begin
-      bit any_scan_out = (top_scan_out !== 0);
-      for (int p = 0; p < PORTS; p++)
-        any_scan_out |= (scan_out[p] !== 0);
-      if (any_scan_out)
-        fail("scan output not low");
+      if (shift_clk_run)
+        shift_edges++;
+      for (int group = 0; group < SCAN_GROUPS; group++) begin
+        logic [15:0] value;
+        value = scan_value(group);
+        if (shift_edges >= 4 * SCAN_FLUSH_PERIODS && $isunknown(value))
+          fail($sformatf("%s is %b after the chains were flushed", scan_name(group), value));
+        for (int bit_index = 0; bit_index < 16; bit_index++) begin
+          if (value[bit_index] === 1'b1)
+            scan_seen_high[group][bit_index] = 1'b1;
+          if (value[bit_index] === 1'b0)
+            scan_seen_low[group][bit_index] = 1'b1;
+        end
+      end
     end
+
+  // Judge each scan output change against its phase, with the first change
+  // of p0's outputs as the rising edge of phase 0
+  function automatic void check_scan_moves();
+    for (int i = 0; i < scan_move_group.size(); i++) begin
+      int group;
+      real offset;
+      group = scan_move_group[i];
+      offset = residue(scan_move_time[i] - shift_first[0] - 2.5 * scan_phase(group));
+      if (offset > 9.999)
+        offset = 0.0;
+      if (shift_changes[0] == 0)
+        fail($sformatf("%s moved, but p0 gave no phase 0 edge to judge it by", scan_name(group)));
+      else if (offset >= 5.0)
+        fail($sformatf("%s changed %0.3f ns after its phase %0d edge, in the half where its chain is not clocked",
+                       scan_name(group), offset, scan_phase(group)));
+    end
+    scan_move_group.delete();
+    scan_move_time.delete();
+  endfunction
+
+  function automatic void check_scan_static();
+    for (int group = 0; group < SCAN_GROUPS; group++) begin
+      logic [15:0] stuck;
+      stuck = scan_seen_high[group] & ~scan_seen_low[group];
+      if (stuck != 0)
+        fail($sformatf("%s bits %h stayed high through shift mode, so they are neither tied low nor shifting",
+                       scan_name(group), stuck));
+    end
+  endfunction
 
   task automatic wait_test_clk(int n);
     repeat (n) @(posedge test_clk);
@@ -737,7 +832,7 @@
   endfunction
 
   task automatic run_shift();
-    int periods = 40;
+    int periods;
 
     start_up();
     install_pairs(8'hff, 0, 1);
@@ -753,15 +848,25 @@
     clk_run = 0;
     wait (clk_stopped);
     wait_test_clk(8);
+    shift_edges = 0;
+    for (int group = 0; group < SCAN_GROUPS; group++) begin
+      scan_seen_high[group] = '0;
+      scan_seen_low[group] = '0;
+      scan_moved[group] = 0;
+    end
+    scan_move_group.delete();
+    scan_move_time.delete();
 
     for (int pattern = 0; pattern < 3; pattern++) begin
       int fewest = 1 << 30;
       int most = 0;
+      periods = (pattern == 0) ? SCAN_FLUSH_PERIODS : 40 + 7 * pattern;
       check_quiet();
       test_mode = 1;
       scan_en = 1;
       for (int p = 0; p < PORTS; p++)
         shift_changes[p] = 0;
+      pattern_scan_moved = 0;
       shift_watch = 1;
       shift_parked = 0;
 
@@ -792,12 +897,24 @@
           most = shift_changes[p];
       end
       note($sformatf("outputs moved %0d to %0d times per partition", fewest, most));
-      if (most - fewest > 1)
+
+      // Compare the edge counts only in a pattern in which no scan output moved. With stitched chains the
+      // spine registers that drive each partition's rst_n, inst_* and reg_* shift scan data, so a
+      // partition drops in and out of reset and its readies skip edges.
+      if (pattern_scan_moved)
+        note("scan outputs moved, so the edge counts are not compared");
+      else if (most - fewest > 1)
         fail("partitions saw different numbers of shift edges");
+      check_scan_moves();
       wait_test_clk(8);
       check_quiet();
       scan_en = 0;
       shift_watch = 0;
+
+      // Hold the AXI handshake checks until the reset that ends the test once the top's chains have
+      // shifted, because the slave's registers then hold scan data and may show a response nobody asked for.
+      if (scan_moved[PORTS])
+        u_axi.hold_until_reset();
 
       // Capture cycles on clk, then stop it low again
       clk_run = 1;
@@ -807,8 +924,8 @@
       top_scan_in = 0;
       for (int p = 0; p < PORTS; p++)
         scan_in[p] = 0;
-      periods += 7;
     end
+    check_scan_static();
 
     note("back to functional mode");
     check_quiet();
@@ -816,8 +933,24 @@
     test_clk_run = 0;
     clk_run = 1;
     wait_clk(4);
-    engine_check = 1;
-    both_resets();
+
+    // Resume the engine, irq and alarm checks with the reset once any chain has shifted, because the
+    // registers behind those outputs hold scan data until the reset clears them. The alarm gets the
+    // same 12 cycles to clear as after any change of the model.
+    if (scan_moved.or()) begin
+      note("chains shifted data, engine checks resume with the reset");
+      fork
+        both_resets();
+        begin
+          wait (core_reset_on);
+          alarm_since = cycle;
+          engine_check = 1;
+        end
+      join
+    end else begin
+      engine_check = 1;
+      both_resets();
+    end
     for (int p = 0; p < PORTS; p++)
       read_part_registers(p);
     install_pairs(8'hff, 0, 2);
