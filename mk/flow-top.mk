@@ -77,7 +77,7 @@ TOP_RTL = $(TOP_FILE_LISTS) $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(TOP_FILE_L
 TOP_SYNTH_INPUTS = $(TOP_RTL) constraints/rke_top.func.sdc flow/top/flow.sdc flow/top/config.mk $(TOP_PART_VIEWS)/rke_part_SS.lib
 TOP_FLOORPLAN_INPUTS = flow/top/floorplan.tcl flow/top/scan_replace.tcl flow/top/macros.tcl flow/top/pins.tcl \
 	flow/top/pdn.tcl $(TOP_PART_VIEWS)/rke_part.lef
-TOP_PLACE_INPUTS = flow/top/ports.tcl flow/top/scan_stitch.tcl flow/top/report.tcl $(TOP_PART_VIEWS)/rke_part_FF.lib
+TOP_PLACE_INPUTS = flow/top/scan_stitch.tcl flow/top/report.tcl $(TOP_PART_VIEWS)/rke_part_FF.lib
 
 # Synthesis
 $(TOP_RESULTS)/1_synth.odb: $(TOP_SYNTH_INPUTS)

@@ -36,6 +36,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PART_FAST_LIB)
 # Two rows of four partitions, the north row mirrored, with the spine
 # between them. Every size below is a multiple of the 0.432 um step that
 # puts the partition pins on the top's M5 tracks and its edges on sites.
+# The edge strips (16 rows each) hold the engine port buffers between the
+# die edge and the partitions' engine pins.
+export TOP_EDGE_STRIP = 4.32
 export TOP_WEST_CHANNEL = 10.368
 export TOP_PARTITION_GAP = 9.936
 export TOP_SPINE_CHANNEL = 9.72
@@ -46,7 +49,7 @@ ifeq ($(PART_SIZE),)
   $(error No partition outline in $(PART_LEF): run make top-part-views first)
 endif
 TOP_WIDTH := $(shell echo $(PART_SIZE) | awk '{printf "%.3f", $(TOP_WEST_CHANNEL) + 4 * $$1 + 3 * $(TOP_PARTITION_GAP)}')
-TOP_HEIGHT := $(shell echo $(PART_SIZE) | awk '{printf "%.3f", 2 * $$2 + 2 * $(TOP_SPINE_CHANNEL) + $(TOP_SPINE_HEIGHT)}')
+TOP_HEIGHT := $(shell echo $(PART_SIZE) | awk '{printf "%.3f", 2 * $$2 + 2 * $(TOP_SPINE_CHANNEL) + $(TOP_SPINE_HEIGHT) + 2 * $(TOP_EDGE_STRIP)}')
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
 export CORE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
 export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/top/floorplan.tcl
@@ -57,15 +60,21 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(TOP_ROOT)/flow/top/pdn.tcl
 
 # Placement and scan chains
+# Timing-driven global placement stops on an STA assertion in its rebuffering
+# (RequiredCmp::requiredsSave) at its second reweighting, near 20% overflow,
+# so the nets are reweighted once only.
 export PLACE_DENSITY = 0.55
-export PRE_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/top/ports.tcl
+export GLOBAL_PLACEMENT_ARGS ?= -timing_driven_net_reweight_overflow 64
 export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/top/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/top/report.tcl
 export TOP_REPORTS = $(WORK_HOME)/reports
 
 # Clock tree
 # Repair waits for POST_CTS_TCL, which reads the SDC again on the built tree.
+# Repair clones no gate, because a clone of a shift phase driver takes its
+# loads away from the phase clock.
 export SKIP_CTS_REPAIR_TIMING = 1
+export SKIP_GATE_CLONING = 1
 export PRE_CTS_TCL = $(TOP_ROOT)/flow/top/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_ROOT)/flow/top/cts_post.tcl
 export TOP_FLOW_SDC = $(TOP_ROOT)/flow/top/flow.sdc
@@ -96,7 +105,3 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
-# Detailed route
-# The engine ports abut their partition pins and get no route, so a hook draws
-# their wires over the shared pins before the flow's routed check.
-export POST_DETAIL_ROUTE_TCL = $(TOP_ROOT)/flow/top/route_post.tcl

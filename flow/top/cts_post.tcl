@@ -27,7 +27,8 @@ report_latencies "after the tree"
 # Balance axi_clk to clk at the install crossing
 # clk reaches the top's registers behind the branch point of the partition
 # clock pins, so its tree is much longer than that of axi_clk. Buffers are
-# chained between the axi_clk port and its root multiplexer. The widest
+# chained between the AXI root multiplexer and its tree, so that they serve
+# the shift phase that both roots select in shift mode as well. The widest
 # crossing is the staged install data (axi_clk) into the broadcaster (clk),
 # 512 bits wide, so the chain is sized on the clock arrivals of those two
 # units rather than on the means. The chain's delay falls faster from the slow
@@ -35,7 +36,7 @@ report_latencies "after the tree"
 # the two corners are off by the same amount in opposite directions. BUFx24
 # is the cell of the tree's own delay chains.
 set delay_cell BUFx24_ASAP7_75t_L
-set root_pin [lindex [get_pins -of_objects [get_nets axi_clk] -filter "direction == input"] 0]
+set root_pin [lindex [get_pins -of_objects [get_nets axi_root_clk] -filter "direction == output"] 0]
 set root_inst [odb::dbBlock_findInst [ord::get_db_block] [get_full_name [get_cells -of_objects $root_pin]]]
 lassign [$root_inst getLocation] root_x root_y
 set location [list [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0}]]
@@ -69,7 +70,7 @@ set added 0
 set batch 1
 while {$gap > $step / 2 && $added < 80} {
   for {set index 0} {$index < $batch} {incr index} {
-    insert_buffer -buffer_cell $delay_cell -net axi_clk -location $location -buffer_name axi_clk_delay_$added
+    insert_buffer -buffer_cell $delay_cell -net axi_root_clk -location $location -buffer_name axi_clk_delay_$added
     incr added
   }
   estimate_parasitics -placement

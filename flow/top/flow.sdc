@@ -14,10 +14,3 @@ unset_case_analysis [get_ports scan_en]
 # the partitions are not timed in the flow. Hold repair on them took over
 # 300 endpoints of buffers at the axi_clk registers alone.
 set_false_path -from [get_ports {test_mode scan_en}]
-
-# Engine inputs
-# Each engine input abuts its partition pin on the die edge and can take no
-# hold buffer, so the flow leaves its hold to the partition views. The placed
-# views carry no clock latency of the partition, so the skew that decides
-# this hold is only known from the routed views. Sign-off times it.
-set_false_path -hold -from [get_ports {p*_ib_desc_valid p*_ib_desc_data* p*_ob_desc_valid p*_ob_desc_data* p*_vd_valid p*_vd_data*}]

@@ -6,9 +6,10 @@ set die [$block getDieArea]
 set die_height [expr {[$die yMax] / double($micron)}]
 
 # Place two rows of four
-# u_part0 to u_part3 sit on the south edge and u_part4 to u_part7 on the
-# north edge, mirrored about the east-west axis so that every partition has
-# its engine pins on the die edge and west stays west.
+# u_part0 to u_part3 sit along the south edge and u_part4 to u_part7 along
+# the north edge, mirrored about the east-west axis so that every partition
+# faces the die edge with its engine pins and west stays west. The edge strip
+# between them holds the port buffers.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "rke_part"} {
     continue
@@ -20,10 +21,10 @@ foreach inst [$block getInsts] {
   set column [expr {$number % 4}]
   set x [expr {$::env(TOP_WEST_CHANNEL) + $column * ($width + $::env(TOP_PARTITION_GAP))}]
   if {$number < 4} {
-    set y 0
+    set y $::env(TOP_EDGE_STRIP)
     set orientation R0
   } else {
-    set y [expr {$die_height - $height}]
+    set y [expr {$die_height - $::env(TOP_EDGE_STRIP) - $height}]
     set orientation MX
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation

@@ -36,9 +36,10 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.1 -pitch $bump_pitch \
 
 # Connect the layers
 # The cut pitches keep the V6 to V8 arrays at the deck's spacing, which
-# pdngen's default arrays break.
+# pdngen's default arrays break. In the rail stacks the V6 cuts stood 34 nm
+# apart against the deck's 45 nm.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 

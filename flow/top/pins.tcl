@@ -5,10 +5,10 @@ set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_height [expr {[$die yMax] / double($micron)}]
 
-# Engine pins beside the partition pins
-# Each pN_ engine port sits on the die edge exactly over the partition pin
-# that it feeds, on the same layer, so the two pins abut and the net has no
-# route of its own.
+# Engine pins facing the partition pins
+# Each pN_ engine port sits on the die edge at the x of the partition pin
+# that it feeds, on the same layer, across the edge strip that holds its
+# buffer.
 set engine_count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "rke_part"} {
@@ -38,11 +38,10 @@ foreach inst [$block getInsts] {
 puts "Engine pins placed: $engine_count"
 
 # West edge order
-# Pins are listed south to north. The partitions' scan pins take the half of
-# the edge beside their row, the farthest partition nearest the spine, so
-# that no scan run is much longer than the run along the spine itself. The
-# AXI pins take the ends of the edge, because the slave sits at the spine's
-# west end, and clocks, resets and modes face the spine.
+# Pins are listed south to north. The AXI pins take the ends of the edge,
+# because the slave sits at the spine's west end, and clocks, resets and
+# modes face the spine. The scan pins of the two west partitions lie beside
+# their rows.
 proc ports_of {pattern} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -57,16 +56,12 @@ set south {}
 foreach group {s_axi_ar* s_axi_r* top_scan_in* top_scan_out*} {
   lappend south {*}[ports_of $group]
 }
-foreach number {0 1 2 3} {
-  lappend south {*}[ports_of p${number}_scan_in*] {*}[ports_of p${number}_scan_out*]
-}
+lappend south {*}[ports_of p0_scan_in*] {*}[ports_of p0_scan_out*]
 
 set middle {rst_n axi_rst_n test_mode scan_en shift_clk_run test_clk clk axi_clk irq alarm}
 
 set north {}
-foreach number {7 6 5 4} {
-  lappend north {*}[ports_of p${number}_scan_in*] {*}[ports_of p${number}_scan_out*]
-}
+lappend north {*}[ports_of p4_scan_in*] {*}[ports_of p4_scan_out*]
 foreach group {s_axi_aw* s_axi_w* s_axi_b*} {
   lappend north {*}[ports_of $group]
 }
@@ -74,7 +69,7 @@ foreach group {s_axi_aw* s_axi_w* s_axi_b*} {
 # Spread each group over its stretch of the edge
 # Pins alternate between M4 and M6 and are snapped to their tracks.
 set partition [[ord::get_db] findMaster rke_part]
-set spine_low [expr {[$partition getHeight] / double($micron) + $::env(TOP_SPINE_CHANNEL)}]
+set spine_low [expr {$::env(TOP_EDGE_STRIP) + [$partition getHeight] / double($micron) + $::env(TOP_SPINE_CHANNEL)}]
 set spine_high [expr {$spine_low + $::env(TOP_SPINE_HEIGHT)}]
 set ::pin_tracks {M4 {0.012 0.048 0.024} M6 {0.016 0.064 0.032}}
 
@@ -97,6 +92,33 @@ proc spread {names low high} {
 spread $south 1.0 $spine_low
 spread $middle $spine_low $spine_high
 spread $north $spine_high [expr {$die_height - 1.0}]
+
+# Scan pins in the channels
+# The scan pins of each partition away from the west edge take the die edge
+# at the mouth of the channel on its west side, so that each scan run is about as long as the
+# channel and the partition's own edge. The pins use M5 tracks.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rke_part"} {
+    continue
+  }
+  regexp {u_part([0-7])$} [$inst getName] -> number
+  if {$number % 4 == 0} {
+    continue
+  }
+  set names [concat [ports_of p${number}_scan_in*] [ports_of p${number}_scan_out*]]
+  set high [expr {[lindex [$inst getLocation] 0] / double($micron) - 0.5}]
+  set low [expr {$high + 1.0 - $::env(TOP_PARTITION_GAP)}]
+  set edge_y [expr {$number < 4 ? 0 : $die_height}]
+  set step [expr {($high - $low) / [llength $names]}]
+  set index 0
+  foreach name $names {
+    set x [expr {$low + ($index + 0.5) * $step}]
+    set x [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
+    place_pin -pin_name $name -layer M5 -location [list $x $edge_y] -pin_size {0.024 0.5} -force_to_die_boundary
+    incr index
+  }
+  puts [format "Scan pins of u_part%d: %d from %.2f to %.2f um" $number [llength $names] $low $high]
+}
 
 # Check that every port is placed
 set unplaced 0

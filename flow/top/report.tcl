@@ -49,17 +49,24 @@ foreach a $boxes {
 }
 set partition_gap [tcl::mathfunc::min {*}$gaps]
 set west_channel [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+set middle [expr {[[$block getDieArea] dy] / 2.0 / $micron}]
+set south_top [tcl::mathfunc::max {*}[lmap box $boxes {expr {[lindex $box 3] < $middle ? [lindex $box 3] : 0}}]]
+set north_bottom [tcl::mathfunc::min {*}[lmap box $boxes {expr {[lindex $box 1] > $middle ? [lindex $box 1] : 1e9}}]]
 set rows {}
 foreach row [$block getRows] {
-  if {[[$row getBBox] xMax] > $west_channel * $micron} {
+  set box [$row getBBox]
+  if {[$box xMax] > $west_channel * $micron && [$box yMin] > $south_top * $micron && [$box yMax] < $north_bottom * $micron} {
     lappend rows $row
   }
 }
 set spine_low [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] yMin}]]
 set spine_high [tcl::mathfunc::max {*}[lmap row $rows {[$row getBBox] yMax}]]
-set south_top [tcl::mathfunc::max {*}[lmap box $boxes {expr {[lindex $box 1] == 0 ? [lindex $box 3] : 0}}]]
-set north_bottom [tcl::mathfunc::min {*}[lmap box $boxes {expr {[lindex $box 1] > 0 ? [lindex $box 1] : 1e9}}]]
 set spine_channel [expr {min($spine_low / double($micron) - $south_top, $north_bottom - $spine_high / double($micron))}]
+
+# Measure the edge strips
+set south_bottom [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+set north_top [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+set edge_strip [expr {min($south_bottom, [[$block getDieArea] dy] / double($micron) - $north_top)}]
 
 # Write the figures
 set out [open $reports/place.figures w]
@@ -74,6 +81,7 @@ puts $out [format "row_utilization_pct %.2f" [expr {100.0 * $cell_area / $row_ar
 puts $out [format "west_channel_um %.3f" $west_channel]
 puts $out [format "partition_channel_um %.3f" $partition_gap]
 puts $out [format "spine_channel_um %.3f" $spine_channel]
+puts $out [format "edge_strip_um %.3f" $edge_strip]
 set slow [sta::find_scene slow]
 puts $out [format "setup_wns_slow_ps %.1f" [sta::time_sta_ui [sta::worst_slack_scene $slow max]]]
 puts $out [format "setup_tns_slow_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]]

@@ -7,10 +7,9 @@ set chain_count 8
 
 # Collect the scan flops by clock domain
 # In shift mode clk and axi_clk are both replaced by phase 0, but through two
-# root multiplexers, so the core flops are clocked later than the AXI flops.
-# Each domain therefore fills whole chains in turn, the larger first, and the
-# one chain that holds both crosses from the core flops to the AXI flops, where
-# that skew adds to the hold margin.
+# root multiplexers and two trees. Each domain therefore fills whole chains in
+# turn, the larger first, so that only one chain crosses from the core flops
+# to the AXI flops.
 set domains {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
