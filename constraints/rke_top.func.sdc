@@ -112,3 +112,19 @@ set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
+
+# Constant context bits
+# The partition drives these bits from tie cells, because they are reserved or
+# never set (the top bit of a 16-entry tracker index, unused drop reasons), so
+# its view gives them no arc. Case analysis marks them as the constants they are.
+set constant_bits {
+  ib_ctx_data[388] ib_ctx_data[395] ib_ctx_data[397] ib_ctx_data[398] ib_ctx_data[399]
+  ob_ctx_data[440] ob_ctx_data[441] ob_ctx_data[442] ob_ctx_data[443] ob_ctx_data[444]
+  ob_ctx_data[445] ob_ctx_data[446] ob_ctx_data[447] ob_ctx_data[456] ob_ctx_data[459]
+  ob_ctx_data[460] ob_ctx_data[461] ob_ctx_data[462] ob_ctx_data[463]
+}
+foreach partition {0 1 2 3 4 5 6 7} {
+  foreach bit $constant_bits {
+    set_case_analysis 0 [get_pins u_part$partition/$bit]
+  }
+}

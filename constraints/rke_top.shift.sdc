@@ -58,15 +58,46 @@ foreach phase {0 1 2 3} {
 }
 set test [at_mean_arrival test_clk]
 
+# Partition register arrival
+# Phases 1 to 3 clock no register of the top, only partition registers, which
+# at_mean_arrival leaves out, so it would count their ports from the ideal
+# edge. Once the clocks are propagated, those ports count from the partition's
+# shift_clk pin instead, later by the mean insertion that the partition's view
+# gives for the loaded corner (its min and max clock tree paths).
+proc partition_arrival {partition phase} {
+  upvar shift shift
+  if {"-reference_pin" in $shift($phase) || ![get_property [get_clocks shift_clk$phase] is_propagated]} {
+    return [list $shift($phase) 0]
+  }
+  set pin [get_pins u_part$partition/shift_clk]
+  set view [file join $::env(RKE_PART_VIEWS) rke_part_$::env(SIGNOFF_CORNER).lib]
+  set stream [open $view]
+  set text [read $stream]
+  close $stream
+  if {![regexp {pin\("shift_clk"\) \{(.*?)\n    \}} $text -> body]} {
+    error "no shift_clk pin in $view"
+  }
+  set values [regexp -all -inline {values\("([0-9.]+)"\)} $body]
+  if {[llength $values] != 8} {
+    error "shift_clk in $view has [expr {[llength $values] / 2}] clock tree values, not 4"
+  }
+  set sum 0.0
+  foreach {match value} $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [list [list -clock shift_clk$phase -reference_pin $pin] [expr {$sum / 4.0}]]
+}
+
 # Partition ports on their phases
 foreach {partition phase} {0 0 1 1 2 2 3 3 4 2 5 3 6 0 7 1} {
+  lassign [partition_arrival $partition $phase] outside insertion
   set inputs [get_ports -filter "direction == input" p${partition}_*]
-  set_input_delay {*}$shift($phase) -max 2000 $inputs
-  set_input_delay {*}$shift($phase) -min 0 $inputs
+  set_input_delay {*}$outside -max [expr {2000 + $insertion}] $inputs
+  set_input_delay {*}$outside -min $insertion $inputs
 
   set outputs [get_ports -filter "direction == output" p${partition}_*]
-  set_output_delay {*}$shift($phase) -max 2000 $outputs
-  set_output_delay {*}$shift($phase) -min 0 $outputs
+  set_output_delay {*}$outside -max [expr {2000 - $insertion}] $outputs
+  set_output_delay {*}$outside -min [expr {-$insertion}] $outputs
 }
 
 # Top ports on phase 0
@@ -88,3 +119,19 @@ set_input_delay {*}$test -min 0 [get_ports shift_clk_run]
 set_input_delay -clock shift_clk0 0 [get_ports {rst_n axi_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
+
+# Constant context bits
+# The partition drives these bits from tie cells, because they are reserved or
+# never set (the top bit of a 16-entry tracker index, unused drop reasons), so
+# its view gives them no arc. Case analysis marks them as the constants they are.
+set constant_bits {
+  ib_ctx_data[388] ib_ctx_data[395] ib_ctx_data[397] ib_ctx_data[398] ib_ctx_data[399]
+  ob_ctx_data[440] ob_ctx_data[441] ob_ctx_data[442] ob_ctx_data[443] ob_ctx_data[444]
+  ob_ctx_data[445] ob_ctx_data[446] ob_ctx_data[447] ob_ctx_data[456] ob_ctx_data[459]
+  ob_ctx_data[460] ob_ctx_data[461] ob_ctx_data[462] ob_ctx_data[463]
+}
+foreach partition {0 1 2 3 4 5 6 7} {
+  foreach bit $constant_bits {
+    set_case_analysis 0 [get_pins u_part$partition/$bit]
+  }
+}

@@ -34,6 +34,7 @@ sdc = ["constraints/rke_top.capture.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rke_top.shift.sdc"]
+vars = { RKE_PART_VIEWS = "$part_views" }
 
 # Hardened partition
 [[macro]]
