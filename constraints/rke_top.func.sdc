@@ -17,15 +17,47 @@ create_clock -name test_clk -period 2500 [get_ports test_clk]
 set_clock_uncertainty -setup 300 [get_clocks test_clk]
 set_clock_uncertainty -hold 8 [get_clocks test_clk]
 
+# Shift phase drivers
+# Each phase is created on the inverter after its generator flop, because a
+# clock on the flop's own output stops the tree builder. The tree builder
+# clones that inverter beside the phase's far loads, so every inverter that
+# the flop drives, directly or through buffers, drives the phase. The flop is
+# found behind the net shift_clk[N].
+proc phase_drivers {phase} {
+  set pin [get_pins -of_objects [get_nets "shift_clk\[$phase\]"] -filter "direction == output"]
+  while {1} {
+    set cell [get_cells -of_objects $pin]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    if {[llength $inputs] != 1 || ![regexp {^(INV|BUF)} [get_property $cell ref_name]]} {
+      break
+    }
+    set pin [get_pins -of_objects [get_nets -of_objects $inputs] -filter "direction == output"]
+  }
+  set drivers {}
+  set nets [list [get_nets -of_objects $pin]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      if {[string match BUF* [get_property $cell ref_name]]} {
+        lappend nets [get_nets -of_objects $output]
+      } elseif {[string match INV* [get_property $cell ref_name]]} {
+        lappend drivers $output
+      }
+    }
+  }
+  if {[llength $drivers] == 0} {
+    error "no inverter drives shift phase $phase"
+  }
+  return $drivers
+}
+
 # Shift phases
-# Each phase is created on the driver of the net shift_clk[N], the gate after
-# its generator flop, because a clock on the flop's own output stops the tree
-# builder.
 foreach phase {0 1 2 3} {
   set first [expr {1 + 2 * $phase}]
   create_generated_clock -name shift_clk$phase -source [get_ports test_clk] \
-    -edges [list $first [expr {$first + 4}] [expr {$first + 8}]] \
-    [get_pins -of_objects [get_nets "shift_clk\[$phase\]"] -filter "direction == output"]
+    -edges [list $first [expr {$first + 4}] [expr {$first + 8}]] [phase_drivers $phase]
   set_clock_uncertainty -setup 300 [get_clocks shift_clk$phase]
   set_clock_uncertainty -hold 8 [get_clocks shift_clk$phase]
 }
@@ -42,7 +74,9 @@ set_case_analysis 0 [get_ports scan_en]
 # not follow case analysis through the root muxes and a partition view keeps
 # its shift_clk arcs, written as it is with the test inputs free.
 foreach phase {0 1 2 3} {
-  set_disable_timing [get_pins -of_objects [get_nets "shift_clk\[$phase\]"] -filter "direction == input"]
+  foreach driver [phase_drivers $phase] {
+    set_disable_timing [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+  }
 }
 
 # Derates

@@ -13,6 +13,14 @@ set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
 estimate_parasitics -placement
 
+# Free the shift phase drivers
+# Repair may now buffer the nets from the generator flops to the clones
+# beside the far partitions. Held, they stopped global route's repair at the
+# inverter (RSZ-3006).
+foreach phase {0 1 2 3} {
+  unset_dont_touch [get_cells -of_objects [phase_drivers $phase]]
+}
+
 # Report the tree latencies
 proc report_latencies {step} {
   foreach corner {slow fast} {
@@ -85,6 +93,63 @@ while {$gap > $step / 2 && $added < 80} {
 }
 puts [format "Added %d delay buffers to axi_clk" $added]
 report_latencies "after balancing"
+
+# Balance the partition clock pins to the spine
+# The tree reaches each partition's clk pin early enough that its registers,
+# one view insertion later, are clocked about 100 ps ahead of the spine's.
+# That costs setup on the spine's writes into the partitions and hold on
+# their reads back. Delay buffers are chained in front of each clk pin until
+# the partition's registers meet the spine's registers, summed over both
+# corners. The insertion is the mean of the view's min and max clock tree
+# paths at the clk pin.
+proc view_insertion {view} {
+  set stream [open $view]
+  set text [read $stream]
+  close $stream
+  if {![regexp {pin\("clk"\) \{(.*?)\n    \}} $text -> body]} {
+    error "no clk pin in $view"
+  }
+  set values [regexp -all -inline {values\("([0-9.]+)"\)} $body]
+  if {[llength $values] != 8} {
+    error "clk in $view has [expr {[llength $values] / 2}] clock tree values, not 4"
+  }
+  set sum 0.0
+  foreach {match value} $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / 4.0}]
+}
+set ::insertion(slow) [view_insertion $::env(PART_SLOW_LIB)]
+set ::insertion(fast) [view_insertion $::env(PART_FAST_LIB)]
+
+proc partition_gap {pin} {
+  set arrivals [::clock_arrival::latencies [::clock_arrival::macros]]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  set total 0.0
+  foreach corner {slow fast} {
+    set spine [unit_latency $arrivals clk slice*u_spine.* $corner]
+    set total [expr {$total + $spine - 1e12 * [dict get $arrival clk $corner] - $::insertion($corner)}]
+  }
+  return $total
+}
+
+foreach partition {0 1 2 3 4 5 6 7} {
+  set pin [get_pins u_part$partition/clk]
+  set iterm [[ord::get_db_block] findITerm u_part$partition/clk]
+  set location [lmap value [$iterm getAvgXY] {expr {$value / 1000.0}}]
+  set location [lrange $location 1 2]
+  set gap [partition_gap $pin]
+  set added 0
+  while {$gap > 20.0 && $added < 12} {
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin -location $location \
+      -buffer_name u_part${partition}_clk_delay_$added
+    incr added
+    estimate_parasitics -placement
+    set gap [partition_gap $pin]
+  }
+  puts [format "u_part%d clk: %d delay buffers, summed gap to the spine %.1f ps" $partition $added $gap]
+}
+report_latencies "after the partition delays"
 
 # Stitch the chains again by clock leaf
 # The domains keep their order from placement, the larger first, so that the

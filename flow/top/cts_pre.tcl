@@ -1,11 +1,10 @@
 # rke_top clock tree preparation
 
-# Keep the shift phase drivers
+# Keep the shift phase drivers for the tree
 # Each phase is a generated clock on the inverter after its generator flop.
-# repair_clock_inverters would clone and remove that inverter, and the tree
-# builder then crashes on the clock's lost pin (signal 11). They stay fixed
-# after the tree too, because repair cloned them, and each clone left the
-# registers on its half of the net without their shift phase.
+# The tree builder clones that inverter beside the phase's far loads, and it
+# crashes on a clock pin that repair removes (signal 11), so the inverters
+# are held until the tree is built. The SDC puts the phase on every clone.
 set phase_drivers [get_cells -of_objects [get_pins -of_objects [get_nets {shift_clk[*]}] -filter "direction == output"]]
 set_dont_touch $phase_drivers
 puts "Shift phase drivers kept for the tree: [llength $phase_drivers]"
