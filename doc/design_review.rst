@@ -153,8 +153,10 @@ Review of the plan
        nets are registered in the spine beside each partition and again at
        the partition pins.
      - Flat timing script of the whole hierarchy (``make flat-timing``):
-       on the routed top it stops at its annotation gate, because the
-       engine ports abut their partition pins and have no top wire.
+       on the top of top-signoff-1 it stops at its annotation gate,
+       because the engine ports abutted their partition pins and had no top
+       wire; the rebuilt top buffers them across an edge strip (not yet
+       routed).
        ``signoff run --early`` of the partition.
 
 The review also raised these points without a full failing case, and the

@@ -821,8 +821,13 @@ to M7.
        ``u_part7``, both west to east. The north row is mirrored about the
        east-west axis, so west stays west in every partition.
    * - Engine pins
-     - On the partition's outer long edge, which is the die edge, in the
-       engine's order given in the interface document, on M5
+     - On the partition's outer long edge, in the engine's order given in
+       the interface document, on M5. The top's ``pN_*`` port sits on the die
+       edge straight across the edge strip from its partition pin.
+   * - Edge strips
+     - 4.32 um (16 rows) between each partition row and its die edge, for the
+       top's engine port buffers. The rows on the die edge itself are left
+       out, because no strap via reaches a rail there.
    * - Top-facing pins
      - On the partition's inner long edge, facing the spine, on M5
    * - Spine
@@ -831,7 +836,11 @@ to M7.
        partition's registers sit beside it.
    * - West channel
      - Between the west die edge and ``u_part0`` and ``u_part4``. The AXI4-Lite,
-       clock, reset and test pins (about 430) spread over the whole west edge.
+       clock, reset and test pins, with the scan pins of ``u_part0`` and
+       ``u_part4``, spread over the whole west edge.
+   * - Scan pins of the other partitions
+     - On the die edge at the mouth of the channel west of each partition,
+       on M5
    * - Channels
      - At most 10 um between neighbouring partitions, and between a
        partition and the spine's placement region
@@ -1031,14 +1040,18 @@ set here.
 
 In shift mode every port of either level, scan ports included, has an input
 and output delay of 2.0 ns against the shift phase that clocks its
-registers, and ``shift_clk_run`` keeps its ``test_clk`` budget. The AXI ports
-are timed against ``shift_clk0`` there. ``test_mode`` and ``scan_en`` are
+registers. At the top, phases 1 to 3 clock only partition registers, so their
+ports count from the partition's ``shift_clk`` pin plus the mean insertion
+that the partition's view gives (its minimum and maximum clock tree paths),
+which is where those registers are clocked. ``shift_clk_run`` keeps its
+``test_clk`` budget, and the AXI ports are timed against ``shift_clk0``. ``test_mode`` and ``scan_en`` are
 constant in each mode by case analysis. ``rst_n`` and ``axi_rst_n`` at the
 top are asynchronous inputs, bounded by a maximum delay of 1.0 ns to their
 synchronizers.
 
-The engine ports keep the same budgets at the top, because a partition's
-outer edge is the die edge. The derivations below use these estimates at the
+The engine ports keep the same budgets at the top, because between a
+partition's outer edge and the die edge there is only the edge strip, where
+each port has its buffer and about 4 um of wire. The derivations below use these estimates at the
 slow corner: 60 ps clock-to-output of a flop, 30 ps of setup, and 75 ps per
 100 um of buffered wire.
 
@@ -1058,8 +1071,9 @@ slow corner: 60 ps clock-to-output of a flop, 30 ps of setup, and 75 ps per
   pin register is at most about 120 um (under 100 ps of wire), so the cycle
   is split nearly evenly. The top side gets 500 ps and the partition keeps
   470 ps, each for a register, a buffer and its part of the wire.
-- The top's scan pins are on the west edge, up to about 750 um from the
-  first flop of a chain in ``u_part3``. In func and capture modes no
+- The top's scan pins lie beside their partitions, so that a scan run
+  covers the channel and the partition's own edge, up to about 300 um to
+  the first flop of a chain. In func and capture modes no
   register captures a scan input, because ``scan_en`` is 0, so these budgets
   only give every port a delay. The tester keeps 200 ps at the top, and the
   partition's scan ports take the 500 ps of its other spine ports. The scan
