@@ -190,13 +190,17 @@ part-eco: part-final
 	    do-6_final.sdc do-6_report && \
 	  violations=$$(grep -o "Number of violations = [0-9]*" $(PART_LOGS)/5_2_route.log | tail -1 | grep -o "[0-9]*$$") && \
 	  echo "eco: detailed routing left $$violations violations" && test "$$violations" -eq 0 && \
-	  $(call PART_OPENROAD,$(CURDIR)/flow/part/eco.tcl,eco_finish, \
-	    RKE_ECO_STEP=finish RKE_ODB=$(PART_ECO_RESULTS)/6_final.odb RKE_SPEF=$(PART_ECO_RESULTS)/6_final.spef) && \
+	  { $(call PART_OPENROAD,$(CURDIR)/flow/part/eco.tcl,eco_finish, \
+	      RKE_ECO_STEP=finish RKE_ODB=$(PART_ECO_RESULTS)/6_final.odb RKE_SPEF=$(PART_ECO_RESULTS)/6_final.spef) || \
+	    { test -f $(PART_ECO_RESULTS)/6_1_fill-failed.odb && \
+	      $(call PART_OPENROAD,$(CURDIR)/flow/part/eco.tcl,eco_reroute, \
+	        RKE_ECO_STEP=reroute RKE_ODB=$(PART_ECO_RESULTS)/6_1_fill-failed.odb \
+	        RKE_SPEF=$(PART_ECO_RESULTS)/6_final.spef); }; } && \
 	  $(PART_ORFS) do-6_report && \
 	  $(PART_ORFS) do-gds && \
 	  $(call part-mode-timing,$(PART_ECO_RESULTS),eco))
-	@grep -E "^rke: (repair|finish|after|cells|lowered|moved|destroyed|detailed|[0-9]+ nets)" \
-	  $(PART_REPORTS)/eco_repair.log $(PART_REPORTS)/eco_finish.log
+	@grep -E "^rke: (repair|finish|after|cells|lowered|moved|destroyed|detailed|wires|[0-9]+ nets)" \
+	  $(PART_REPORTS)/eco_repair.log $(PART_REPORTS)/eco_finish.log $(wildcard $(PART_REPORTS)/eco_reroute.log)
 	$(call part-mode-summary,eco)
 
 # Finished variant that later stages take (PART_VARIANT, set in the Makefile)

@@ -90,6 +90,33 @@ proc rke::route_detail {route_args} {
   return $violations
 }
 
+# Detailed route arguments of the flow, with the given marker report
+proc rke::route_args {report args} {
+  set route_args [list -output_drc $report {*}$args \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
+  foreach {variable flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k \
+      VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer \
+      REPAIR_PDN_VIA_LAYER -repair_pdn_vias} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+      lappend route_args $flag $::env($variable)
+    }
+  }
+  return $route_args
+}
+
+# Fill, connect the supplies and write the filled database of this variant
+# No extraction may run before the database is written, because it drops the
+# router's patches.
+proc rke::write_filled {} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  file delete $::env(RESULTS_DIR)/6_1_fill-failed.odb
+  rke::step "wrote $::env(RESULTS_DIR)/6_1_fill.odb"
+}
+
 # Count the signal nets without wires
 proc rke::unrouted_nets {} {
   set unrouted 0
@@ -109,7 +136,7 @@ proc rke::record_masters {} {
 }
 
 # Legalize the cells that were added or resized since the masters were
-# recorded, and return how many there are
+# recorded, and return them
 # A threshold-voltage swap keeps the cell's layout and pins, so it stays put.
 proc rke::legalize_changed {} {
   set block [ord::get_db_block]
@@ -141,7 +168,19 @@ proc rke::legalize_changed {} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  return [llength $changed]
+  return $changed
+}
+
+# First cell above a clock net that is not a buffer, such as its clock gate
+proc rke::clock_source {net} {
+  while {[set driver [rke::net_driver $net]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
 }
 
 # Take out the fill and let the global router follow the changes
@@ -176,8 +215,8 @@ proc rke::faster_master {master} {
 # nets that it changes with an estimated wire. Every other net keeps its
 # extracted parasitics, and without a source the new nets have no wire at all.
 set step $::env(RKE_ECO_STEP)
-if {$step ni {repair finish}} {
-  rke::fail "RKE_ECO_STEP is repair or finish, not $step"
+if {$step ni {repair finish reroute}} {
+  rke::fail "RKE_ECO_STEP is repair, finish or reroute, not $step"
 }
 foreach input {RKE_ODB RKE_SPEF RKE_FLOW_SDC} {
   if {![file readable $::env($input)]} {
@@ -199,9 +238,54 @@ est::set_parasitics_src placement
 set_dont_use $::env(DONT_USE_CELLS)
 rke::eco_figures "$step, before"
 
+# Route the nets of the finishing step's markers again
+# The finishing step's detailed route left shorts between the rebuffered net
+# and its neighbours (68 markers on one build). A second route of the nets
+# named in its markers, without their wires, cleared them in a session of its
+# own, not in the same one, so this step reads the database that the
+# finishing step kept.
+if {$step eq "reroute"} {
+  set stream [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+  set names {}
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+        lappend names $name
+      }
+    }
+  }
+  close $stream
+  set cleared 0
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      rke::fail "no net $name, named in the finishing step's markers"
+    }
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  rke::step "wires of $cleared nets named in the markers cleared"
+  set violations [rke::route_detail [rke::route_args $::env(REPORTS_DIR)/eco_reroute_drc.rpt]]
+  if {$violations > 0} {
+    rke::fail "$violations routing violations left after the reroute"
+  }
+  set unrouted [rke::unrouted_nets]
+  if {$unrouted > 0} {
+    rke::fail "$unrouted nets have no wires"
+  }
+  rke::write_filled
+  exit
+}
+
 # Finish the variant that the flow routed after the repair step
 # The repair step itself follows below.
 if {$step eq "finish"} {
+  file delete $::env(RESULTS_DIR)/6_1_fill-failed.odb
 
   # Close setup by threshold-voltage swaps on the failing paths
   # A swap keeps the cell's layout, so every wire and its extracted parasitics
@@ -246,23 +330,134 @@ if {$step eq "finish"} {
   repair_design -slew_margin 10 -cap_margin 10
   rke::eco_figures "after slew repair"
 
-  # Route the new and moved cells' nets
-  if {[rke::legalize_changed] > 0} {
-    global_route -end_incremental
-    rke::step "[rke::unrouted_nets] nets to route"
-    set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
-    foreach {variable flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k \
-        VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer \
-        REPAIR_PDN_VIA_LAYER -repair_pdn_vias} {
-      if {[info exists ::env($variable)] && $::env($variable) ne ""} {
-        lappend route_args $flag $::env($variable)
+  # Find the loads within 10% of the slew limit on the extracted wires
+  # repair_design times the nets that it examines on their placement estimate.
+  # A 28-load net of the ECO, routed over 221 um with half of it on M2 and M3,
+  # read 95 ps there against 364 ps extracted, so repair_design left it alone.
+  set slew_target [expr {0.9 * 320.0}]
+  set slow_loads [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $slew_target} {
+      dict lappend slow_loads [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+
+  # Drive each net's slow loads from a buffer at their centre
+  set rewired {}
+  set buffered 0
+  dict for {net_name loads} $slow_loads {
+    set x 0
+    set y 0
+    foreach pin $loads {
+      lassign [rke::centre [[sta::sta_to_db_pin $pin] getInst]] pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set location [list [rke::um [expr {$x / [llength $loads]}]] [rke::um [expr {$y / [llength $loads]}]]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net_name] -load_pins $loads -location $location \
+      -buffer_name slew_buffer_$buffered -net_name slew_net_$buffered
+    rke::step "buffered [llength $loads] loads of $net_name at ($location)"
+    lappend rewired [$block findNet $net_name]
+    incr buffered
+  }
+
+  # Move late port registers onto a leaf near the mean clock arrival
+  # The reset and alarm port registers hang below a branch with 108 fF of wire,
+  # which clocks them 66 to 79 ps after the mean of the port registers at the
+  # slow corner, beyond the port skew limit. Each takes the leaf below the same
+  # clock gate within 20 um whose arrival is nearest the mean of every register
+  # clock pin. The arrivals are those of the later clock at each pin, which
+  # shares the tree below the root mux, so only their differences are used.
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend arrivals $arrival
+    }
+  }
+  set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  rke::step [format "mean clock arrival %.1f ps over %d register clock pins" $mean_arrival [llength $arrivals]]
+  foreach register_name {reset_n$_DFF_P_ u_part_regs.alarm$_SDFF_PN0_} {
+    set register [$block findInst $register_name]
+    if {$register eq "NULL"} {
+      rke::fail "no register $register_name"
+    }
+    set clock_pin [$register findITerm CLK]
+    set old_leaf [$clock_pin getNet]
+    set gate [rke::clock_source $old_leaf]
+    lassign [rke::centre $register] register_x register_y
+    set best_leaf NULL
+    set best_gap 0
+    foreach inst [$block getInsts] {
+      set output [$inst findITerm Y]
+      if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"
+          || [[$output getNet] getSigType] ne "CLOCK"} {
+        continue
+      }
+      lassign [rke::centre $inst] leaf_x leaf_y
+      if {[rke::um [expr {abs($leaf_x - $register_x) + abs($leaf_y - $register_y)}]] > 20} {
+        continue
+      }
+      set leaf_net [$output getNet]
+      set sinks [lmap iterm [$leaf_net getITerms] {
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+        set iterm
+      }]
+      if {[llength $sinks] == 0 || [rke::clock_source $leaf_net] ne $gate} {
+        continue
+      }
+      set gap [expr {abs([get_property [get_pins [$inst getName]/Y] arrival_max_rise] - $mean_arrival)}]
+      if {$best_leaf eq "NULL" || $gap < $best_gap} {
+        set best_leaf $leaf_net
+        set best_gap $gap
       }
     }
+    if {$best_leaf eq "NULL" || $best_gap > 25} {
+      rke::fail "no clock leaf within 20 um of $register_name is clocked within 25 ps of the mean"
+    }
+    set before [get_property [get_pins $register_name/CLK] arrival_max_rise]
+    $clock_pin disconnect
+    $clock_pin connect $best_leaf
+    rke::step [format "moved %s from %s (%.1f ps) to %s, %.1f ps from the mean" $register_name \
+      [$old_leaf getName] $before [$best_leaf getName] $best_gap]
+    lappend rewired $old_leaf $best_leaf
+  }
+  rke::eco_figures "after slew buffers and clock leaf moves"
+
+  # Repair hold on the moved registers' fanout
+  # The registers that they drive stay on the late branch, so their hold
+  # slack falls by as much as the launch moved.
+  repair_timing -hold -hold_margin 5 -setup_margin 5
+  rke::eco_figures "after hold repair"
+
+  # Take the wires off every net whose pins changed or moved
+  set changed [rke::legalize_changed]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend rewired [$iterm getNet]
+      }
+    }
+  }
+  foreach net [lsort -unique $rewired] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  # Route the new and moved cells' nets
+  if {[llength $rewired] > 0} {
+    global_route -end_incremental
+    rke::step "[rke::unrouted_nets] nets to route"
+    set route_args [rke::route_args $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log]
     set violations [rke::route_detail $route_args]
     if {$violations > 0} {
       write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
-      rke::fail "$violations routing violations after the slew repair, database kept as 6_1_fill-failed.odb"
+      rke::fail "$violations routing violations after the slew repair, database kept as 6_1_fill-failed.odb for the reroute step"
     }
   }
   set unrouted [rke::unrouted_nets]
@@ -270,16 +465,7 @@ if {$step eq "finish"} {
     rke::fail "$unrouted nets have no wires"
   }
 
-  # Fill, connect the supplies and write the filled database of this variant
-  # No extraction may run before the database is written, because it drops the
-  # router's patches.
-  filler_placement $::env(FILL_CELLS)
-  check_placement
-  global_connect
-  write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-  file delete $::env(RESULTS_DIR)/6_1_fill-failed.odb
-  rke::step "wrote $::env(RESULTS_DIR)/6_1_fill.odb"
+  rke::write_filled
   exit
 }
 
