@@ -38,3 +38,8 @@ top-signoff-2,rke_top,signoff,-278.1,,-381.4,,,4080.7,,all but RTL bench gatesim
 part-shift-3,rke_part,signoff,,,,,,,,shift-mode power and IR of part-signoff-3's database (signoff/rke_part_shift.toml --only power,ir): 15.56 mW; drop VDD 0.15% and VSS 0.16%; pass
 top-shift-1,rke_top,signoff,,,,,,,,shift-mode power and IR of the top (signoff/rke_top_shift.toml --only power,ir): not run; the workload test=shift fails on the final netlist (scan output not low); see top/top-signoff-1.rst
 flat-3,both,flat,,,,,,,,make flat-timing on build/part3 (eco) and build/top3: every session stopped at its annotation gate (886 drivers per copy with partial parasitics, the abutting engine port nets); no figures; see top/top-signoff-1.rst
+top-place-5,rke_top,place,-38.6,-126.2,,,,4556.6,35003,build/top4 at commit 14fc2c0: engine ports buffered in 4.32 um edge strips (9575 port buffers); timing-driven placement reweights once (its second pass stops on an OpenSTA assertion); die 800.5 x 339.1 um; see top/top-build-5.rst
+top-cts-9,rke_top,cts,-90.0,-13344.3,-51.7,,,,,build/top4: 28 axi_clk delay buffers after the AXI root multiplexer; 1 or 2 delay buffers before each partition clk pin; hold TNS -3836.4 ps with the 10% cap reached (4037 hold buffers); worst setup a spine bit fanned out to four partitions; see top/top-build-5.rst
+top-shift-2,rke_top,signoff,,,,,,,,shift-mode power and IR of the top of top-signoff-1 (build/top3) with the new shift test (signoff/rke_top_shift.toml --only power,ir): 129.48 mW; drop VDD 0.64% and VSS 0.77% against 1.9%; both pass apart from the then stale pending rows
+part-finish-5,rke_part,eco,10.8,0,7.8,0,0,,,finishing step of the timing ECO with the load split of net8013 and the two port registers moved to leaves near the mean, then the reroute step (68 markers to 0), on a copy of part-signoff-3's rerouted database (build/part5); signoff --only electrical clocks slack routing: all pass (slew 0 pins, port skew 21.2 ps SS); see part/part-finish-5.rst
+top-grt-4,rke_top,grt,-69.8,-14095.5,10.0,0,,,41440,build/top4: 0 overflow (M2 14.4% used); repair_design buffered the long spine and phase nets; setup 85 endpoints left (worst u_part3/ob_desc_data[5]); hold met with 1583 more buffers at a 10 ps margin; detailed route started after this row; see top/top-build-5.rst

@@ -12,20 +12,28 @@ counters and the shift-clock generator for staggered-clock scan.
 
 ![Routed partition: five SRAM macros along the edges, logic between them](doc/images/rke_part.png)
 
-The design is **not signed off**. Both levels are routed to GDS and judged
-by whole `signoff` runs. The partition (part-signoff-4, finished by its
-timing ECO) passes 25 checks and meets setup and hold in every mode; slew
-(9 pins) and port skew at one register (66.6 ps) remain. The top
-(top-signoff-1) is routed to zero markers and passes 18 checks, and fails
-11, among them hold, gate simulation from a random start state, DRC in the
-grid's via arrays and parasitics of the abutting engine ports. Every miss
-stands in `signoff/pending` with its figure. Figures name their run; the
-run table is `runs/runs.csv`, and the recorded sign-off figures are in
-`runs/signoff.csv`. They come from the partition built with the flow of
-commit ab12db7 and finished by the ECO script of commit 03af4bd (its repair
-step from an earlier revision, as runs/part/part-signoff-3.rst says), and
-from the top routed at commit 7feb130 and finished at 33ce0d6. The RTL is
-frozen at commit 301dff0.
+The design is **not signed off**. Both levels have been routed to GDS and
+judged by whole `signoff` runs. The partition (part-signoff-4, finished by
+its timing ECO) passes 25 checks and meets setup and hold in every mode. Its
+two misses, slew (9 pins) and port skew at one register (66.6 ps), are fixed
+in the ECO's finishing step since: on the finished copy (part-finish-5,
+build/part5) electrical, clocks, slack and routing all pass, and its whole
+run has not been repeated. The routed top of top-signoff-1 passes 18 checks and fails 11. Its
+misses are addressed in the flow and the constraints since (edge strips
+with port buffers, scan pins beside their partitions, the grid's via pitch,
+the shift phase clocks, the shift-mode port budgets, the AXI reset in the
+RTL), and the top is being built again from synthesis (runs/top/top-build-5.rst).
+That build has reached global route with no overflow, setup at -69.8 ps
+(85 endpoints) and hold met; its detailed route was started after these
+figures, and it has no sign-off run yet. Every miss stands in `signoff/pending` with its figure.
+Figures name their run; the run table is `runs/runs.csv`, and the recorded
+sign-off figures are in `runs/signoff.csv`. The partition's sign-off figures
+come from the flow of commit ab12db7 finished by the ECO script of commit
+03af4bd, and the top's from the top routed at commit 7feb130 and finished at
+33ce0d6. The rebuilt top's figures come from commit 14fc2c0, and those of
+part-finish-5 from the ECO script of commit 8006991. The RTL was
+frozen at commit 301dff0; one change followed, with its reason from a
+sign-off report (the AXI valid outputs in reset, commit da4d694).
 
 ![Routed top: eight partitions in two rows, the top's logic in the spine between them](doc/images/rke_top.png)
 
@@ -36,10 +44,10 @@ frozen at commit 301dff0.
 | Inbound throughput, half ambiguous | at least 298 Mpps | 333.2 (partition), 333.3 (worst top port) | bench run `workload` (part-signoff-3, top-signoff-1) |
 | Outbound throughput | at least 298 Mpps | 500.0 | same |
 | Descriptor to first context, from idle | at most 6 cycles | 5 (gate closed) | bench run `latency` |
-| Partition setup, routed, SS, 5% OCV | slack not negative | +11.0 ps (func and capture); -35.8 ps before the ECO's finishing step | part-signoff-4, part-signoff-3 |
-| Partition hold, routed, every mode | slack not negative | +0.4 ps worst (shift, FF) | part-signoff-4 |
-| Partition clock tree | port registers within 50 ps of the mean | port skew 66.6 ps at SS (`reset_n` register, 2 of 1,433 over) | part-signoff-4 (open) |
-| Partition slew | Liberty's 320 ps | 9 pins over at SS, worst 359.1 ps | part-signoff-4 (open) |
+| Partition setup, routed, SS, 5% OCV | slack not negative | +10.8 ps (func and capture); +11.0 ps before the new finishing step, -35.8 ps before any | part-finish-5, part-signoff-4, part-signoff-3 |
+| Partition hold, routed, every mode | slack not negative | +7.8 ps worst (shift, FF); +0.4 ps before the new finishing step | part-finish-5, part-signoff-4 |
+| Partition clock tree | port registers within 50 ps of the mean | 21.2 ps at SS (66.6 ps before the finishing step's leaf moves) | part-finish-5 (part-signoff-4) |
+| Partition slew | Liberty's 320 ps | 0 pins over (9 at SS, worst 359.1 ps, before the finishing step's load split) | part-finish-5 (part-signoff-4) |
 | Partition routing, DRC, LVS | clean | 0 routing violations; DRC and LVS pass | part-signoff-4 |
 | Partition static IR drop | 0.5% a rail, at full load and in shift | full load: VDD 0.39%, VSS 0.39%; shift: VDD 0.15%, VSS 0.16% | part-signoff-3, `signoff run signoff/rke_part_shift.toml --only power,ir` on the same build |
 | Partition power | as measured | 38.9 mW at full load (25.5 mW the SRAM estimates), 15.6 mW in shift | same |
@@ -50,9 +58,9 @@ frozen at commit 301dff0.
 | Top's own size | 13,000 placed cells (estimate), ceiling 26,000 | 22,604 cells without buffers and ties (sign-off's count); 25,476 placed before the tree | top-signoff-1, runs.csv top-place-4 |
 | Top setup, routed, SS | slack not negative | -242.0 ps, 229 endpoints (scan inputs to the far partitions) | top-signoff-1 (open) |
 | Top hold, routed | slack not negative | -72.7 ps at FF in func (635 endpoints); -375.0 ps in shift | top-signoff-1 (open) |
-| Top static IR drop | 1.9% a rail (the top's share) | VDD 1.71%, VSS 1.97% | top-signoff-1 (open); shift mode not run |
-| Top power | as measured | 322.3 mW at full load | top-signoff-1 |
-| Block outline | about 2.5:1 | 800.5 x 330.5 um, 264,547.9 um2, 2.42:1 | top-signoff-1 |
+| Top static IR drop | 1.9% a rail (the top's share) | full load: VDD 1.71%, VSS 1.97%; shift: VDD 0.64%, VSS 0.77% | top-signoff-1 (open); top-shift-2 (the same layout) |
+| Top power | as measured | 322.3 mW at full load, 129.5 mW in shift | top-signoff-1, top-shift-2 |
+| Block outline | about 2.5:1 | 800.5 x 330.5 um, 264,547.9 um2, 2.42:1; rebuilt with edge strips: 800.5 x 339.1 um, 271,464.2 um2, 2.36:1 | top-signoff-1; top-place-5 |
 | Channels between partitions | at most 10 um | 9.936 um (partitions), 9.72 um (spine) | `make check-channels` |
 | Scan chains | 16 per partition, 8 at the top, within 5% | 16 of 562 to 563 flops; 8 of 582 to 583; 3.74% across the levels | `make check-chains`, `doc/scan_chains.csv` |
 | Scan flush | every chain | 16 partition chains and 8 top chains, on the final netlists | `make check-scan-flush`, `make check-scan-flush-top` |
@@ -74,7 +82,10 @@ Closed:
 - RTL of both levels at full size, frozen at commit 301dff0 (the last
   change put the partition's shift multiplexer ahead of its idle gate, from
   the sign-off run part-signoff-1). A later RTL change needs a reason from a
-  report, a review or a failing test.
+  report, a review or a failing test. The one since masks the AXI valid
+  outputs with the synchronized AXI reset (commit da4d694), because
+  top-signoff-1's gate simulation found them high for up to three `axi_clk`
+  edges of reset from a random start state.
 - Constraints for func, capture and shift at both levels, passing
   `signoff run --early` at both levels in CI.
 - The partition from synthesis to GDS and views (LEF, Liberty at SS, TT and
@@ -83,30 +94,35 @@ Closed:
   and hold clean in its whole `signoff` run (runs/part/part-signoff-3.rst).
 - The top routed with the eight partitions (runs/top/route-4.rst) and
   finished to GDS, with a whole `signoff` run (runs/top/top-signoff-1.rst).
+- The top's shift-mode power and IR on that layout (top-shift-2): the top
+  bench's shift test now lets inserted chains shift, and holds the checks
+  that assume a functional state while the top's own registers carry scan
+  data.
 - The project's own checks (`make checks`) on both final databases, each
   seen to fail on a bad input (`make checks-bad`); flat timing
   (`make flat-timing`, with `make flat-timing-bad`).
 
 Open (each in `signoff/pending` with its figure):
-- Partition: 9 slew misses on nets that the ECO's full reroute lengthened,
-  and port skew at the `reset_n` register (66.6 ps). The ECO's finishing
-  step ran by hand on the database of part-signoff-3 (runs/part/part-signoff-3.rst);
-  its views for the top were written before that step.
-- Top, needing its flow again: hold (repair after the tree capped at 10%,
-  none at global route because fixed shift-phase drivers stop it,
-  RSZ-3006), the scan-input setup budget to the far partitions, the cloned
-  shift-phase loads (slew, capacitance and unclocked `shift_clk` pins), the
-  grid's M6 to M7 via pitch (DRC), its VSS drop (1.97% against 1.9%), and
-  the engine ports, which lie over their partition pins with no wire, so
-  that neither sign-off's parasitics nor flat timing can annotate them.
-- Top gate simulation from a random start state: the AXI valid outputs
-  stay high for up to three `axi_clk` edges of reset; the fix is an RTL
-  change (gate them with the raw reset), then the top's flow again.
-- Top shift-mode power and IR: the top bench expects the scan outputs low
-  in shift mode, which holds only before scan insertion.
+- Partition: the finished copy of part-finish-5 (build/part5) has no whole
+  `signoff` run yet, and `make part-eco` has not run the changed stage
+  whole. Its views for the top are not written; build/top4 uses those of
+  build/part3.
+- Top: rebuilt from synthesis with the fixes of runs/top/top-build-5.rst,
+  which has reached global route (setup -69.8 ps at 85 endpoints, the worst
+  an engine input into `u_part3`; about 5,600 hold buffers, not yet
+  measured against the 8% limit). Until it is routed and signed off, the
+  rows of top-signoff-1 stand: hold and setup, electrical (port buffers,
+  phase clones), clocks (one leaf at 60.7 ps), constrained, parasitics, IR
+  (VSS 1.97%), DRC (grid via pitch), gate simulation and levels.
+- Each partition's unused clock pin (`shift_clk` in func and capture, `clk`
+  in shift) has no clock at the top, which the constrained check counts.
+- Flat timing has no figures until the rebuilt top is routed.
 - The top's flow stages follow file dates (ORFS), not content as the
   partition's do, so a touched script can start the top again from
-  synthesis; the runs above used the flow's `do-` steps one by one.
+  synthesis; the runs here used the flow's `do-` steps where only a later
+  stage had changed.
+- Timing-driven placement of the top reweights its nets once, because its
+  second pass stops on an assertion in OpenSTA's required-time search.
 - `STATUS` bit 3 can never be read as 1 (`doc/design_review.rst`, P3).
 - The clock-slew check has nothing to measure: no SDC sets a clock-path
   slew limit. `signoff` measures the slew at the registers' clock pins.
