@@ -158,6 +158,16 @@ repair_design, which legalizes after each batch of buffers.
      - 
      - 41,440
 
+How it ran
+----------
+
+Synthesis to placement ran under make (``make top-place TOP_BUILD=build/top4
+PART_WORK=build/part3 PART_VARIANT=eco TOP_PART_VIEWS=...``). The tree and
+global route, after the constraints and cts_post.tcl changed, ran as the
+flow's own steps with the same settings, so that the unchanged synthesis and
+placement were not redone by file date (``make -C $FLOW_HOME ... NUM_CORES=4
+do-4_1_cts do-4_cts do-5_1_grt``).
+
 Not run
 -------
 
