@@ -55,9 +55,9 @@ sign-off report (the AXI valid outputs in reset, commit da4d694).
 | Hold buffers | under 8% of cell area | partition 4.92% (4,812 buffers, 350.8 um2); top 5.39% (3,016, 219.9 um2) | `make check-hold-buffers` on the final databases |
 | Partition size | 26,000 placed cells (estimate), ceiling 52,000 | 37,874 at synthesis, 46,001 placed (with taps, tree, repair and ECO) | part-signoff-3 |
 | Partition outline and utilization | 52% | 190.08 x 140.4 um, 26,687.2 um2 die, 53.0% | part-signoff-3, `make check-utilization` |
-| Top's own size | 13,000 placed cells (estimate), ceiling 26,000 | 22,604 cells without buffers and ties (sign-off's count); 25,476 placed before the tree | top-signoff-1, runs.csv top-place-4 |
-| Top setup, routed, SS | slack not negative | -242.0 ps, 229 endpoints (scan inputs to the far partitions) | top-signoff-1 (open) |
-| Top hold, routed | slack not negative | -72.7 ps at FF in func (635 endpoints); -375.0 ps in shift | top-signoff-1 (open) |
+| Top's own size | 13,000 placed cells (estimate), ceiling 26,000 | 22,604 cells without buffers and ties (sign-off's count); 25,476 placed before the tree; 35,003 placed with the engine port buffers | top-signoff-1, runs.csv top-place-4, top-place-5 |
+| Top setup, routed, SS | slack not negative | -242.0 ps, 229 endpoints (scan inputs to the far partitions); rebuilt top at global route, flow estimate: -69.8 ps, 85 endpoints | top-signoff-1 (open); top-grt-4 |
+| Top hold, routed | slack not negative | -72.7 ps at FF in func (635 endpoints); -375.0 ps in shift; rebuilt top at global route, flow estimate: met with a 10 ps margin | top-signoff-1 (open); top-grt-4 |
 | Top static IR drop | 1.9% a rail (the top's share) | full load: VDD 1.71%, VSS 1.97%; shift: VDD 0.64%, VSS 0.77% | top-signoff-1 (open); top-shift-2 (the same layout) |
 | Top power | as measured | 322.3 mW at full load, 129.5 mW in shift | top-signoff-1, top-shift-2 |
 | Block outline | about 2.5:1 | 800.5 x 330.5 um, 264,547.9 um2, 2.42:1; rebuilt with edge strips: 800.5 x 339.1 um, 271,464.2 um2, 2.36:1 | top-signoff-1; top-place-5 |
@@ -68,7 +68,7 @@ sign-off report (the AXI valid outputs in reset, commit da4d694).
 | SLVT share | at most 28% of cells | 5.7% (partition), 5.9% (top) | `make check-slvt` |
 | Coverage | 90% of lines and branches | partition 99.72% / 99.43%, top 99.45% / 98.48% | CI at commit 0edb2ba |
 | Mutants | 26 of 30, 14 of 20 | partition 26 / 18, top 28 / 20 | same |
-| Flat timing of the hierarchy | as the levels | not measured: every session stops at its annotation gate, because the abutting engine port nets have no top parasitics | `make flat-timing` on build/part3 and build/top3 (open) |
+| Flat timing of the hierarchy | as the levels | not measured: every session stops at its annotation gate, because the abutting engine port nets of build/top3 have no top parasitics; the rebuilt top buffers them, not yet routed | `make flat-timing` on build/part3 and build/top3 (open) |
 
 ## State
 
