@@ -175,6 +175,7 @@ Detailed routing of build/top4 was started from this global route
 (``make -C $FLOW_HOME ... do-5_2_route``, four threads, as mk/flow-top.mk
 sets them) after these notes were written; its result, the final stage and
 every sign-off run of the rebuilt top are not recorded here. The hold
-buffers at the top now number about 5,600 (4,037 after the tree and 1,583
-at global route), which the hold-buffer check has not measured; the
-project's limit is 8% of cell area.
+buffers at the top now number 5,620 (4,037 after the tree and 1,583 at
+global route): 409.7 of 5,206.3 um2 of cell area, 7.87% against the
+project's limit of 8% (``make check-hold-buffers-top`` on 5_1_grt.odb), so
+little room is left for the hold repair of the routed database.

@@ -52,7 +52,7 @@ sign-off report (the AXI valid outputs in reset, commit da4d694).
 | Partition static IR drop | 0.5% a rail, at full load and in shift | full load: VDD 0.39%, VSS 0.39%; shift: VDD 0.15%, VSS 0.16% | part-signoff-3, `signoff run signoff/rke_part_shift.toml --only power,ir` on the same build |
 | Partition power | as measured | 38.9 mW at full load (25.5 mW the SRAM estimates), 15.6 mW in shift | same |
 | Idle standard-cell power | at most 15% of full load | 6.4% (0.913 of 14.226 mW) | `make check-idle-power` on part-signoff-3's database |
-| Hold buffers | under 8% of cell area | partition 4.92% (4,812 buffers, 350.8 um2); top 5.39% (3,016, 219.9 um2) | `make check-hold-buffers` on the final databases |
+| Hold buffers | under 8% of cell area | partition 4.92% (4,812 buffers, 350.8 um2); top 5.39% (3,016, 219.9 um2); rebuilt top at global route 7.87% (5,620, 409.7 um2) | `make check-hold-buffers` on the final databases; `make check-hold-buffers-top CHECKS_TOP_ODB=.../5_1_grt.odb` on build/top4 |
 | Partition size | 26,000 placed cells (estimate), ceiling 52,000 | 37,874 at synthesis, 46,001 placed (with taps, tree, repair and ECO) | part-signoff-3 |
 | Partition outline and utilization | 52% | 190.08 x 140.4 um, 26,687.2 um2 die, 53.0% | part-signoff-3, `make check-utilization` |
 | Top's own size | 13,000 placed cells (estimate), ceiling 26,000 | 22,604 cells without buffers and ties (sign-off's count); 25,476 placed before the tree; 35,003 placed with the engine port buffers | top-signoff-1, runs.csv top-place-4, top-place-5 |
@@ -109,8 +109,8 @@ Open (each in `signoff/pending` with its figure):
   build/part3.
 - Top: rebuilt from synthesis with the fixes of runs/top/top-build-5.rst,
   which has reached global route (setup -69.8 ps at 85 endpoints, the worst
-  an engine input into `u_part3`; about 5,600 hold buffers, not yet
-  measured against the 8% limit). Until it is routed and signed off, the
+  an engine input into `u_part3`; 5,620 hold buffers, 7.87% of the cell
+  area against the 8% limit). Until it is routed and signed off, the
   rows of top-signoff-1 stand: hold and setup, electrical (port buffers,
   phase clones), clocks (one leaf at 60.7 ps), constrained, parasitics, IR
   (VSS 1.97%), DRC (grid via pitch), gate simulation and levels.
