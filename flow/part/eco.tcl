@@ -105,9 +105,13 @@ proc rke::route_args {report args} {
 }
 
 # Fill, connect the supplies and write the filled database of this variant
-# No extraction may run before the database is written, because it drops the
-# router's patches.
+# Every signal net must have its wires first. No extraction may run before
+# the database is written, because it drops the router's patches.
 proc rke::write_filled {} {
+  set unrouted [rke::unrouted_nets]
+  if {$unrouted > 0} {
+    rke::fail "$unrouted nets have no wires"
+  }
   filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect
@@ -273,10 +277,6 @@ if {$step eq "reroute"} {
   set violations [rke::route_detail [rke::route_args $::env(REPORTS_DIR)/eco_reroute_drc.rpt]]
   if {$violations > 0} {
     rke::fail "$violations routing violations left after the reroute"
-  }
-  set unrouted [rke::unrouted_nets]
-  if {$unrouted > 0} {
-    rke::fail "$unrouted nets have no wires"
   }
   rke::write_filled
   exit
@@ -460,11 +460,6 @@ if {$step eq "finish"} {
       rke::fail "$violations routing violations after the slew repair, database kept as 6_1_fill-failed.odb for the reroute step"
     }
   }
-  set unrouted [rke::unrouted_nets]
-  if {$unrouted > 0} {
-    rke::fail "$unrouted nets have no wires"
-  }
-
   rke::write_filled
   exit
 }
