@@ -17,41 +17,8 @@ create_clock -name test_clk -period 2500 [get_ports test_clk]
 set_clock_uncertainty -setup 300 [get_clocks test_clk]
 set_clock_uncertainty -hold 8 [get_clocks test_clk]
 
-# Shift phase drivers
-# Each phase is created on the inverter after its generator flop, because a
-# clock on the flop's own output stops the tree builder. The tree builder
-# clones that inverter beside the phase's far loads, so every inverter that
-# the flop drives, directly or through buffers, drives the phase. The flop is
-# found behind the net shift_clk[N].
-proc phase_drivers {phase} {
-  set pin [get_pins -of_objects [get_nets "shift_clk\[$phase\]"] -filter "direction == output"]
-  while {1} {
-    set cell [get_cells -of_objects $pin]
-    set inputs [get_pins -of_objects $cell -filter "direction == input"]
-    if {[llength $inputs] != 1 || ![regexp {^(INV|BUF)} [get_property $cell ref_name]]} {
-      break
-    }
-    set pin [get_pins -of_objects [get_nets -of_objects $inputs] -filter "direction == output"]
-  }
-  set drivers {}
-  set nets [list [get_nets -of_objects $pin]]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach load [get_pins -of_objects $net -filter "direction == input"] {
-      set cell [get_cells -of_objects $load]
-      set output [get_pins -of_objects $cell -filter "direction == output"]
-      if {[string match BUF* [get_property $cell ref_name]]} {
-        lappend nets [get_nets -of_objects $output]
-      } elseif {[string match INV* [get_property $cell ref_name]]} {
-        lappend drivers $output
-      }
-    }
-  }
-  if {[llength $drivers] == 0} {
-    error "no inverter drives shift phase $phase"
-  }
-  return $drivers
-}
+# Shared procedures
+source [file join [file dirname [info script]] rke_top.procs.tcl]
 
 # Shift phases
 foreach phase {0 1 2 3} {
@@ -103,21 +70,7 @@ proc partition_arrival {partition phase} {
   }
   set pin [get_pins u_part$partition/shift_clk]
   set view [file join $::env(RKE_PART_VIEWS) rke_part_$::env(SIGNOFF_CORNER).lib]
-  set stream [open $view]
-  set text [read $stream]
-  close $stream
-  if {![regexp {pin\("shift_clk"\) \{(.*?)\n    \}} $text -> body]} {
-    error "no shift_clk pin in $view"
-  }
-  set values [regexp -all -inline {values\("([0-9.]+)"\)} $body]
-  if {[llength $values] != 8} {
-    error "shift_clk in $view has [expr {[llength $values] / 2}] clock tree values, not 4"
-  }
-  set sum 0.0
-  foreach {match value} $values {
-    set sum [expr {$sum + $value}]
-  }
-  return [list [list -clock shift_clk$phase -reference_pin $pin] [expr {$sum / 4.0}]]
+  return [list [list -clock shift_clk$phase -reference_pin $pin] [view_insertion $view shift_clk]]
 }
 
 # Partition ports on their phases

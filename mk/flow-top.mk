@@ -74,7 +74,7 @@ top-part-views: $(TOP_PART_RESULTS)/6_final.odb $(TOP_PART_RESULTS)/6_final.spef
 # any of its own inputs is newer than its result.
 TOP_FILE_LISTS := rtl/common/files.f rtl/top/files.f
 TOP_RTL = $(TOP_FILE_LISTS) $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(TOP_FILE_LISTS) 2>/dev/null)
-TOP_SYNTH_INPUTS = $(TOP_RTL) constraints/rke_top.func.sdc flow/top/flow.sdc flow/top/config.mk $(TOP_PART_VIEWS)/rke_part_SS.lib
+TOP_SYNTH_INPUTS = $(TOP_RTL) constraints/rke_top.func.sdc constraints/rke_top.procs.tcl flow/top/flow.sdc flow/top/config.mk $(TOP_PART_VIEWS)/rke_part_SS.lib
 TOP_FLOORPLAN_INPUTS = flow/top/floorplan.tcl flow/top/scan_replace.tcl flow/top/macros.tcl flow/top/pins.tcl \
 	flow/top/pdn.tcl $(TOP_PART_VIEWS)/rke_part.lef
 TOP_PLACE_INPUTS = flow/top/scan_stitch.tcl flow/top/report.tcl $(TOP_PART_VIEWS)/rke_part_FF.lib

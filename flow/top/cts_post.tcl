@@ -100,27 +100,10 @@ report_latencies "after balancing"
 # That costs setup on the spine's writes into the partitions and hold on
 # their reads back. Delay buffers are chained in front of each clk pin until
 # the partition's registers meet the spine's registers, summed over both
-# corners. The insertion is the mean of the view's min and max clock tree
-# paths at the clk pin.
-proc view_insertion {view} {
-  set stream [open $view]
-  set text [read $stream]
-  close $stream
-  if {![regexp {pin\("clk"\) \{(.*?)\n    \}} $text -> body]} {
-    error "no clk pin in $view"
-  }
-  set values [regexp -all -inline {values\("([0-9.]+)"\)} $body]
-  if {[llength $values] != 8} {
-    error "clk in $view has [expr {[llength $values] / 2}] clock tree values, not 4"
-  }
-  set sum 0.0
-  foreach {match value} $values {
-    set sum [expr {$sum + $value}]
-  }
-  return [expr {$sum / 4.0}]
-}
-set ::insertion(slow) [view_insertion $::env(PART_SLOW_LIB)]
-set ::insertion(fast) [view_insertion $::env(PART_FAST_LIB)]
+# corners. The insertion is the view's mean clock tree path at the clk pin
+# (view_insertion, from the top's constraint procedures).
+set ::insertion(slow) [view_insertion $::env(PART_SLOW_LIB) clk]
+set ::insertion(fast) [view_insertion $::env(PART_FAST_LIB) clk]
 
 proc partition_gap {pin} {
   set arrivals [::clock_arrival::latencies [::clock_arrival::macros]]
