@@ -146,6 +146,21 @@ The top bench must let the inserted chains' outputs move with the shift
 clock, as the partition's bench does. Until then the top's shift-mode power
 and IR stay open.
 
+Once the top bench's shift test let the inserted chains shift (commit
+be31b08), run top-shift-2 took the same command on the same layout:
+
+.. code-block:: text
+
+   power total pass 129.5 mW on the run test=shift, mode shift, corner TT
+   ir drop/VDD pass 0.64386 % (at most 1.9), 4.51 mV at u_part0 (105.408, 69.477)
+   ir drop/VSS pass 0.771 % (at most 1.9), 5.4 mV at u_part7 (705.456, 261.387)
+
+Its only fails were the two pending rows of the shift runs, which no longer
+had a miss under them and are removed. The power is over the whole shift
+test, about 3.5 us of functional activity included; a window of the shift
+patterns alone (673 to 8,227 ns, set by hand in a scratch configuration)
+gave 127.3 mW.
+
 Flat timing
 -----------
 

@@ -35,7 +35,7 @@ part-finish-5 from the ECO script of commit 8006991. The RTL was
 frozen at commit 301dff0; one change followed, with its reason from a
 sign-off report (the AXI valid outputs in reset, commit da4d694).
 
-![Routed top: eight partitions in two rows, the top's logic in the spine between them](doc/images/rke_top.png)
+![Routed top of top-signoff-1: eight partitions in two rows, the top's logic in the spine between them](doc/images/rke_top.png)
 
 ## Targets and measured figures
 
