@@ -36,14 +36,14 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # Stopped shift phases
-# The generator is parked in this mode. Each phase net is cut at its loads
-# (the root muxes and the partitions' shift_clk pins), because check_setup does
-# not follow case analysis through the root muxes and a partition view keeps
-# its shift_clk arcs, written as it is with the test inputs free.
+# The generator is parked in this mode. Each phase is cut at the end of its
+# buffers (the root muxes and the partitions' shift_clk pins), because
+# check_setup does not follow case analysis through the root muxes and a
+# partition view keeps its shift_clk arcs, written as it is with the test
+# inputs free. Cut there, the phase still reaches every shift_clk pin, so that
+# none reads as an unclocked register pin, while its arcs are disabled.
 foreach phase {0 1 2 3} {
-  foreach driver [phase_drivers $phase] {
-    set_disable_timing [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
-  }
+  set_disable_timing [clock_leaf_loads [get_nets -of_objects [phase_drivers $phase]]]
 }
 
 # Derates

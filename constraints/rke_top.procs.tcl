@@ -56,3 +56,29 @@ proc view_insertion {view pin} {
   }
   return [expr {$sum / 4.0}]
 }
+
+# Loads at the end of a clock's buffers
+# The loads of the named nets, followed through buffers and inverters
+# (the clock tree's, once it is built), as far as the first other cell or
+# partition pin. A stopped clock is cut there rather than at its first
+# buffer, so that check_setup still sees it reach the partitions' clock pins,
+# whose arcs the cut disables.
+proc clock_leaf_loads {roots} {
+  set leaves {}
+  set nets $roots
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {[regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } else {
+        lappend leaves $load
+      }
+    }
+  }
+  if {[llength $leaves] == 0} {
+    error "no load at the end of the buffers of [join [lmap net $roots {get_full_name $net}]]"
+  }
+  return $leaves
+}

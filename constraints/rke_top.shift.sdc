@@ -36,11 +36,13 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # Stopped core and AXI clocks
-# The tester holds clk and axi_clk low in this mode. Each port net is cut at
-# its loads (the root muxes and the partitions' clk pins), because check_setup
-# does not follow case analysis through the root muxes and a partition view
-# keeps its clk arcs, written as it is with the test inputs free.
-set_disable_timing [get_pins -of_objects [get_nets {clk axi_clk}] -filter "direction == input"]
+# The tester holds clk and axi_clk low in this mode. Each is cut at the end of
+# its buffers (the root muxes and the partitions' clk pins), because
+# check_setup does not follow case analysis through the root muxes and a
+# partition view keeps its clk arcs, written as it is with the test inputs
+# free. Cut there, clk still reaches every partition clk pin, so that none
+# reads as an unclocked register pin, while its arcs are disabled.
+set_disable_timing [clock_leaf_loads [get_nets {clk axi_clk}]]
 
 # Derates
 set_timing_derate -early 0.95
