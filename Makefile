@@ -22,4 +22,8 @@ TOP_BUILD ?= $(CURDIR)/build/top
 # flow left it
 PART_VARIANT ?= eco
 
+# Finished variant of the top: eco after its threshold-voltage ECO, or base
+# as the flow left it
+TOP_VARIANT ?= eco
+
 include $(sort $(wildcard mk/*.mk))

@@ -15,7 +15,7 @@ CHECKS_BAD := $(CHECKS_DIR)/bad
 # placed ones while the flow is still short of routing.
 CHECKS_STAGE ?= 6_final
 CHECKS_PART_BASE = $(PART_WORK)/results/asap7/rke_part/$(PART_VARIANT)
-CHECKS_TOP_BASE = $(TOP_BUILD)/results/asap7/rke_top/base
+CHECKS_TOP_BASE = $(TOP_BUILD)/results/asap7/rke_top/$(if $(filter 6_final,$(CHECKS_STAGE)),$(TOP_VARIANT),base)
 CHECKS_PART_ODB ?= $(CHECKS_PART_BASE)/$(CHECKS_STAGE).odb
 CHECKS_TOP_ODB ?= $(CHECKS_TOP_BASE)/$(CHECKS_STAGE).odb
 CHECKS_PART_SPEF ?= $(CHECKS_PART_BASE)/6_final.spef

@@ -1,6 +1,10 @@
 # Top flow targets
 
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/rke_top/base
+ifeq ($(filter base eco,$(TOP_VARIANT)),)
+$(error TOP_VARIANT is base or eco, not $(TOP_VARIANT))
+endif
+TOP_FINISHED := $(TOP_BUILD)/results/asap7/rke_top/$(TOP_VARIANT)
 TOP_PART_RESULTS := $(PART_FINISHED)
 
 # Partition views
@@ -19,7 +23,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
 .PHONY: top-part-views top-part-views-placed top-synth top-floorplan top-place top-early
-.PHONY: top-cts top-grt top-route top-final top-image
+.PHONY: top-cts top-grt top-route top-final top-eco top-image
 
 # Views of the placed partition
 # The database is copied first, because the partition's flow may rewrite it
@@ -122,6 +126,26 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb flow/top/final.tcl
 	$(TOP_ORFS) clean_finish
 	$(TOP_ORFS) finish
 
+# Timing ECO on the finished top, written as variant eco
+# flow/top/eco.tcl swaps threshold voltages on the routed top's failing setup
+# paths and writes the filled database of the variant; the flow's own steps
+# then write its final report, netlist, parasitics and GDS.
+TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/rke_top/eco
+TOP_ECO_REPORTS := $(TOP_BUILD)/reports/asap7/rke_top/eco
+TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
+
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/top/eco.tcl flow/lib/timing_eco.tcl flow/lib/report.tcl
+	@echo "Timing ECO of rke_top"
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS)
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_ECO_ORFS) vars >/dev/null
+	( source $(TOP_BUILD)/objects/asap7/rke_top/eco/vars.sh && export RKE_FLOW=$(CURDIR)/flow \
+	    RKE_ODB=$(TOP_RESULTS)/6_final.odb RKE_SPEF=$(TOP_RESULTS)/6_final.spef && \
+	  openroad -exit -no_init -no_splash -threads 4 flow/top/eco.tcl ) 2>&1 | tee $(TOP_ECO_REPORTS)/eco.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	$(TOP_ECO_ORFS) do-6_report
+	$(TOP_ECO_ORFS) do-gds
+
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
@@ -129,6 +153,7 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.odb
+top-eco: $(TOP_ECO_RESULTS)/6_final.odb
 
 # Early sign-off on the placed database
 top-early: $(TOP_RESULTS)/3_place.odb
@@ -140,7 +165,7 @@ top-early: $(TOP_RESULTS)/3_place.odb
 # because the partitions have no layout in the top's GDS until their routed
 # views are used. The database is not rebuilt here, so that a picture can be
 # drawn from any stage (TOP_IMAGE_ODB).
-TOP_IMAGE_ODB ?= $(TOP_RESULTS)/6_final.odb
+TOP_IMAGE_ODB ?= $(TOP_FINISHED)/6_final.odb
 TOP_IMAGE := doc/images/rke_top.png
 TOP_KLAYOUT := $(FLOW_HOME)/platforms/asap7/KLayout
 

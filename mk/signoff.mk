@@ -7,7 +7,7 @@
 SIGNOFF_OUT := build/signoff-only
 SIGNOFF_JOBS ?= 8
 SIGNOFF_PART_VARS = -D part_work=$(PART_WORK) -D part_variant=$(PART_VARIANT)
-SIGNOFF_VARS = $(SIGNOFF_PART_VARS) -D part_views=$(PART_VIEWS) -D top_work=$(TOP_BUILD)
+SIGNOFF_VARS = $(SIGNOFF_PART_VARS) -D part_views=$(PART_VIEWS) -D top_work=$(TOP_BUILD) -D top_variant=$(TOP_VARIANT)
 
 # Bump feed points for the top's IR runs, from its power grid
 bumps: signoff/rke_top.bumps.toml
@@ -24,7 +24,7 @@ signoff-part: part-views part-image
 
 # Top on the routed partition's views
 signoff-top: signoff-part
-	$(MAKE) --no-print-directory top-final top-image TOP_PART_VIEWS=$(TOP_ROUTED_VIEWS)
+	$(MAKE) --no-print-directory top-$(if $(filter eco,$(TOP_VARIANT)),eco,final) top-image TOP_PART_VIEWS=$(TOP_ROUTED_VIEWS)
 	$(MAKE) --no-print-directory bumps TOP_PART_VIEWS=$(TOP_ROUTED_VIEWS)
 	signoff run signoff/rke_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_VARS)
 	signoff run signoff/rke_top_shift.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_VARS) --only power,ir \

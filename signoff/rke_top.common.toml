@@ -10,17 +10,19 @@ related_clocks = [["clk", "axi_clk"]]
 
 
 # Build folders, the partition's finished variant (base, or eco after its
-# timing ECO) and its views, which a run can point elsewhere with -D
+# timing ECO) and its views, and the top's finished variant (base, or eco
+# after its threshold-voltage ECO), which a run can point elsewhere with -D
 [vars]
 part_work = "build/part"
 part_variant = "eco"
 part_views = "build/part/results/asap7/rke_part/eco/views"
 top_work = "build/top"
+top_variant = "eco"
 
 [files]
 synth = "$top_work/results/asap7/rke_top/base/1_2_yosys.v"
-odb = "$top_work/results/asap7/rke_top/base/6_final.odb"
-gds = "$top_work/results/asap7/rke_top/base/6_final.gds"
+odb = "$top_work/results/asap7/rke_top/$top_variant/6_final.odb"
+gds = "$top_work/results/asap7/rke_top/$top_variant/6_final.gds"
 
 # Modes
 [[mode]]

@@ -1,23 +1,7 @@
 # rke_part timing ECO
 
 source $::env(RKE_FLOW)/lib/report.tcl
-
-# Report slack and electrical violations at both corners
-proc rke::eco_figures {label} {
-  set figures [dict create]
-  foreach corner {slow fast} {
-    dict set figures setup_$corner [worst_slack -max -corner $corner]
-    dict set figures hold_$corner [worst_slack -min -corner $corner]
-  }
-  dict set figures tns [total_negative_slack -max -corner slow]
-  dict set figures slew [sta::max_slew_violation_count]
-  dict set figures capacitance [sta::max_capacitance_violation_count]
-  rke::step [format "%s: setup %.1f ps (tns %.1f ps) at slow, %.1f ps at fast; hold %.1f ps at slow, %.1f ps at fast;\
-    %d slew and %d capacitance violations" $label \
-    [dict get $figures setup_slow] [dict get $figures tns] [dict get $figures setup_fast] \
-    [dict get $figures hold_slow] [dict get $figures hold_fast] \
-    [dict get $figures slew] [dict get $figures capacitance]]
-}
+source $::env(RKE_FLOW)/lib/timing_eco.tcl
 
 # Whether a box overlaps a rectangle
 proc rke::overlaps {box x0 y0 x1 y1} {
@@ -197,23 +181,6 @@ proc rke::start_changes {} {
   global_route -start_incremental
 }
 
-# Next faster threshold voltage of a master, or nothing
-proc rke::faster_master {master} {
-  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base vt]} {
-    return ""
-  }
-  foreach pattern $::env(DONT_USE_CELLS) {
-    if {[string match $pattern $master]} {
-      return ""
-    }
-  }
-  set faster $base[dict get {R L L SL} $vt]
-  if {[[ord::get_db] findMaster $faster] eq "NULL"} {
-    return ""
-  }
-  return $faster
-}
-
 # Open a routed database of the partition with its extracted parasitics
 # Placement is set as the source of estimates, so that the resizer times the
 # nets that it changes with an estimated wire. Every other net keeps its
@@ -292,34 +259,7 @@ if {$step eq "finish"} {
   # stay and the slack seen here is the routed slack. The cells are swapped
   # directly and before the global router follows changes, because swaps by
   # the resizer under incremental routing took the wires of 603 nets away.
-  set setup_margin 10
-  set swaps 0
-  for {set pass 1} {$pass <= 10} {incr pass} {
-    set paths [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
-      -group_path_count 2000 -endpoint_path_count 1]
-    set cells [dict create]
-    foreach path $paths {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
-          set cell [get_cells -of_objects $pin]
-          dict set cells [get_full_name $cell] $cell
-        }
-      }
-    }
-    set swapped 0
-    dict for {name cell} $cells {
-      set faster [rke::faster_master [get_property $cell ref_name]]
-      if {$faster ne ""} {
-        replace_cell $cell $faster
-        incr swapped
-      }
-    }
-    incr swaps $swapped
-    if {$swapped == 0} {
-      break
-    }
-  }
+  set swaps [rke::swap_failing_paths 10 10]
   rke::eco_figures "after $swaps threshold-voltage swaps"
 
   # Repair slew on the routed wires
