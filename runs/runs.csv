@@ -43,3 +43,4 @@ top-cts-9,rke_top,cts,-90.0,-13344.3,-51.7,,,,,build/top4: 28 axi_clk delay buff
 top-shift-2,rke_top,signoff,,,,,,,,shift-mode power and IR of the top of top-signoff-1 (build/top3) with the new shift test (signoff/rke_top_shift.toml --only power,ir): 129.48 mW; drop VDD 0.64% and VSS 0.77% against 1.9%; both pass apart from the then stale pending rows
 part-finish-5,rke_part,eco,10.8,0,7.8,0,0,,,finishing step of the timing ECO with the load split of net8013 and the two port registers moved to leaves near the mean, then the reroute step (68 markers to 0), on a copy of part-signoff-3's rerouted database (build/part5); signoff --only electrical clocks slack routing: all pass (slew 0 pins, port skew 21.2 ps SS); see part/part-finish-5.rst
 top-grt-4,rke_top,grt,-69.8,-14095.5,10.0,0,,,41440,build/top4: 0 overflow (M2 14.4% used); repair_design buffered the long spine and phase nets; setup 85 endpoints left (worst u_part3/ob_desc_data[5]); hold met with 1583 more buffers at a 10 ps margin; detailed route started after this row; see top/top-build-5.rst
+part-signoff-5,rke_part,signoff,10.8,0,7.8,0,0,7124.2,,whole signoff run on build/part5 (the finished copy of part-finish-5): SIGNOFF PASS, 28 checks; shift-mode power 15.57 mW and IR VDD 0.15% VSS 0.16%; 6 mutants survive (26 of 30 and 18 of 20 caught); see part/part-signoff-5.rst

@@ -13,25 +13,23 @@ counters and the shift-clock generator for staggered-clock scan.
 ![Routed partition: five SRAM macros along the edges, logic between them](doc/images/rke_part.png)
 
 The design is **not signed off**. Both levels have been routed to GDS and
-judged by whole `signoff` runs. The partition (part-signoff-4, finished by
-its timing ECO) passes 25 checks and meets setup and hold in every mode. Its
-two misses, slew (9 pins) and port skew at one register (66.6 ps), are fixed
-in the ECO's finishing step since: on the finished copy (part-finish-5,
-build/part5) electrical, clocks, slack and routing all pass, and its whole
-run has not been repeated. The routed top of top-signoff-1 passes 18 checks and fails 11. Its
+judged by whole `signoff` runs. The partition is signed off: its finished
+copy (build/part5) gives SIGNOFF PASS in part-signoff-5, with setup +10.8 ps
+and hold +7.8 ps in every mode, and its shift-mode power and IR pass too.
+The routed top of top-signoff-1 passes 18 checks and fails 11. Its
 misses are addressed in the flow and the constraints since (edge strips
 with port buffers, scan pins beside their partitions, the grid's via pitch,
 the shift phase clocks, the shift-mode port budgets, the AXI reset in the
 RTL), and the top is being built again from synthesis (runs/top/top-build-5.rst).
 That build has reached global route with no overflow, setup at -69.8 ps
-(85 endpoints) and hold met; its detailed route was started after these
-figures, and it has no sign-off run yet. Every miss stands in `signoff/pending` with its figure.
+(85 endpoints) and hold met; it is in detailed route, and it has no
+sign-off run yet. Every miss stands in `signoff/pending` with its figure.
 Figures name their run; the run table is `runs/runs.csv`, and the recorded
 sign-off figures are in `runs/signoff.csv`. The partition's sign-off figures
 come from the flow of commit ab12db7 finished by the ECO script of commit
 03af4bd, and the top's from the top routed at commit 7feb130 and finished at
 33ce0d6. The rebuilt top's figures come from commit 14fc2c0, and those of
-part-finish-5 from the ECO script of commit 8006991. The RTL was
+part-finish-5 and part-signoff-5 from the ECO script of commit 8006991. The RTL was
 frozen at commit 301dff0; one change followed, with its reason from a
 sign-off report (the AXI valid outputs in reset, commit da4d694).
 
@@ -44,12 +42,12 @@ sign-off report (the AXI valid outputs in reset, commit da4d694).
 | Inbound throughput, half ambiguous | at least 298 Mpps | 333.2 (partition), 333.3 (worst top port) | bench run `workload` (part-signoff-3, top-signoff-1) |
 | Outbound throughput | at least 298 Mpps | 500.0 | same |
 | Descriptor to first context, from idle | at most 6 cycles | 5 (gate closed) | bench run `latency` |
-| Partition setup, routed, SS, 5% OCV | slack not negative | +10.8 ps (func and capture); +11.0 ps before the new finishing step, -35.8 ps before any | part-finish-5, part-signoff-4, part-signoff-3 |
-| Partition hold, routed, every mode | slack not negative | +7.8 ps worst (shift, FF); +0.4 ps before the new finishing step | part-finish-5, part-signoff-4 |
-| Partition clock tree | port registers within 50 ps of the mean | 21.2 ps at SS (66.6 ps before the finishing step's leaf moves) | part-finish-5 (part-signoff-4) |
-| Partition slew | Liberty's 320 ps | 0 pins over (9 at SS, worst 359.1 ps, before the finishing step's load split) | part-finish-5 (part-signoff-4) |
-| Partition routing, DRC, LVS | clean | 0 routing violations; DRC and LVS pass | part-signoff-4 |
-| Partition static IR drop | 0.5% a rail, at full load and in shift | full load: VDD 0.39%, VSS 0.39%; shift: VDD 0.15%, VSS 0.16% | part-signoff-3, `signoff run signoff/rke_part_shift.toml --only power,ir` on the same build |
+| Partition setup, routed, SS, 5% OCV | slack not negative | +10.8 ps (func and capture); +11.0 ps before the new finishing step, -35.8 ps before any | part-signoff-5, part-signoff-4, part-signoff-3 |
+| Partition hold, routed, every mode | slack not negative | +7.8 ps worst (shift, FF); +0.4 ps before the new finishing step | part-signoff-5, part-signoff-4 |
+| Partition clock tree | port registers within 50 ps of the mean | 21.2 ps at SS (66.6 ps before the finishing step's leaf moves) | part-signoff-5 (part-signoff-4) |
+| Partition slew | Liberty's 320 ps | 0 pins over (9 at SS, worst 359.1 ps, before the finishing step's load split) | part-signoff-5 (part-signoff-4) |
+| Partition routing, DRC, LVS | clean | 0 routing violations; DRC and LVS pass | part-signoff-5 |
+| Partition static IR drop | 0.5% a rail, at full load and in shift | full load: VDD 0.39%, VSS 0.39%; shift: VDD 0.15%, VSS 0.16% | part-signoff-5, `signoff run signoff/rke_part_shift.toml --only power,ir` on the same build |
 | Partition power | as measured | 38.9 mW at full load (25.5 mW the SRAM estimates), 15.6 mW in shift | same |
 | Idle standard-cell power | at most 15% of full load | 6.4% (0.913 of 14.226 mW) | `make check-idle-power` on part-signoff-3's database |
 | Hold buffers | under 8% of cell area | partition 4.92% (4,812 buffers, 350.8 um2); top 5.39% (3,016, 219.9 um2); rebuilt top at global route 7.87% (5,620, 409.7 um2) | `make check-hold-buffers` on the final databases; `make check-hold-buffers-top CHECKS_TOP_ODB=.../5_1_grt.odb` on build/top4 |
@@ -103,10 +101,10 @@ Closed:
   (`make flat-timing`, with `make flat-timing-bad`).
 
 Open (each in `signoff/pending` with its figure):
-- Partition: the finished copy of part-finish-5 (build/part5) has no whole
-  `signoff` run yet, and `make part-eco` has not run the changed stage
-  whole. Its views for the top are not written; build/top4 uses those of
-  build/part3.
+- Partition: part-signoff-5 judged a copy of build/part3 finished by the
+  committed ECO steps, not a build by `make part-eco` from synthesis, and
+  six of its mutants survive. build/top4 was placed and routed on the views
+  of build/part3, which have the same LEF as build/part5's.
 - Top: rebuilt from synthesis with the fixes of runs/top/top-build-5.rst,
   which has reached global route (setup -69.8 ps at 85 endpoints, the worst
   an engine input into `u_part3`; 5,620 hold buffers, 7.87% of the cell
@@ -115,7 +113,10 @@ Open (each in `signoff/pending` with its figure):
   phase clones), clocks (one leaf at 60.7 ps), constrained, parasitics, IR
   (VSS 1.97%), DRC (grid via pitch), gate simulation and levels.
 - Each partition's unused clock pin (`shift_clk` in func and capture, `clk`
-  in shift) has no clock at the top, which the constrained check counts.
+  in shift) had no clock at the top, which the constrained check counts. The
+  SDCs now cut the stopped clocks at the end of their buffers (commit
+  37bafaa), so that `check_setup` on build/top4 finds no unclocked pin; no
+  sign-off run has judged it yet.
 - Flat timing has no figures until the rebuilt top is routed.
 - The top's flow stages follow file dates (ORFS), not content as the
   partition's do, so a touched script can start the top again from
