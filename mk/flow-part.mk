@@ -39,25 +39,10 @@ PART_FINAL_INPUTS = flow/part/layout.mk constraints/rke_part.func.sdc constraint
 PART_VIEWS_INPUTS = flow/part/views.tcl constraints/rke_part.flow.sdc
 PART_VIEWS := $(PART_WORK)/views
 
-# Run a stage unless the hash of its inputs, settings and previous stage is unchanged
+# Run a partition stage unless its inputs, settings and previous stage are unchanged
 # $(1) stage, $(2) inputs, $(3) previous stage, $(4) commands
 define part-stage
-	@mkdir -p $(PART_KEYS) $(PART_LOGS)
-	@key=$$( { cat $(PART_KEYS)/$(3) 2>/dev/null; cat $(2); echo "$(PART_SETTINGS)"; } | sha256sum | cut -c1-16 ); \
-	if [ "$$(cat $(PART_KEYS)/$(1) 2>/dev/null)" = "$$key" ]; then \
-	  echo "$(1): inputs unchanged ($$key), skipped"; \
-	else \
-	  rm -f $(PART_KEYS)/$(1); \
-	  echo "$(1): running ($$key), log in $(PART_LOGS)/$(1).log"; \
-	  start=$$(date +%s); \
-	  if ! ( $(4) ) > $(PART_LOGS)/$(1).log 2>&1; then \
-	    tail -30 $(PART_LOGS)/$(1).log; \
-	    echo "$(1): FAILED after $$(( $$(date +%s) - start )) s"; \
-	    exit 1; \
-	  fi; \
-	  echo "$$key" > $(PART_KEYS)/$(1); \
-	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
-	fi
+$(call flow-stage,$(1),$(2),$(3),$(4),$(PART_KEYS),$(PART_LOGS),$(PART_SETTINGS))
 endef
 
 # Run an OpenROAD script in the flow's environment

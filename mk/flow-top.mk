@@ -1,5 +1,9 @@
 # Top flow targets
 
+# Keep the build folder absolute, because ORFS runs in its own directory and
+# every stage key holds the path.
+override TOP_BUILD := $(abspath $(TOP_BUILD))
+
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/rke_top/base
 ifeq ($(filter base eco,$(TOP_VARIANT)),)
 $(error TOP_VARIANT is base or eco, not $(TOP_VARIANT))
@@ -18,9 +22,18 @@ TOP_PART_GDS = $(if $(filter $(TOP_ROUTED_VIEWS),$(TOP_PART_VIEWS)),$(TOP_PART_R
 # ORFS on the top, pinned to four threads
 # DFFHQx4 has no scan twin, so it is barred here, where the platform's own
 # list cannot overwrite it.
-TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+TOP_SETTINGS = DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 	WORK_HOME=$(TOP_BUILD) NUM_CORES=4 PART_VIEWS=$(TOP_PART_VIEWS) PART_GDS=$(TOP_PART_GDS) \
-	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+	'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) $(TOP_SETTINGS)
+TOP_KEYS := $(TOP_RESULTS)/keys
+TOP_LOGS := $(TOP_BUILD)/make
+
+# Run a top stage unless its inputs, settings and previous stage are unchanged
+# $(1) stage, $(2) inputs, $(3) previous stage, $(4) commands
+define top-stage
+$(call flow-stage,$(1),$(2),$(3),$(4),$(TOP_KEYS),$(TOP_LOGS),$(TOP_SETTINGS))
+endef
 
 .PHONY: top-part-views top-part-views-placed top-synth top-floorplan top-place top-early
 .PHONY: top-cts top-grt top-route top-final top-eco top-image
@@ -74,57 +87,54 @@ top-part-views: $(TOP_PART_RESULTS)/6_final.odb $(TOP_PART_RESULTS)/6_final.spef
 	cp $(TOP_VIEW_RESULTS)/rke_part.lef $(TOP_ROUTED_VIEWS)/rke_part.lef
 
 # Stage inputs
-# ORFS does not follow its hook scripts, so each stage is rebuilt here when
-# any of its own inputs is newer than its result.
 TOP_FILE_LISTS := rtl/common/files.f rtl/top/files.f
 TOP_RTL = $(TOP_FILE_LISTS) $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(TOP_FILE_LISTS) 2>/dev/null)
-TOP_SYNTH_INPUTS = $(TOP_RTL) constraints/rke_top.func.sdc constraints/rke_top.procs.tcl flow/top/flow.sdc flow/top/config.mk $(TOP_PART_VIEWS)/rke_part_SS.lib
+TOP_SYNTH_INPUTS = $(TOP_RTL) constraints/rke_top.func.sdc constraints/rke_top.procs.tcl flow/top/flow.sdc flow/top/config.mk \
+	$(TOP_PART_VIEWS)/rke_part_SS.lib
 TOP_FLOORPLAN_INPUTS = flow/top/floorplan.tcl flow/top/scan_replace.tcl flow/top/macros.tcl flow/top/pins.tcl \
 	flow/top/pdn.tcl $(TOP_PART_VIEWS)/rke_part.lef
 TOP_PLACE_INPUTS = flow/top/scan_stitch.tcl flow/top/report.tcl $(TOP_PART_VIEWS)/rke_part_FF.lib
+TOP_CTS_INPUTS = flow/top/cts_pre.tcl flow/top/cts_post.tcl flow/lib/scan.tcl
+TOP_FINAL_INPUTS = flow/top/final.tcl
+TOP_ECO_INPUTS = flow/top/eco.tcl flow/lib/timing_eco.tcl flow/lib/report.tcl flow/lib/setup.tcl $(TOP_KEYS)/final
 
-# Synthesis
-$(TOP_RESULTS)/1_synth.odb: $(TOP_SYNTH_INPUTS)
-	@echo "Synthesizing rke_top with rke_part as a black box"
-	$(TOP_ORFS) clean_synth
-	$(TOP_ORFS) synth
+# Synthesis with the partition as a black box
+top-synth:
+	$(call top-stage,synth,$(TOP_SYNTH_INPUTS),, \
+	  $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
 	@grep -E "cells$$|rke_part$$" $(TOP_BUILD)/reports/asap7/rke_top/base/synth_stat.txt
 
 # Floorplan, partitions, pins and grid
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_INPUTS)
-	@echo "Floorplan of rke_top"
-	$(TOP_ORFS) clean_floorplan
-	$(TOP_ORFS) floorplan
+top-floorplan: top-synth
+	$(call top-stage,floorplan,$(TOP_FLOORPLAN_INPUTS),synth, \
+	  $(TOP_ORFS) do-floorplan)
 
 # Placement and its figures
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_INPUTS)
-	@echo "Placement of rke_top"
-	$(TOP_ORFS) clean_place
-	$(TOP_ORFS) place
+top-place: top-floorplan
+	$(call top-stage,place,$(TOP_PLACE_INPUTS),floorplan, \
+	  $(TOP_ORFS) do-place)
 	@cat $(TOP_BUILD)/reports/place.figures
 
 # Clock tree and repair
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/top/cts_pre.tcl flow/top/cts_post.tcl flow/lib/scan.tcl
-	@echo "Clock tree of rke_top"
-	$(TOP_ORFS) clean_cts
-	$(TOP_ORFS) cts
+top-cts: top-place
+	$(call top-stage,cts,$(TOP_CTS_INPUTS),place, \
+	  $(TOP_ORFS) do-cts)
 
 # Global route
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
-	@echo "Global route of rke_top"
-	$(TOP_ORFS) clean_route
-	$(TOP_ORFS) grt
+top-grt: top-cts
+	$(call top-stage,grt,/dev/null,cts, \
+	  $(TOP_ORFS) do-5_1_grt)
 
-# Detailed route
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	@echo "Detailed route of rke_top"
-	$(TOP_ORFS) route
+# Detailed route and fill
+top-route: top-grt
+	$(call top-stage,route,/dev/null,grt, \
+	  $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	@grep -E "Number of violations|Total wire length" $(TOP_BUILD)/logs/asap7/rke_top/base/5_2_route.log | tail -3
 
 # Final database, report and GDS
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb flow/top/final.tcl
-	@echo "Final database and GDS of rke_top"
-	$(TOP_ORFS) clean_finish
-	$(TOP_ORFS) finish
+top-final: top-route
+	$(call top-stage,final,$(TOP_FINAL_INPUTS),route, \
+	  $(TOP_ORFS) do-finish && $(TOP_ORFS) do-gds)
 
 # Timing ECO on the finished top, written as variant eco
 # flow/top/eco.tcl swaps threshold voltages on the routed top's failing setup
@@ -132,31 +142,24 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb flow/top/final.tcl
 # then write its final report, netlist, parasitics and GDS.
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/rke_top/eco
 TOP_ECO_REPORTS := $(TOP_BUILD)/reports/asap7/rke_top/eco
-TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
+TOP_ECO_SETTINGS = $(TOP_SETTINGS) FLOW_VARIANT=eco
+TOP_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) $(TOP_ECO_SETTINGS)
 
-$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/top/eco.tcl flow/lib/timing_eco.tcl flow/lib/report.tcl
-	@echo "Timing ECO of rke_top"
-	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS)
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
-	$(TOP_ECO_ORFS) vars >/dev/null
-	( source $(TOP_BUILD)/objects/asap7/rke_top/eco/vars.sh && export RKE_FLOW=$(CURDIR)/flow \
-	    RKE_ODB=$(TOP_RESULTS)/6_final.odb RKE_SPEF=$(TOP_RESULTS)/6_final.spef && \
-	  openroad -exit -no_init -no_splash -threads 4 flow/top/eco.tcl ) 2>&1 | tee $(TOP_ECO_REPORTS)/eco.log; \
-	  test $${PIPESTATUS[0]} -eq 0
-	$(TOP_ECO_ORFS) do-6_report
-	$(TOP_ECO_ORFS) do-gds
-
-top-synth: $(TOP_RESULTS)/1_synth.odb
-top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
-top-place: $(TOP_RESULTS)/3_place.odb
-top-cts: $(TOP_RESULTS)/4_cts.odb
-top-grt: $(TOP_RESULTS)/5_1_grt.odb
-top-route: $(TOP_RESULTS)/5_route.odb
-top-final: $(TOP_RESULTS)/6_final.odb
-top-eco: $(TOP_ECO_RESULTS)/6_final.odb
+top-eco: top-final
+	$(call flow-stage,eco,$(TOP_ECO_INPUTS),, \
+	  mkdir -p $(TOP_ECO_REPORTS) && \
+	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc && \
+	  $(TOP_ECO_ORFS) vars >/dev/null && \
+	  ( source $(TOP_BUILD)/objects/asap7/rke_top/eco/vars.sh && export RKE_FLOW=$(CURDIR)/flow \
+	      RKE_ODB=$(TOP_RESULTS)/6_final.odb RKE_SPEF=$(TOP_RESULTS)/6_final.spef && \
+	    openroad -exit -no_init -no_splash -threads 4 $(CURDIR)/flow/top/eco.tcl ) 2>&1 | tee $(TOP_ECO_REPORTS)/eco.log && \
+	  test $${PIPESTATUS[0]} -eq 0 && \
+	  $(TOP_ECO_ORFS) do-6_report && $(TOP_ECO_ORFS) do-gds, \
+	  $(TOP_ECO_RESULTS)/keys,$(TOP_LOGS),$(TOP_ECO_SETTINGS))
+	@grep -E "^rke: " $(TOP_ECO_REPORTS)/eco.log
 
 # Early sign-off on the placed database
-top-early: $(TOP_RESULTS)/3_place.odb
+top-early: top-place
 	@echo "Early sign-off of rke_top"
 	signoff run signoff/rke_top.toml --early $(TOP_RESULTS)/3_place.odb
 

@@ -118,10 +118,10 @@ Open (each in `signoff/pending` with its figure):
   37bafaa), so that `check_setup` on build/top4 finds no unclocked pin; no
   sign-off run has judged it yet.
 - Flat timing has no figures until the rebuilt top is routed.
-- The top's flow stages follow file dates (ORFS), not content as the
-  partition's do, so a touched script can start the top again from
-  synthesis; the runs here used the flow's `do-` steps where only a later
-  stage had changed.
+- The top's flow stages followed file dates until commit 
+  (they are now keyed by content, as the partition's are); build/top4 was
+  made before that and was driven by the flow's `do-` steps where only a
+  later stage had changed.
 - Timing-driven placement of the top reweights its nets once, because its
   second pass stops on an assertion in OpenSTA's required-time search.
 - `STATUS` bit 3 can never be read as 1 (`doc/design_review.rst`, P3).
@@ -136,7 +136,7 @@ Open (each in `signoff/pending` with its figure):
 | `make signoff` | Both levels from a clean checkout to GDS, every `signoff` run (with the shift-mode power and IR runs) and the project's own checks |
 | `make sim-part`, `make sim-top` | The testbenches in Verilator |
 | `make model`, `make model-cex` | The Murphi models, and their counterexamples shown again (outside CI) |
-| `make part-place` ... `part-eco`, `part-views`, `top-place` ... `top-final` | The flows stage by stage; `PART_WORK` and `TOP_BUILD` choose the build folders, and `PART_VARIANT` (`eco` by default, or `base`) the partition that later stages take |
+| `make part-place` ... `part-eco`, `part-views`, `top-place` ... `top-final`, `top-eco` | The flows stage by stage, each stage redone only when the content of its inputs, its settings or an earlier stage changes; `PART_WORK` and `TOP_BUILD` choose the build folders, `PART_VARIANT` (`eco` by default, or `base`) the partition that later stages take, and `TOP_VARIANT` (`eco` or `base`) the finished top |
 | `make checks`, `make checks-bad` | The project's own checks, and each one shown failing on its bad input |
 | `make flat-timing` | Flat timing of the whole hierarchy in every mode at SS and FF |
 | `make doc-chains` | The chain and phase description, `doc/scan_chains.csv` |
