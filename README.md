@@ -118,7 +118,7 @@ Open (each in `signoff/pending` with its figure):
   37bafaa), so that `check_setup` on build/top4 finds no unclocked pin; no
   sign-off run has judged it yet.
 - Flat timing has no figures until the rebuilt top is routed.
-- The top's flow stages followed file dates until commit 
+- The top's flow stages followed file dates until commit 6461fd3
   (they are now keyed by content, as the partition's are); build/top4 was
   made before that and was driven by the flow's `do-` steps where only a
   later stage had changed.
