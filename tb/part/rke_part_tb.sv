@@ -1335,6 +1335,28 @@ module rke_part_tb;
     if (scan_en && scan_out_sampled && scan_out !== scan_out_settled)
       fail($sformatf("scan_out %h changed to %h in the second half of a shift period", scan_out_settled, scan_out));
 
+  // Watch the outputs in shift mode
+  // The root multiplexer clocks every register on the rising edge of
+  // shift_clk, so an output may change only while shift_clk is high.
+  bit shift_watch = 0;
+  int shift_changes = 0;
+  bit shift_scan_moved = 0;
+  realtime shift_last_change = 0;
+
+  always @(ib_desc_ready or ob_desc_ready or vd_ready or ib_ctx_valid or ob_ctx_valid or cm_valid or reg_rvalid or
+           evt_valid or drop_pulse or inst_busy or alarm or scan_out)
+    if (shift_watch) begin
+      if (shift_clk !== 1'b1)
+        fail($sformatf("output moved at %0.3f ns with shift_clk low, off the rising edge that clocks shift mode",
+                       $realtime));
+      shift_changes++;
+      shift_last_change = $realtime;
+    end
+
+  always @(scan_out)
+    if (shift_watch)
+      shift_scan_moved = 1;
+
   // Common test steps
 
   task automatic wait_cycles(int count);
@@ -1604,6 +1626,16 @@ module rke_part_tb;
     check_status_idle("after the workload");
   endtask
 
+  // Check that the idle gate has closed, which holds every ready low
+  task automatic expect_gate_closed(string what);
+    repeat (4) begin
+      @(negedge clk);
+      if (ib_desc_ready || ob_desc_ready || vd_ready)
+        fail($sformatf("%s: ready high with the partition idle (ib %0b ob %0b vd %0b), so the idle gate is open",
+                       what, ib_desc_ready, ob_desc_ready, vd_ready));
+    end
+  endtask
+
   task automatic test_latency();
     ib_item_t item;
     longint at;
@@ -1616,11 +1648,15 @@ module rke_part_tb;
     // Measure from idle with the gate closed
     for (int round = 0; round < 4; round++) begin
       drain();
-      wait_cycles(200 + round);
+      wait_cycles(196 + round);
+      expect_gate_closed($sformatf("before start %0d", round));
       item = inbound_item(round, round % 2, next_pn(round, round % 2));
       queue_inbound(item);
       wait_contexts();
       note($sformatf("from idle, start %0d: first context %0d cycles after valid", round, latency_last));
+      if (latency_last != 5)
+        fail($sformatf("first context %0d cycles after valid from idle, exactly 5 expected from a closed gate",
+                       latency_last));
     end
     drain();
 
@@ -1649,16 +1685,20 @@ module rke_part_tb;
     wait_cycles(100);
     queue_outbound(40);
     drain();
-    wait_cycles(100);
+    wait_cycles(96);
+    expect_gate_closed("after an outbound drop");
     queue_inbound(inbound_item(1, 0, 64'h0200_0000_0000_0001));
     drain();
-    wait_cycles(100);
+    wait_cycles(96);
+    expect_gate_closed("after an inbound pn_range drop");
     queue_inbound(inbound_item(40, -1, 7));
     drain();
-    wait_cycles(100);
+    wait_cycles(96);
+    expect_gate_closed("after an inbound no_key drop");
     push_verdict(6'h1e, 1, 0);
     drain();
-    wait_cycles(100);
+    wait_cycles(96);
+    expect_gate_closed("after a stale verdict");
 
     $display("FIGURE ib_latency_cycles %0d", latency_max);
     if (latency_max > 5)
@@ -2402,6 +2442,7 @@ module rke_part_tb;
 
   task automatic test_shift();
     real shift_start;
+    realtime shift_stop;
 
     start_bench(4, 1);
     random_traffic(300, 0, 4);
@@ -2414,6 +2455,9 @@ module rke_part_tb;
     checking = 0;
     clk_run = 0;
     #20.0;
+    shift_changes = 0;
+    shift_scan_moved = 0;
+    shift_watch = 1;
     test_mode = 1;
     scan_en = 1;
     #20.0;
@@ -2425,8 +2469,22 @@ module rke_part_tb;
       scan_in = 16'(random32());
     end
     shift_run = 0;
+    shift_stop = $realtime;
     #30.0;
+    shift_watch = 0;
     $display("FIGURE shift_end_ns %0.1f", $realtime);
+
+    // Check that test_mode held the idle gate open through the whole shift.
+    // Stitched chains move scan_out and shift scan data through the ready
+    // registers, so the last rule holds only while the chains are not stitched.
+    note($sformatf("outputs moved %0d times in shift mode", shift_changes));
+    if (shift_changes == 0)
+      fail("no output moved in shift mode");
+    else if (shift_scan_moved)
+      note("scan_out moved, so the outputs are not required to move in every shift period");
+    else if (shift_stop - shift_last_change > 20.0)
+      fail($sformatf("outputs stopped moving %0.1f ns before the shift clock stopped, so the idle gate closed in shift mode",
+                     shift_stop - shift_last_change));
     note("shift mode left, capture cycles, then functional");
     scan_en = 0;
     scan_in = '0;

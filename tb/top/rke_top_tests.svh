@@ -679,6 +679,7 @@
   bit shift_parked = 0;
   int shift_changes[PORTS];
   realtime shift_first[PORTS];
+  realtime shift_latest[PORTS];
   realtime shift_last = 0;
 
   function automatic real residue(realtime value);
@@ -698,6 +699,7 @@
         fail($sformatf("p%0d output moved %0.3f ns off its 10 ns shift period", p, offset));
     end
     shift_changes[p]++;
+    shift_latest[p] = now;
     shift_last = now;
   endfunction
 
@@ -833,6 +835,7 @@
 
   task automatic run_shift();
     int periods;
+    realtime shift_stop;
 
     start_up();
     install_pairs(8'hff, 0, 1);
@@ -880,6 +883,7 @@
         wait_test_clk(1);
       end
       shift_clk_run = 0;
+      shift_stop = $realtime;
       wait_test_clk(8);
       shift_parked = 1;
 
@@ -905,6 +909,15 @@
         note("scan outputs moved, so the edge counts are not compared");
       else if (most - fewest > 1)
         fail("partitions saw different numbers of shift edges");
+
+      // Check that test_mode held every idle gate open to the end of the pattern. An idle partition whose gate
+      // closed stops its readies. Stitched chains shift scan data through the ready registers instead, so the
+      // check waits for a pattern in which no scan output moved.
+      if (!pattern_scan_moved)
+        for (int p = 0; p < PORTS; p++)
+          if (shift_changes[p] > 0 && shift_stop - shift_latest[p] > 20.0)
+            fail($sformatf("p%0d outputs stopped %0.1f ns before the shift clocks stopped, so its idle gate closed in shift mode",
+                           p, shift_stop - shift_latest[p]));
       check_scan_moves();
       wait_test_clk(8);
       check_quiet();
