@@ -71,7 +71,12 @@ proc clock_leaf_loads {roots} {
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
       set cell [get_cells -of_objects $load]
       if {[regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
-        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        # Skip the tree's dummy loads, whose outputs are unconnected
+        # get_nets gives the null object for such a pin.
+        set output_net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        if {$output_net ni {"" NULL}} {
+          lappend nets $output_net
+        }
       } else {
         lappend leaves $load
       }
