@@ -44,3 +44,7 @@ top-shift-2,rke_top,signoff,,,,,,,,shift-mode power and IR of the top of top-sig
 part-finish-5,rke_part,eco,10.8,0,7.8,0,0,,,finishing step of the timing ECO with the load split of net8013 and the two port registers moved to leaves near the mean, then the reroute step (68 markers to 0), on a copy of part-signoff-3's rerouted database (build/part5); signoff --only electrical clocks slack routing: all pass (slew 0 pins, port skew 21.2 ps SS); see part/part-finish-5.rst
 top-grt-4,rke_top,grt,-69.8,-14095.5,10.0,0,,,41440,build/top4: 0 overflow (M2 14.4% used); repair_design buffered the long spine and phase nets; setup 85 endpoints left (worst u_part3/ob_desc_data[5]); hold met with 1583 more buffers at a 10 ps margin; detailed route started after this row; see top/top-build-5.rst
 part-signoff-5,rke_part,signoff,10.8,0,7.8,0,0,7124.2,,whole signoff run on build/part5 (the finished copy of part-finish-5): SIGNOFF PASS, 28 checks; shift-mode power 15.57 mW and IR VDD 0.15% VSS 0.16%; 6 mutants survive (26 of 30 and 18 of 20 caught); see part/part-signoff-5.rst
+top-route-5,rke_top,route,,,,0,0,,,build/top4 detailed route from top-grt-4 (four threads): 13762 markers after the first pass and 0 after the 36th stubborn-tile pass; 1 h 54 min; peak 40.4 GB; 430.6 mm of wire; see top/top-signoff-3.rst
+top-eco-1,rke_top,eco,-77.0,-1918.0,-13.0,,,,,threshold-voltage ECO of commit 707ceec on build/top4 (variant eco): 504 swaps; worst setup unchanged (a port buffer already in SLVT), TNS from -2680.7 ps; flow timing on the views of part-signoff-5; see top/top-signoff-3.rst
+top-signoff-3,rke_top,signoff,-77.0,,-366.5,0,12,5206.3,,whole signoff run on build/top4 (eco) with the partition of part-signoff-5: FAIL with 19 passed; gatesim parasitics constrained and levels fail only on stale pending rows; sdc fails (a null net in the new stopped-clock procedure and the shift-mode partition ports); open slack electrical clocks ir (VSS 1.904%) drc (12 M5.S.2); see top/top-signoff-3.rst
+top-shift-3,rke_top,signoff,,,,,,,,shift-mode power and IR of top-signoff-3's database (signoff/rke_top_shift.toml --only power,ir): 130.0 mW; drop VDD 0.63% and VSS 0.76%; pass

@@ -16,20 +16,21 @@ The design is **not signed off**. Both levels have been routed to GDS and
 judged by whole `signoff` runs. The partition is signed off: its finished
 copy (build/part5) gives SIGNOFF PASS in part-signoff-5, with setup +10.8 ps
 and hold +7.8 ps in every mode, and its shift-mode power and IR pass too.
-The routed top of top-signoff-1 passes 18 checks and fails 11. Its
-misses are addressed in the flow and the constraints since (edge strips
-with port buffers, scan pins beside their partitions, the grid's via pitch,
-the shift phase clocks, the shift-mode port budgets, the AXI reset in the
-RTL), and the top is being built again from synthesis (runs/top/top-build-5.rst).
-That build has reached global route with no overflow, setup at -69.8 ps
-(85 endpoints) and hold met; it is in detailed route, and it has no
-sign-off run yet. Every miss stands in `signoff/pending` with its figure.
+The top was rebuilt from synthesis with edge strips for the engine port
+buffers, scan pins beside their partitions and a new grid via pitch, routed
+and finished by a threshold-voltage ECO (runs/top/top-signoff-3.rst). Its
+whole run passes 19 checks, gate simulation among them, and fails or
+leaves open setup (-77.0 ps on engine inputs), hold (-13.0 ps in func,
+-366.5 ps in shift), slew, one spine leaf's clock slew, VSS drop (1.904%
+against 1.9%), 12 DRC markers and the shift-mode port check of the sdc
+group. Every miss stands in `signoff/pending` with its figure.
 Figures name their run; the run table is `runs/runs.csv`, and the recorded
 sign-off figures are in `runs/signoff.csv`. The partition's sign-off figures
 come from the flow of commit ab12db7 finished by the ECO script of commit
-03af4bd, and the top's from the top routed at commit 7feb130 and finished at
-33ce0d6. The rebuilt top's figures come from commit 14fc2c0, and those of
-part-finish-5 and part-signoff-5 from the ECO script of commit 8006991. The RTL was
+8006991 (part-finish-5, part-signoff-5). The top's come from build/top4,
+placed and routed at commit 14fc2c0, finished by the ECO script of commit
+707ceec, and judged at commit 72f889a (top-signoff-3); top-signoff-1 judged
+the earlier top of commit 7feb130. The RTL was
 frozen at commit 301dff0; one change followed, with its reason from a
 sign-off report (the AXI valid outputs in reset, commit da4d694).
 
@@ -39,7 +40,7 @@ sign-off report (the AXI valid outputs in reset, commit da4d694).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Inbound throughput, half ambiguous | at least 298 Mpps | 333.2 (partition), 333.3 (worst top port) | bench run `workload` (part-signoff-3, top-signoff-1) |
+| Inbound throughput, half ambiguous | at least 298 Mpps | 333.2 (partition), 333.3 (worst top port) | bench run `workload` (part-signoff-5, top-signoff-3) |
 | Outbound throughput | at least 298 Mpps | 500.0 | same |
 | Descriptor to first context, from idle | at most 6 cycles | 5 (gate closed) | bench run `latency` |
 | Partition setup, routed, SS, 5% OCV | slack not negative | +10.8 ps (func and capture); +11.0 ps before the new finishing step, -35.8 ps before any | part-signoff-5, part-signoff-4, part-signoff-3 |
@@ -50,22 +51,22 @@ sign-off report (the AXI valid outputs in reset, commit da4d694).
 | Partition static IR drop | 0.5% a rail, at full load and in shift | full load: VDD 0.39%, VSS 0.39%; shift: VDD 0.15%, VSS 0.16% | part-signoff-5, `signoff run signoff/rke_part_shift.toml --only power,ir` on the same build |
 | Partition power | as measured | 38.9 mW at full load (25.5 mW the SRAM estimates), 15.6 mW in shift | same |
 | Idle standard-cell power | at most 15% of full load | 6.4% (0.913 of 14.226 mW) | `make check-idle-power` on part-signoff-3's database |
-| Hold buffers | under 8% of cell area | partition 4.92% (4,812 buffers, 350.8 um2); top 5.39% (3,016, 219.9 um2); rebuilt top at global route 7.87% (5,620, 409.7 um2) | `make check-hold-buffers` on the final databases; `make check-hold-buffers-top CHECKS_TOP_ODB=.../5_1_grt.odb` on build/top4 |
+| Hold buffers | under 8% of cell area | partition 4.93% (4,820 buffers, 351.4 um2); top 7.87% (5,620, 409.7 um2) | `make checks` on build/part5 and build/top4 (eco) |
 | Partition size | 26,000 placed cells (estimate), ceiling 52,000 | 37,874 at synthesis, 46,001 placed (with taps, tree, repair and ECO) | part-signoff-3 |
 | Partition outline and utilization | 52% | 190.08 x 140.4 um, 26,687.2 um2 die, 53.0% | part-signoff-3, `make check-utilization` |
 | Top's own size | 13,000 placed cells (estimate), ceiling 26,000 | 22,604 cells without buffers and ties (sign-off's count); 25,476 placed before the tree; 35,003 placed with the engine port buffers | top-signoff-1, runs.csv top-place-4, top-place-5 |
-| Top setup, routed, SS | slack not negative | -242.0 ps, 229 endpoints (scan inputs to the far partitions); rebuilt top at global route, flow estimate: -69.8 ps, 85 endpoints | top-signoff-1 (open); top-grt-4 |
-| Top hold, routed | slack not negative | -72.7 ps at FF in func (635 endpoints); -375.0 ps in shift; rebuilt top at global route, flow estimate: met with a 10 ps margin | top-signoff-1 (open); top-grt-4 |
-| Top static IR drop | 1.9% a rail (the top's share) | full load: VDD 1.71%, VSS 1.97%; shift: VDD 0.64%, VSS 0.77% | top-signoff-1 (open); top-shift-2 (the same layout) |
-| Top power | as measured | 322.3 mW at full load, 129.5 mW in shift | top-signoff-1, top-shift-2 |
+| Top setup, routed, SS | slack not negative | -77.0 ps, 73 endpoints (engine inputs of the partitions); -242.0 ps on the earlier top | top-signoff-3 (open); top-signoff-1 |
+| Top hold, routed | slack not negative | -13.0 ps at FF in func (16 endpoints, and 54 commit outputs at -5.3 ps); -366.5 ps in shift (224 endpoints at the AXI registers); -72.7 and -375.0 ps on the earlier top | top-signoff-3 (open); top-signoff-1 |
+| Top static IR drop | 1.9% a rail (the top's share) | full load: VDD passes, VSS 1.904%; shift: VDD 0.63%, VSS 0.76% | top-signoff-3 (open), its shift-mode run |
+| Top power | as measured | 323.7 mW at full load, 130.0 mW in shift | top-signoff-3, its shift-mode run |
 | Block outline | about 2.5:1 | 800.5 x 330.5 um, 264,547.9 um2, 2.42:1; rebuilt with edge strips: 800.5 x 339.1 um, 271,464.2 um2, 2.36:1 | top-signoff-1; top-place-5 |
 | Channels between partitions | at most 10 um | 9.936 um (partitions), 9.72 um (spine) | `make check-channels` |
 | Scan chains | 16 per partition, 8 at the top, within 5% | 16 of 562 to 563 flops; 8 of 582 to 583; 3.74% across the levels | `make check-chains`, `doc/scan_chains.csv` |
 | Scan flush | every chain | 16 partition chains and 8 top chains, on the final netlists | `make check-scan-flush`, `make check-scan-flush-top` |
 | Four-state outputs after reset | no unknown control output | 0 unknown of 10,368 samples (partition), 42,075 (top) | `make check-four-state` |
-| SLVT share | at most 28% of cells | 5.7% (partition), 5.9% (top) | `make check-slvt` |
+| SLVT share | at most 28% of cells | 5.8% (partition), 5.4% (top, after the ECO's 504 swaps) | `make checks` on build/part5 and build/top4 (eco) |
 | Coverage | 90% of lines and branches | partition 99.72% / 99.43%, top 99.45% / 98.48% | CI at commit 0edb2ba |
-| Mutants | 26 of 30, 14 of 20 | partition 26 / 18, top 28 / 20 | same |
+| Mutants | 85% of the draw, 70% of control | partition 28 of 30 and 20 of 20; top 28 of 30 (2 equivalent, 1 set aside) and 20 of 20; survivors listed below | `signoff run --only bench,coverage,mutants` at commit 72f889a (partition), top-signoff-3 |
 | Flat timing of the hierarchy | as the levels | not measured: every session stops at its annotation gate, because the abutting engine port nets of build/top3 have no top parasitics; the rebuilt top buffers them, not yet routed | `make flat-timing` on build/part3 and build/top3 (open) |
 
 ## State
@@ -102,28 +103,39 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 - Partition: part-signoff-5 judged a copy of build/part3 finished by the
-  committed ECO steps, not a build by `make part-eco` from synthesis, and
-  six of its mutants survive. build/top4 was placed and routed on the views
-  of build/part3, which have the same LEF as build/part5's.
-- Top: rebuilt from synthesis with the fixes of runs/top/top-build-5.rst,
-  which has reached global route (setup -69.8 ps at 85 endpoints, the worst
-  an engine input into `u_part3`; 5,620 hold buffers, 7.87% of the cell
-  area against the 8% limit). Until it is routed and signed off, the
-  rows of top-signoff-1 stand: hold and setup, electrical (port buffers,
-  phase clones), clocks (one leaf at 60.7 ps), constrained, parasitics, IR
-  (VSS 1.97%), DRC (grid via pitch), gate simulation and levels.
-- Each partition's unused clock pin (`shift_clk` in func and capture, `clk`
-  in shift) had no clock at the top, which the constrained check counts. The
-  SDCs now cut the stopped clocks at the end of their buffers (commit
-  37bafaa), so that `check_setup` on build/top4 finds no unclocked pin; no
-  sign-off run has judged it yet.
-- Flat timing has no figures until the rebuilt top is routed.
+  committed ECO steps, not a build by `make part-eco` from synthesis.
+  build/top4 was placed and routed on the views of build/part3, which have
+  the same LEF as build/part5's, and judged on build/part5's.
+- Top setup (-77.0 ps at 73 endpoints, 70 of them engine inputs): the
+  routed tree reaches the partition clock pins up to 61 ps ahead of the
+  spine, and the engine budgets count from the top's long tree. A placement
+  and routing ECO that balances the partition clock pins on the routed
+  database does not exist yet; the threshold-voltage ECO cannot reach a
+  path that is a port buffer alone.
+- Top hold: -13.0 ps on 16 core-to-AXI endpoints and -5.3 ps on 54 commit
+  outputs in func, and -366.5 ps in shift, where the AXI registers take the
+  shift phase through the 28-buffer axi_clk delay chain. The chain belongs
+  on the functional input of the AXI root multiplexer only. The hold
+  buffers already take 7.87% of the top's cell area against 8%.
+- Top slew (116 pins, port buffers and repeaters with long routed inputs),
+  one spine leaf's clock slew (203.6 ps against 60 ps), VSS drop (1.904%
+  against 1.9%) and 12 M5 spacing markers at the south edge's scan pins.
+- Top sdc: the shift-mode partition ports are counted from each
+  partition's registers (its shift_clk pin plus its view's clock
+  insertion), which sign-off's check reads as a minimum delay over 0 (a
+  `tool:` row); the read failure of top-signoff-3 is mended (commit
+  f51c81f) and not yet rerun.
 - The top's flow stages followed file dates until commit 6461fd3
   (they are now keyed by content, as the partition's are); build/top4 was
   made before that and was driven by the flow's `do-` steps where only a
   later stage had changed.
 - Timing-driven placement of the top reweights its nets once, because its
   second pass stops on an assertion in OpenSTA's required-time search.
+- Two mutants survive at each level: the outbound salt read kept for a
+  dropped descriptor (both levels), the beat-8 install gate enable
+  (partition) and one row gate's test enable (top). Each changes only
+  clocking or an unused macro read, as far as the tests were reasoned
+  through; no test catches them.
 - `STATUS` bit 3 can never be read as 1 (`doc/design_review.rst`, P3).
 - The clock-slew check has nothing to measure: no SDC sets a clock-path
   slew limit. `signoff` measures the slew at the registers' clock pins.
