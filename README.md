@@ -34,7 +34,7 @@ the earlier top of commit 7feb130. The RTL was
 frozen at commit 301dff0; one change followed, with its reason from a
 sign-off report (the AXI valid outputs in reset, commit da4d694).
 
-![Routed top of top-signoff-1: eight partitions in two rows, the top's logic in the spine between them](doc/images/rke_top.png)
+![Routed top of top-signoff-3: eight partitions in two rows, the top's logic in the spine between them, engine port buffers in the strips along the north and south edges](doc/images/rke_top.png)
 
 ## Targets and measured figures
 
