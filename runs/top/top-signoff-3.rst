@@ -123,9 +123,58 @@ its view's mean clock insertion (463.4 ps at SS), so that hold is timed
 from the partition's registers; the check measures them from the pin and
 reads the insertion as a late minimum delay.
 
+Flat timing
+-----------
+
+``make flat-timing FLAT_PART_WORK=build/part5 FLAT_TOP_WORK=build/top4
+TOP_VARIANT=eco`` timed the whole hierarchy (both netlists, each copy's
+SPEF) for the first time: no driver lacks parasitics now that the engine
+ports are buffered. Paths inside a partition read as in part-signoff-5;
+paths that cross a partition edge read much worse than the top's run on
+the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Inside setup / hold
+     - Crossing setup / hold
+     - Top setup / hold
+     - Top run on views, setup / hold
+   * - func, SS
+     - 10.8 / 27.7 ps
+     - -230.3 / -56.0 ps
+     - 21.5 / -51.8 ps
+     - -77.0 / -11.0 ps
+   * - func, FF
+     - 368.1 / 8.1 ps
+     - 70.0 / -36.8 ps
+     - 305.8 / -26.9 ps
+     - 149.1 / -13.0 ps
+   * - shift, SS
+     - 8740.8 / 27.7 ps
+     - 1140.5 / -270.7 ps
+     - 550.4 / -368.2 ps
+     - 550.4 / -366.5 ps
+   * - shift, FF
+     - 9098.1 / 8.1 ps
+     - 1534.1 / -199.1 ps
+     - 744.6 / -248.7 ps
+     - 744.6 / -248.7 ps
+
+Capture reads as func. The worst crossing path is a spine register bit
+(``slice[5].u_spine.part_reg_wdata[16]``) that fans out to four
+partitions: its last repeater (``wire13382``, BUFx24) drives 89.7 fF and
+reaches ``u_part3``'s first hold buffer with a 1,064 ps transition and 353
+ps of wire delay. The top's run on the views times that pin with the view's
+input capacitance and sees neither the slew nor the delay that the
+partition's own buffers add under it, so it reads the spine bits within
+budget. The net needs buffering by the partition pins, which the slew
+repair of a routing ECO would give.
+
 Not run
 -------
 
-No placement and routing ECO was tried on this database. Flat timing ran
-after this run (see the README). The partition of this run is the copy of
-part-signoff-5, not a build by ``make part-eco``.
+No placement and routing ECO was tried on this database. The partition of
+this run is the copy of part-signoff-5, not a build by ``make part-eco``.
+The sdc group was not run again after commit f51c81f.

@@ -67,7 +67,7 @@ sign-off report (the AXI valid outputs in reset, commit da4d694).
 | SLVT share | at most 28% of cells | 5.8% (partition), 5.4% (top, after the ECO's 504 swaps) | `make checks` on build/part5 and build/top4 (eco) |
 | Coverage | 90% of lines and branches | partition 99.72% / 99.43%, top 99.45% / 98.48% | CI at commit 0edb2ba |
 | Mutants | 85% of the draw, 70% of control | partition 28 of 30 and 20 of 20; top 28 of 30 (2 equivalent, 1 set aside) and 20 of 20; survivors listed below | `signoff run --only bench,coverage,mutants` at commit 72f889a (partition), top-signoff-3 |
-| Flat timing of the hierarchy | as the levels | not measured: every session stops at its annotation gate, because the abutting engine port nets of build/top3 have no top parasitics; the rebuilt top buffers them, not yet routed | `make flat-timing` on build/part3 and build/top3 (open) |
+| Flat timing of the hierarchy | as the levels | inside the partitions as part-signoff-5; crossing paths setup -230.3 ps and hold -56.0 ps at SS in func against -77.0 and -11.0 ps in the top's run on the views; shift hold -368.2 ps | `make flat-timing` on build/part5 and build/top4 (open) |
 
 ## State
 
@@ -120,6 +120,10 @@ Open (each in `signoff/pending` with its figure):
 - Top slew (116 pins, port buffers and repeaters with long routed inputs),
   one spine leaf's clock slew (203.6 ps against 60 ps), VSS drop (1.904%
   against 1.9%) and 12 M5 spacing markers at the south edge's scan pins.
+- Flat timing reads the paths that cross a partition edge up to 153 ps
+  worse than the top's run on the views: a spine bit fanned out to four
+  partitions reaches them with a 1,064 ps transition, which the views do
+  not carry into the partition.
 - Top sdc: the shift-mode partition ports are counted from each
   partition's registers (its shift_clk pin plus its view's clock
   insertion), which sign-off's check reads as a minimum delay over 0 (a
