@@ -123,8 +123,8 @@ Review of the plan
        for the top
      - ``signoff run`` IR check at both levels, in func and shift, with the
        bump sources: partition 0.39% at full load and 0.16% in shift
-       (part-signoff-4); top VSS 1.97% and VDD 1.71% at full load
-       (top-signoff-1, over its share); the top's shift run has not run
+       (part-signoff-5); top VSS 1.904% at full load, over its share, with
+       VDD within it, and 0.63% and 0.76% in shift (top-signoff-3)
    * - R10
      - SRAM input hold buffers exceeded 8% of cell area. The 1,129 clocked
        macro inputs of a partition at about five BUFx2 each come to
@@ -133,9 +133,9 @@ Review of the plan
      - The macros' clock pins are hung one or two levels above the register
        leaves after the tree is built, so the macros are clocked about 60 ps
        early and their input hold closes by skew.
-     - Hold-buffer area script, every mode, both levels: 4.92% of the
-       partition's cell area after its timing ECO (part-signoff-4), 5.39% of
-       the routed top's. The macros were clocked 18 ps late to 48 ps early
+     - Hold-buffer area script, every mode, both levels: 4.93% of the
+       partition's cell area after its timing ECO (part-signoff-5), 7.87% of
+       the routed top's (top-signoff-3). The macros were clocked 18 ps late to 48 ps early
        of the registers' mean, not 60 ps early at every macro.
    * - R11
      - About 430 west pins fitted the spine's 30 um mouth only at 78 to 85%
@@ -153,10 +153,10 @@ Review of the plan
        nets are registered in the spine beside each partition and again at
        the partition pins.
      - Flat timing script of the whole hierarchy (``make flat-timing``):
-       on the top of top-signoff-1 it stops at its annotation gate,
-       because the engine ports abutted their partition pins and had no top
-       wire; the rebuilt top buffers them across an edge strip (not yet
-       routed).
+       on the top of top-signoff-3 it reads the spine-to-partition
+       register bits at -230.3 ps of setup at SS, against -77.0 ps for the
+       top's run on the views, because a spine bit fanned out to four
+       partitions arrives with a 1,064 ps transition.
        ``signoff run --early`` of the partition.
 
 The review also raised these points without a full failing case, and the
