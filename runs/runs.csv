@@ -49,3 +49,4 @@ top-eco-1,rke_top,eco,-77.0,-1918.0,-13.0,,,,,threshold-voltage ECO of commit 70
 top-signoff-3,rke_top,signoff,-77.0,,-366.5,0,12,5206.3,,whole signoff run on build/top4 (eco) with the partition of part-signoff-5: FAIL with 19 passed; gatesim parasitics constrained and levels fail only on stale pending rows; sdc fails (a null net in the new stopped-clock procedure and the shift-mode partition ports); open slack electrical clocks ir (VSS 1.904%) drc (12 M5.S.2); see top/top-signoff-3.rst
 top-shift-3,rke_top,signoff,,,,,,,,shift-mode power and IR of top-signoff-3's database (signoff/rke_top_shift.toml --only power,ir): 130.0 mW; drop VDD 0.63% and VSS 0.76%; pass
 flat-4,both,flat,-230.3,-15358.2,-368.2,,,,,make flat-timing on build/part5 and build/top4 (eco): inside paths as part-signoff-5; crossing setup -230.3 ps and hold -56.0 ps at SS in func (top run on views -77.0 and -11.0 ps); shift hold -368.2 ps at SS; every session fails; see top/top-signoff-3.rst
+part-make-6,rke_part,eco,10.8,0,7.8,0,,,,make part-views from synthesis on build/part with the committed flow: final netlist and LEF byte-identical to build/part5 (part-signoff-5); signoff --only slack electrical clocks routing all pass; see part/part-signoff-5.rst

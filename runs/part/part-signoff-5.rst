@@ -62,15 +62,24 @@ Result
 Open
 ----
 
-Six mutants survive (numbers 5, 8, 12, 20, 90 and 101 of the default
-draw): a stuck drop term in the outbound salt read, the beat-4 install gate
-enable, the inverted shift clock input of the root multiplexer, and three
-busy terms of the idle gate. The check passes its bars, but each survivor
-calls for a better test.
+Six mutants survived this run (numbers 5, 8, 12, 20, 90 and 101 of the
+default draw): a stuck drop term in the outbound salt read, the beat-8
+install gate enable, the inverted shift clock input of the root
+multiplexer, and three busy terms of the idle gate. The tests of commit
+72f889a catch 12, 20, 90 and 101 (``signoff run --only
+bench,coverage,mutants``: 28 of 30 and 20 of 20); 5 and 8 survive.
 
 build/part5 was finished by the committed steps on a copy of build/part3's
 database rather than by ``make part-eco`` from synthesis, so this verdict
-belongs to that copy. The views written from it have the same LEF as
+belongs to that copy. ``make part-views`` then built build/part from
+synthesis with the committed flow (route 47 minutes, timing ECO 104
+minutes with the finishing step's 68 markers and the reroute step, four
+threads). Its final netlist and LEF are byte-identical to build/part5's,
+its Liberty views differ in the fifth decimal of a few values, and its DEF
+in some wires of the reroute. ``signoff run signoff/rke_part.toml --only
+slack,electrical,clocks,routing -D part_work=build/part`` passes all four
+with the same setup (+10.8 ps) and hold (+7.8 ps); the rest of the whole
+run was not repeated on it. The views written from it have the same LEF as
 build/part3's. The slow-corner setup margin is 10.8 ps and the fast-corner
 hold margin 7.8 ps, against the 4 to 6 ps by which flat timing of a
 hierarchy can read hold inside a block worse.

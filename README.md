@@ -103,9 +103,11 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 - Partition: part-signoff-5 judged a copy of build/part3 finished by the
-  committed ECO steps, not a build by `make part-eco` from synthesis.
-  build/top4 was placed and routed on the views of build/part3, which have
-  the same LEF as build/part5's, and judged on build/part5's.
+  committed ECO steps. `make part-views` from synthesis rebuilt the same
+  netlist and LEF byte for byte and passes slack, electrical, clocks and
+  routing (part-make-6); its whole run was not repeated. build/top4 was
+  placed and routed on the views of build/part3, which have the same LEF
+  as build/part5's, and judged on build/part5's.
 - Top setup (-77.0 ps at 73 endpoints, 70 of them engine inputs): the
   routed tree reaches the partition clock pins up to 61 ps ahead of the
   spine, and the engine budgets count from the top's long tree. A placement
