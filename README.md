@@ -27,7 +27,8 @@ group. Every miss stands in `signoff/pending` with its figure.
 Figures name their run; the run table is `runs/runs.csv`, and the recorded
 sign-off figures are in `runs/signoff.csv`. The partition's sign-off figures
 come from the flow of commit ab12db7 finished by the ECO script of commit
-8006991 (part-finish-5, part-signoff-5). The top's come from build/top4,
+8006991 (part-finish-5, part-signoff-5); part-make-6 rebuilt it with the
+partition flow of commit 707ceec, unchanged since. The top's come from build/top4,
 placed and routed at commit 14fc2c0, finished by the ECO script of commit
 707ceec, and judged at commit 72f889a (top-signoff-3); top-signoff-1 judged
 the earlier top of commit 7feb130. The RTL was
@@ -89,14 +90,17 @@ Closed:
   `signoff run --early` at both levels in CI.
 - The partition from synthesis to GDS and views (LEF, Liberty at SS, TT and
   FF written one corner a session), finished by a timing ECO on its routed
-  database (`make part-eco`, variant `eco`), with IR drop, routing, DRC, LVS
-  and hold clean in its whole `signoff` run (runs/part/part-signoff-3.rst).
-- The top routed with the eight partitions (runs/top/route-4.rst) and
-  finished to GDS, with a whole `signoff` run (runs/top/top-signoff-1.rst).
-- The top's shift-mode power and IR on that layout (top-shift-2): the top
-  bench's shift test now lets inserted chains shift, and holds the checks
-  that assume a functional state while the top's own registers carry scan
-  data.
+  database (`make part-eco`, variant `eco`): SIGNOFF PASS in its whole run
+  and its shift-mode power and IR run (runs/part/part-signoff-5.rst), and
+  rebuilt by `make part-views` from synthesis to the same netlist
+  (part-make-6).
+- The top rebuilt, routed with the eight partitions to GDS and finished by
+  its threshold-voltage ECO (`make top-eco`, variant `eco`), with a whole
+  `signoff` run and its shift-mode power and IR run
+  (runs/top/top-signoff-3.rst). Gate simulation, the constrained check,
+  parasitics, routing, LVS and equivalence pass there.
+- Flat timing of the routed hierarchy runs to its end (its figures are
+  open below).
 - The project's own checks (`make checks`) on both final databases, each
   seen to fail on a bad input (`make checks-bad`); flat timing
   (`make flat-timing`, with `make flat-timing-bad`).
