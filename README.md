@@ -55,7 +55,7 @@ sign-off report (the AXI valid outputs in reset, commit da4d694).
 | Hold buffers | under 8% of cell area | partition 4.93% (4,820 buffers, 351.4 um2); top 7.87% (5,620, 409.7 um2) | `make checks` on build/part5 and build/top4 (eco) |
 | Partition size | 26,000 placed cells (estimate), ceiling 52,000 | 37,874 at synthesis, 46,001 placed (with taps, tree, repair and ECO) | part-signoff-3 |
 | Partition outline and utilization | 52% | 190.08 x 140.4 um, 26,687.2 um2 die, 53.0% | part-signoff-3, `make check-utilization` |
-| Top's own size | 13,000 placed cells (estimate), ceiling 26,000 | 22,604 cells without buffers and ties (sign-off's count); 25,476 placed before the tree; 35,003 placed with the engine port buffers | top-signoff-1, runs.csv top-place-4, top-place-5 |
+| Top's own size | 13,000 placed cells (estimate), ceiling 26,000 | 24,893 at synthesis (sign-off's count); 35,003 placed with the engine port buffers; 41,440 after global route | top-signoff-3, runs.csv top-place-5, top-grt-4 |
 | Top setup, routed, SS | slack not negative | -77.0 ps, 73 endpoints (engine inputs of the partitions); -242.0 ps on the earlier top | top-signoff-3 (open); top-signoff-1 |
 | Top hold, routed | slack not negative | -13.0 ps at FF in func (16 endpoints, and 54 commit outputs at -5.3 ps); -366.5 ps in shift (224 endpoints at the AXI registers); -72.7 and -375.0 ps on the earlier top | top-signoff-3 (open); top-signoff-1 |
 | Top static IR drop | 1.9% a rail (the top's share) | full load: VDD passes, VSS 1.904%; shift: VDD 0.63%, VSS 0.76% | top-signoff-3 (open), its shift-mode run |
