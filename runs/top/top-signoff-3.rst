@@ -117,7 +117,7 @@ estimate. Repair at global route saw them within the limit.
 
 sdc. The read failure came from the new stopped-clock procedure, which
 followed the tree into a dummy load with an unconnected output; it is
-fixed in commit f51c81f and checked by a trial, not by a sign-off run. The
+fixed in commit f51c81f and checked by the sdc group run below. The
 shift-mode partition ports count from each partition's shift_clk pin plus
 its view's mean clock insertion (463.4 ps at SS), so that hold is timed
 from the partition's registers; the check measures them from the pin and
@@ -177,4 +177,4 @@ Not run
 
 No placement and routing ECO was tried on this database. The partition of
 this run is the copy of part-signoff-5, not a build by ``make part-eco``.
-The sdc group was not run again after commit f51c81f.
+After commit f51c81f, ``signoff run --only sdc`` on the same database (21 minutes) read every SDC without a warning and passed 29 of 31 items; only the two shift-mode port items fail, as above.

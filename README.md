@@ -134,7 +134,8 @@ Open (each in `signoff/pending` with its figure):
   partition's registers (its shift_clk pin plus its view's clock
   insertion), which sign-off's check reads as a minimum delay over 0 (a
   `tool:` row); the read failure of top-signoff-3 is mended (commit
-  f51c81f) and not yet rerun.
+  f51c81f), and `signoff run --only sdc` on the same database then passed
+  29 of 31 items, leaving only the two shift-mode port items.
 - The top's flow stages followed file dates until commit 6461fd3
   (they are now keyed by content, as the partition's are); build/top4 was
   made before that and was driven by the flow's `do-` steps where only a
