@@ -50,3 +50,5 @@ top-signoff-3,rke_top,signoff,-77.0,,-366.5,0,12,5206.3,,whole signoff run on bu
 top-shift-3,rke_top,signoff,,,,,,,,shift-mode power and IR of top-signoff-3's database (signoff/rke_top_shift.toml --only power,ir): 130.0 mW; drop VDD 0.63% and VSS 0.76%; pass
 flat-4,both,flat,-230.3,-15358.2,-368.2,,,,,make flat-timing on build/part5 and build/top4 (eco): inside paths as part-signoff-5; crossing setup -230.3 ps and hold -56.0 ps at SS in func (top run on views -77.0 and -11.0 ps); shift hold -368.2 ps at SS; every session fails; see top/top-signoff-3.rst
 part-make-6,rke_part,eco,10.8,0,7.8,0,,,,make part-views from synthesis on build/part with the committed flow: final netlist and LEF byte-identical to build/part5 (part-signoff-5); signoff --only slack electrical clocks routing all pass; see part/part-signoff-5.rst
+part-bench-6,both,function,,,,,,,,signoff --only bench,coverage,mutants at commit 72f889a (partition on the RTL; top likewise): partition 28 of 30 and 20 of 20 caught (survivors 5 and 8); top unchanged (survivors 8 and 12); signoff --only gatesim,bench on build/part5 with the new checks: 24 of 24 and 16 of 16 pass
+top-sdc-4,rke_top,signoff,,,,,,,,signoff run --only sdc on build/top4 (eco) at commit 9b613ca after the dummy-load fix of f51c81f: 29 of 31 items pass; only the two shift-mode partition port items fail (tool: row rke_top:sdc); see top/top-signoff-3.rst

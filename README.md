@@ -67,7 +67,7 @@ sign-off report (the AXI valid outputs in reset, commit da4d694).
 | Four-state outputs after reset | no unknown control output | 0 unknown of 10,368 samples (partition), 42,075 (top) | `make check-four-state` |
 | SLVT share | at most 28% of cells | 5.8% (partition), 5.4% (top, after the ECO's 504 swaps) | `make checks` on build/part5 and build/top4 (eco) |
 | Coverage | 90% of lines and branches | partition 99.72% / 99.43%, top 99.45% / 98.48% | CI at commit 0edb2ba |
-| Mutants | 85% of the draw, 70% of control | partition 28 of 30 and 20 of 20; top 28 of 30 (2 equivalent, 1 set aside) and 20 of 20; survivors listed below | `signoff run --only bench,coverage,mutants` at commit 72f889a (partition), top-signoff-3 |
+| Mutants | 85% of the draw, 70% of control | partition 28 of 30 and 20 of 20; top 28 of 30 (2 equivalent, 1 set aside) and 20 of 20; survivors listed below | part-bench-6 (partition), top-signoff-3 |
 | Flat timing of the hierarchy | as the levels | inside the partitions as part-signoff-5; crossing paths setup -230.3 ps and hold -56.0 ps at SS in func against -77.0 and -11.0 ps in the top's run on the views; shift hold -368.2 ps | `make flat-timing` on build/part5 and build/top4 (open) |
 
 ## State
