@@ -56,7 +56,7 @@ sign-off report (the AXI valid outputs in reset, commit da4d694).
 | Partition size | 26,000 placed cells (estimate), ceiling 52,000 | 37,874 at synthesis, 46,001 placed (with taps, tree, repair and ECO) | part-signoff-3 |
 | Partition outline and utilization | 52% | 190.08 x 140.4 um, 26,687.2 um2 die, 53.0% | part-signoff-3, `make check-utilization` |
 | Top's own size | 13,000 placed cells (estimate), ceiling 26,000 | 24,893 at synthesis (sign-off's count); 35,003 placed with the engine port buffers; 41,440 after global route | top-signoff-3, runs.csv top-place-5, top-grt-4 |
-| Top setup, routed, SS | slack not negative | -77.0 ps, 73 endpoints (engine inputs of the partitions); -242.0 ps on the earlier top | top-signoff-3 (open); top-signoff-1 |
+| Top setup, routed, SS | slack not negative | -77.0 ps, 73 endpoints (70 of them engine inputs of the partitions); -242.0 ps on the earlier top | top-signoff-3 (open); top-signoff-1 |
 | Top hold, routed | slack not negative | -13.0 ps at FF in func (16 endpoints, and 54 commit outputs at -5.3 ps); -366.5 ps in shift (224 endpoints at the AXI registers); -72.7 and -375.0 ps on the earlier top | top-signoff-3 (open); top-signoff-1 |
 | Top static IR drop | 1.9% a rail (the top's share) | full load: VDD passes, VSS 1.904%; shift: VDD 0.63%, VSS 0.76% | top-signoff-3 (open), its shift-mode run |
 | Top power | as measured | 323.7 mW at full load, 130.0 mW in shift | top-signoff-3, its shift-mode run |
