@@ -17,17 +17,10 @@ proc phase_drivers {phase} {
     set pin [get_pins -of_objects [get_nets -of_objects $inputs] -filter "direction == output"]
   }
   set drivers {}
-  set nets [list [get_nets -of_objects $pin]]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach load [get_pins -of_objects $net -filter "direction == input"] {
-      set cell [get_cells -of_objects $load]
-      set output [get_pins -of_objects $cell -filter "direction == output"]
-      if {[string match BUF* [get_property $cell ref_name]]} {
-        lappend nets [get_nets -of_objects $output]
-      } elseif {[string match INV* [get_property $cell ref_name]]} {
-        lappend drivers $output
-      }
+  foreach load [loads_through [get_nets -of_objects $pin] {^BUF}] {
+    set cell [get_cells -of_objects $load]
+    if {[string match INV* [get_property $cell ref_name]]} {
+      lappend drivers [get_pins -of_objects $cell -filter "direction == output"]
     }
   }
   if {[llength $drivers] == 0} {
@@ -57,6 +50,29 @@ proc view_insertion {view pin} {
   return [expr {$sum / 4.0}]
 }
 
+# Loads of nets, followed through every cell whose master matches a pattern
+# A followed cell with an unconnected output, such as the clock tree's dummy
+# loads, ends the walk there. get_nets gives the null object for its output.
+proc loads_through {roots pattern} {
+  set loads {}
+  set nets $roots
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {[regexp $pattern [get_property $cell ref_name]]} {
+        set output_net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        if {$output_net ni {"" NULL}} {
+          lappend nets $output_net
+        }
+      } else {
+        lappend loads $load
+      }
+    }
+  }
+  return $loads
+}
+
 # Loads at the end of a clock's buffers
 # The loads of the named nets, followed through buffers and inverters
 # (the clock tree's, once it is built), as far as the first other cell or
@@ -64,24 +80,7 @@ proc view_insertion {view pin} {
 # buffer, so that check_setup still sees it reach the partitions' clock pins,
 # whose arcs the cut disables.
 proc clock_leaf_loads {roots} {
-  set leaves {}
-  set nets $roots
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach load [get_pins -of_objects $net -filter "direction == input"] {
-      set cell [get_cells -of_objects $load]
-      if {[regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
-        # Skip the tree's dummy loads, whose outputs are unconnected
-        # get_nets gives the null object for such a pin.
-        set output_net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-        if {$output_net ni {"" NULL}} {
-          lappend nets $output_net
-        }
-      } else {
-        lappend leaves $load
-      }
-    }
-  }
+  set leaves [loads_through $roots {^(BUF|INV)}]
   if {[llength $leaves] == 0} {
     error "no load at the end of the buffers of [join [lmap net $roots {get_full_name $net}]]"
   }
