@@ -149,7 +149,7 @@ part-final: part-route
 # setup by threshold-voltage swaps, which leave the wires as they are. The
 # variant keeps its key, logs and ORFS folders apart, so that the base results
 # stay as they are.
-PART_ECO_INPUTS = flow/part/eco.tcl flow/lib/setup.tcl flow/lib/report.tcl flow/lib/timing_eco.tcl flow/part/layout.mk flow/part/report_timing.tcl \
+PART_ECO_INPUTS = flow/part/eco.tcl flow/lib/setup.tcl flow/lib/report.tcl flow/lib/timing_eco.tcl flow/lib/route_eco.tcl flow/part/layout.mk flow/part/report_timing.tcl \
   constraints/rke_part.flow.sdc constraints/rke_part.func.sdc constraints/rke_part.capture.sdc \
   constraints/rke_part.shift.sdc $(PART_RESULTS)/keys/final
 PART_ECO_RESULTS := $(PART_WORK)/results/asap7/rke_part/eco

@@ -96,7 +96,7 @@ TOP_FLOORPLAN_INPUTS = flow/top/floorplan.tcl flow/top/scan_replace.tcl flow/top
 TOP_PLACE_INPUTS = flow/top/scan_stitch.tcl flow/top/report.tcl $(TOP_PART_VIEWS)/rke_part_FF.lib
 TOP_CTS_INPUTS = flow/top/cts_pre.tcl flow/top/cts_post.tcl flow/lib/scan.tcl
 TOP_FINAL_INPUTS = flow/top/final.tcl
-TOP_ECO_INPUTS = flow/top/eco.tcl flow/lib/timing_eco.tcl flow/lib/report.tcl flow/lib/setup.tcl $(TOP_KEYS)/final
+TOP_ECO_INPUTS = flow/top/eco.tcl flow/top/eco_procs.tcl flow/lib/timing_eco.tcl flow/lib/route_eco.tcl flow/lib/report.tcl flow/lib/setup.tcl $(TOP_KEYS)/final
 
 # Synthesis with the partition as a black box
 top-synth:
@@ -136,9 +136,11 @@ top-final: top-route
 	$(call top-stage,final,$(TOP_FINAL_INPUTS),route, \
 	  $(TOP_ORFS) do-finish && $(TOP_ORFS) do-gds)
 
-# Timing ECO on the finished top, written as variant eco
+# Placement and routing ECO on the finished top, written as variant eco
 # flow/top/eco.tcl swaps threshold voltages on the routed top's failing setup
-# paths and writes the filled database of the variant; the flow's own steps
+# paths, balances the AXI tree in shift mode, adds repeaters and clock leaf
+# buffers, delays the partition clock pins, repairs hold, routes the changed
+# nets and writes the filled database of the variant; the flow's own steps
 # then write its final report, netlist, parasitics and GDS.
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/rke_top/eco
 TOP_ECO_REPORTS := $(TOP_BUILD)/reports/asap7/rke_top/eco

@@ -1,19 +1,33 @@
-# rke_top timing ECO on the finished top
+# rke_top placement and routing ECO on the finished top
 #
-# Closes the setup misses that the routed top leaves by threshold-voltage
-# swaps, which keep every cell's layout and pins, so that the routed wires and
-# their extracted parasitics stay as they are and the slack seen here is the
-# routed slack. A cell whose output has little hold slack at either corner
-# keeps its threshold voltage, because a faster cell there would take hold
-# below the margin. The result is the filled database of variant eco, which
-# the flow's own final report and GDS steps then finish.
+# Reads the routed top with its extracted parasitics and writes the filled
+# database of variant eco, which the flow's own final report and GDS steps
+# then finish. In order:
+#   1. threshold-voltage swaps on the failing setup paths, which keep every
+#      wire, so the slack seen there is the routed slack;
+#   2. the shift-mode balance of the AXI tree: part of the axi_clk delay chain
+#      moves ahead of the AXI root multiplexer's functional input;
+#   3. repeaters on long routed nets whose loads exceed the slew target;
+#   4. a buffer for the far sinks of clock leaves over the clock slew target;
+#   5. delay buffers ahead of each partition's clk pin, until the engine
+#      inputs meet setup or the partition's outputs would miss it;
+#   6. setup and hold repair, and hold buffers or a slower driver at the
+#      endpoints that repair_timing leaves;
+#   7. legalization of the new and resized cells, and a new route of every
+#      net whose pins changed or moved.
+# Every step times the nets that it changes on their placement estimate and
+# every other net on its extracted parasitics. With RKE_ECO_DRY set to 1 the
+# run stops before legalization and writes nothing, to judge the edits.
 
 source $::env(RKE_FLOW)/lib/report.tcl
 source $::env(RKE_FLOW)/lib/timing_eco.tcl
+source $::env(RKE_FLOW)/lib/route_eco.tcl
+source $::env(RKE_FLOW)/top/eco_procs.tcl
 
 set setup_margin 10
 set hold_guard 15
 set passes 10
+set dry [expr {[info exists ::env(RKE_ECO_DRY)] && $::env(RKE_ECO_DRY) eq "1"}]
 
 foreach input {RKE_ODB RKE_SPEF TOP_FLOW_SDC} {
   if {![info exists ::env($input)] || ![file readable $::env($input)]} {
@@ -21,26 +35,136 @@ foreach input {RKE_ODB RKE_SPEF TOP_FLOW_SDC} {
   }
 }
 rke::open_database $::env(RKE_ODB)
+set block [ord::get_db_block]
+set unrouted [rke::unrouted_nets]
+if {$unrouted > 0} {
+  rke::fail "$unrouted signal nets of [file tail $::env(RKE_ODB)] have no wires, so it is not a routed database"
+}
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RKE_SPEF)
 }
+est::set_parasitics_src placement
 set_dont_use $::env(DONT_USE_CELLS)
 rke::eco_figures "before"
-set hold_before [expr {min([worst_slack -min -corner fast], [worst_slack -min -corner slow])}]
 
+# 1. Threshold-voltage swaps
+# The swaps come before the global router follows changes, because swaps by
+# the resizer under incremental routing took the wires of hundreds of nets
+# away on the partition. A cell with little hold slack keeps its flavour.
 set swaps [rke::swap_failing_paths $setup_margin $passes $hold_guard]
 rke::eco_figures "after $swaps threshold-voltage swaps"
 
-# The swaps may not take hold below zero, or lower a hold miss that was there
-set hold_after [expr {min([worst_slack -min -corner fast], [worst_slack -min -corner slow])}]
-if {$hold_after < 0 && $hold_after < $hold_before} {
-  rke::fail [format "the swaps took hold from %.1f ps to %.1f ps" $hold_before $hold_after]
+rke::start_changes
+set rewired {}
+
+# 2. Shift-mode balance of the AXI tree
+# The axi_clk delay chain sits between the AXI root multiplexer and the AXI
+# tree, where it balances axi_clk to clk in func. In shift mode both roots
+# take shift phase 0, and the chain then clocks the AXI registers about
+# 400 ps after the core registers at the slow corner (top-signoff-3), which
+# fails hold on every path into them. Moving buffers from the chain's head
+# to the multiplexer's functional input keeps the func path as it is and
+# takes their delay out of the shift path. The gap is measured here with the
+# phase let through its cut for the measurement only.
+lassign [rke::axi_chain] mux_pin chain
+set gaps [rke::shift_gap]
+set per_buffer [rke::chain_step $chain]
+set best_count 0
+set best_error 1e9
+for {set count 0} {$count < [llength $chain]} {incr count} {
+  set error 0.0
+  foreach corner {slow fast} {
+    set error [expr {$error + abs([dict get $gaps $corner] - $count * [dict get $per_buffer $corner])}]
+  }
+  if {$error < $best_error} {
+    set best_error $error
+    set best_count $count
+  }
+}
+rke::step [format "shift-mode gap of the AXI registers to the core registers: %.1f ps at slow, %.1f ps at fast;\
+  chain of %d buffers at %.1f and %.1f ps each; %d move ahead of the multiplexer" \
+  [dict get $gaps slow] [dict get $gaps fast] [llength $chain] \
+  [dict get $per_buffer slow] [dict get $per_buffer fast] $best_count]
+lappend rewired {*}[rke::move_chain_head $mux_pin $chain $best_count]
+set gaps [rke::shift_gap]
+rke::step [format "shift-mode gap after the move: %.1f ps at slow, %.1f ps at fast" \
+  [dict get $gaps slow] [dict get $gaps fast]]
+rke::eco_figures "after the AXI chain move"
+
+# 3. Repeaters on long nets
+# Global route put some long nets on M2 and M3, where their routed slew is
+# about twice their placement estimate (116 input pins over the 320 ps limit
+# in top-signoff-3, at port buffers and the global route's own repeaters).
+# repair_design sees them on the estimate only, so the loads over 85% of the
+# limit on the extracted wires are taken from their driver by a repeater
+# halfway to them, for up to three rounds.
+repair_design -slew_margin 15 -cap_margin 15
+rke::eco_figures "after slew repair"
+lappend rewired {*}[rke::split_slow_nets [expr {0.85 * 320.0}] 3]
+rke::eco_figures "after the long-net repeaters"
+
+# 4. Clock leaves
+# A leaf routed over 136 um of M2 gave five registers 204 ps of clock slew at
+# the typical corner against the 60 ps limit (top-signoff-3). The sinks over
+# the target at the slow corner take a buffer of their own at their centre.
+lappend rewired {*}[rke::split_clock_leaves 70.0]
+rke::eco_figures "after the clock leaf buffers"
+
+# 5. Partition clock pins
+# The engine inputs of each partition miss setup by 15 to 77 ps at the slow
+# corner (top-signoff-3), with setup to spare on the partition's outputs.
+# Delay buffers go ahead of the clk pin by the delay that leaves the most
+# slack on the inputs, counting the hold of those inputs that cannot take a
+# hold buffer, and on the paths that the partition launches.
+foreach partition {0 1 2 3 4 5 6 7} {
+  rke::delay_partition_clock u_part$partition 3.0
+}
+rke::eco_figures "after the partition clock delays"
+
+# 6. Setup and hold repair
+repair_timing -setup -setup_margin 5 -skip_pin_swap
+rke::eco_figures "after setup repair"
+if {[catch {repair_timing -hold -hold_margin 5 -setup_margin 3 -max_buffer_percent 2} message]} {
+  rke::step "hold repair stopped: $message"
+}
+rke::eco_figures "after hold repair"
+set mended [rke::mend_hold 2 2]
+rke::eco_figures "after $mended hold buffers at single endpoints"
+foreach {side corner} {max slow min slow min fast} {
+  rke::report_endpoints $side $corner 8
 }
 
-# Write the filled database of variant eco
-# The database keeps its fill and wires; a swap moves nothing.
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-rke::step "wrote $::env(RESULTS_DIR)/6_1_fill.odb"
+if {$dry} {
+  rke::step "dry run: nothing routed or written"
+  exit
+}
+
+# 7. Legalize and route the changes
+set changed [rke::legalize_changed]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      lappend rewired [$iterm getNet]
+    }
+  }
+}
+set cleared 0
+foreach net [lsort -unique $rewired] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+rke::step "wires of $cleared nets cleared"
+global_route -end_incremental
+rke::step "[rke::unrouted_nets] nets to route"
+set violations [rke::route_detail [rke::route_args $::env(REPORTS_DIR)/eco_route_drc.rpt]]
+if {$violations > 0} {
+  write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
+  rke::fail "$violations routing violations after the ECO, database kept as 6_1_fill-failed.odb"
+}
+
+# No timing here: the final report extracts the routed database again.
+rke::write_filled
