@@ -142,6 +142,18 @@ proc rke::pin_location {pin} {
   return [list [rke::um $x] [rke::um $y]]
 }
 
+# Centre of a list of pins, in microns
+proc rke::pins_centre {pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [rke::pin_location $pin] pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $pins]}]
+    set y [expr {$y + $pin_y / [llength $pins]}]
+  }
+  return [list $x $y]
+}
+
 # Input pins over a slew target at the slow corner, by net
 # Clock nets are left to the clock leaf step.
 proc rke::slow_loads {target} {
@@ -187,13 +199,7 @@ proc rke::split_slow_nets {target rounds} {
         continue
       }
       lassign [rke::pin_location $driver] driver_x driver_y
-      set x 0.0
-      set y 0.0
-      foreach pin $loads {
-        lassign [rke::pin_location $pin] pin_x pin_y
-        set x [expr {$x + $pin_x / [llength $loads]}]
-        set y [expr {$y + $pin_y / [llength $loads]}]
-      }
+      lassign [rke::pins_centre $loads] x y
       set location [list [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]]
       set db_net [sta::sta_to_db_net $net]
       insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $net -load_pins $loads -location $location \
@@ -228,13 +234,7 @@ proc rke::split_clock_leaves {target} {
   set rewired {}
   set added 0
   dict for {net_name loads} $slow {
-    set x 0.0
-    set y 0.0
-    foreach pin $loads {
-      lassign [rke::pin_location $pin] pin_x pin_y
-      set x [expr {$x + $pin_x / [llength $loads]}]
-      set y [expr {$y + $pin_y / [llength $loads]}]
-    }
+    lassign [rke::pins_centre $loads] x y
     set net [get_nets $net_name]
     lappend rewired [sta::sta_to_db_net $net]
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net -load_pins $loads -location [list $x $y] \
