@@ -6,11 +6,15 @@
 #   1. threshold-voltage swaps on the failing setup paths, which keep every
 #      wire, so the slack seen there is the routed slack;
 #   2. the shift-mode balance of the AXI tree: part of the axi_clk delay chain
-#      moves ahead of the AXI root multiplexer's functional input;
-#   3. repeaters on long routed nets whose loads exceed the slew target;
+#      moves ahead of the AXI root multiplexer's functional input, and
+#      buffers of that part come out where func leaves the AXI registers
+#      late; delay buffers ahead of the top's phase 0 tree, so that the top
+#      meets the partition whose phase 0 branch is the longest;
+#   3. chains of repeaters on long routed nets whose loads exceed the slew
+#      target;
 #   4. a buffer for the far sinks of clock leaves over the clock slew target;
-#   5. delay buffers ahead of each partition's clk pin, until the engine
-#      inputs meet setup or the partition's outputs would miss it;
+#   5. delay buffers ahead of each partition's clk pin, the smallest delay
+#      that gives its engine inputs the setup margin;
 #   6. setup and hold repair, and hold buffers or a slower driver at the
 #      endpoints that repair_timing leaves;
 #   7. legalization of the new and resized cells, and a new route of every
@@ -71,38 +75,55 @@ set rewired {}
 lassign [rke::axi_chain] mux_pin chain
 set gaps [rke::shift_gap]
 set per_buffer [rke::chain_step $chain]
-set best_count 0
-set best_error 1e9
-for {set count 0} {$count < [llength $chain]} {incr count} {
-  set error 0.0
-  foreach corner {slow fast} {
-    set error [expr {$error + abs([dict get $gaps $corner] - $count * [dict get $per_buffer $corner])}]
-  }
-  if {$error < $best_error} {
-    set best_error $error
-    set best_count $count
-  }
-}
+set moved [rke::best_count $gaps $per_buffer [expr {[llength $chain] - 1}]]
 rke::step [format "shift-mode gap of the AXI registers to the core registers: %.1f ps at slow, %.1f ps at fast;\
   chain of %d buffers at %.1f and %.1f ps each; %d move ahead of the multiplexer" \
   [dict get $gaps slow] [dict get $gaps fast] [llength $chain] \
-  [dict get $per_buffer slow] [dict get $per_buffer fast] $best_count]
-lappend rewired {*}[rke::move_chain_head $mux_pin $chain $best_count]
+  [dict get $per_buffer slow] [dict get $per_buffer fast] $moved]
+lappend rewired {*}[rke::move_chain_head $mux_pin $chain $moved]
+
+# In func the chain, balanced at the tree stage, leaves the AXI registers
+# 43 ps after the core registers at slow and 11 ps before them at fast on
+# this session's estimate, and routing the moved chain took them about 15 ps
+# later (top-timing-5, the timing run on the first ECO, top-eco-2), which
+# failed hold from the core into the AXI slave at both corners. Buffers
+# taken from the moved part shorten the func path only.
+set func_gaps [rke::func_gap]
+set removed [rke::best_count $func_gaps $per_buffer [expr {$moved / 2}]]
+rke::step [format "func-mode gap of the AXI registers to the core registers: %.1f ps at slow, %.1f ps at fast;\
+  %d buffers of the moved part come out" [dict get $func_gaps slow] [dict get $func_gaps fast] $removed]
+for {set index 0} {$index < $removed} {incr index} {
+  lappend rewired [rke::remove_chain_buffer [lindex $chain $index]]
+}
 set gaps [rke::shift_gap]
-rke::step [format "shift-mode gap after the move: %.1f ps at slow, %.1f ps at fast" \
-  [dict get $gaps slow] [dict get $gaps fast]]
-rke::eco_figures "after the AXI chain move"
+set func_gaps [rke::func_gap]
+rke::step [format "gaps after the change: shift %.1f ps at slow, %.1f ps at fast; func %.1f ps at slow, %.1f ps at fast" \
+  [dict get $gaps slow] [dict get $gaps fast] [dict get $func_gaps slow] [dict get $func_gaps fast]]
+rke::eco_figures "after the AXI chain change"
+
+# Phase 0 in shift mode
+# Phase 0 clocks the top and two partitions, whose ports count from the
+# top's registers. One partition's shift_clk pin hangs on a repeater chain of
+# its own from the generator, which clocks its registers 120 ps after the
+# top's at slow and 140 ps at fast (its pin plus its view's insertion against
+# the top's mean), and its inputs missed hold by 125 ps at SS and 77 ps at
+# FF in top-timing-5. The other phase 0 drivers take delay buffers, counted
+# so that their sum over both corners comes nearest that of the gaps.
+lassign [rke::latest_phase0_partition] latest phase_gaps
+set phase_delay [rke::best_count $phase_gaps $per_buffer 20]
+lappend rewired {*}[rke::delay_phase_roots $latest $phase_delay]
+lassign [rke::latest_phase0_partition] latest phase_gaps
+rke::eco_figures "after the phase 0 delays"
 
 # 3. Repeaters on long nets
 # Global route put some long nets on M2 and M3, where their routed slew is
 # about twice their placement estimate (116 input pins over the 320 ps limit
 # in top-signoff-3, at port buffers and the global route's own repeaters).
-# repair_design sees them on the estimate only, so the loads over 85% of the
-# limit on the extracted wires are taken from their driver by a repeater
-# halfway to them, for up to three rounds.
-repair_design -slew_margin 15 -cap_margin 15
-rke::eco_figures "after slew repair"
-lappend rewired {*}[rke::split_slow_nets [expr {0.85 * 320.0}] 3]
+# repair_design sees them on the estimate only, and its repeaters, and one
+# halfway to the loads, were routed over M2 and M3 again (33 pins over in
+# top-timing-5). The loads over 85% of the limit on the
+# extracted wires take a chain of repeaters at most 40 um apart.
+lappend rewired {*}[rke::repeat_slow_nets [expr {0.85 * 320.0}] 40.0]
 rke::eco_figures "after the long-net repeaters"
 
 # 4. Clock leaves

@@ -124,20 +124,21 @@ proc rke::move_chain_head {mux_pin chain count} {
   return [list $mux_net $moved_net $port_net]
 }
 
-# Location of a pin, in microns
+# Location of a pin or a port, in microns
 proc rke::pin_location {pin} {
-  set db_pin [sta::sta_to_db_pin $pin]
-  if {$db_pin ne "NULL" && $db_pin ne ""} {
+  if {![catch {sta::sta_to_db_pin $pin} db_pin] && $db_pin ni {NULL ""}} {
     lassign [$db_pin getAvgXY] found x y
     if {!$found} {
       lassign [rke::centre [$db_pin getInst]] x y
     }
-  } else {
+    return [list [rke::um $x] [rke::um $y]]
+  }
+  if {[catch {sta::sta_to_db_port $pin} bterm]} {
     set bterm [sta::sta_to_db_port [sta::get_port_pin_error pin $pin]]
-    lassign [$bterm getFirstPinLocation] found x y
-    if {!$found} {
-      rke::fail "port [get_full_name $pin] has no placed pin"
-    }
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  if {!$found} {
+    rke::fail "port [get_full_name $pin] has no placed pin"
   }
   return [list [rke::um $x] [rke::um $y]]
 }
@@ -176,46 +177,49 @@ proc rke::slow_loads {target} {
   return $slow
 }
 
-# Take the slow loads of each net from its driver by a repeater halfway to
-# them, for up to the given rounds
-# Returns the nets whose pins changed.
-proc rke::split_slow_nets {target rounds} {
-  set block [ord::get_db_block]
+# Drive the slow loads of each net through a chain of repeaters spaced
+# along the line from the driver to the loads' centre
+# The slow loads are found on the extracted wires. A repeater every spacing
+# um keeps each new net short enough for its slew wherever the router puts
+# it, where one repeater halfway, timed on the placement estimate, was routed
+# again over M2 and M3 and missed the limit after routing. Returns the nets
+# whose pins changed.
+proc rke::repeat_slow_nets {target spacing} {
   set rewired {}
   set added 0
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set slow [rke::slow_loads $target]
-    if {[dict size $slow] == 0} {
-      break
+  set slow [rke::slow_loads $target]
+  dict for {net_name loads} $slow {
+    set net [get_nets $net_name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      set driver [get_ports -quiet -of_objects $net -filter "direction == input"]
     }
-    dict for {net_name loads} $slow {
-      set net [get_nets $net_name]
-      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-      if {$driver eq ""} {
-        set driver [get_ports -quiet -of_objects $net -filter "direction == input"]
-      }
-      if {[llength $driver] != 1} {
-        rke::step "$net_name: [llength $driver] drivers, left alone"
-        continue
-      }
-      lassign [rke::pin_location $driver] driver_x driver_y
-      lassign [rke::pins_centre $loads] x y
-      set location [list [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]]
-      set db_net [sta::sta_to_db_net $net]
-      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $net -load_pins $loads -location $location \
-        -buffer_name slew_repeater_$added -net_name slew_repeater_net_$added
-      lappend rewired $db_net
+    if {[llength $driver] != 1} {
+      rke::step "$net_name: [llength $driver] drivers, left alone"
+      continue
+    }
+    lassign [rke::pin_location $driver] driver_x driver_y
+    lassign [rke::pins_centre $loads] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    set count [expr {max(1, int(ceil($distance / $spacing)) - 1)}]
+    lappend rewired [sta::sta_to_db_net $net]
+    # From the loads back to the driver, each repeater driving the last
+    set targets $loads
+    for {set index $count} {$index >= 1} {incr index -1} {
+      set fraction [expr {double($index) / ($count + 1)}]
+      set location [list [expr {$driver_x + $fraction * ($x - $driver_x)}] \
+        [expr {$driver_y + $fraction * ($y - $driver_y)}]]
+      set db_pin [sta::sta_to_db_pin [lindex $targets 0]]
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets -of_objects [lindex $targets 0]] \
+        -load_pins $targets -location $location -buffer_name slew_repeater_$added
+      set repeater [[rke::net_driver [$db_pin getNet]] getInst]
+      lappend rewired [[$repeater findITerm Y] getNet]
+      set targets [get_pins [$repeater getName]/A]
       incr added
     }
-    rke::step [format "round %d: repeaters for %d nets with loads over %.0f ps" $round [dict size $slow] $target]
   }
-  # The new nets take their wires from the router
-  foreach net [$block getNets] {
-    if {[string match slew_repeater_net_* [$net getName]]} {
-      lappend rewired $net
-    }
-  }
-  rke::step "$added long-net repeaters"
+  rke::step [format "%d repeaters on %d nets with loads over %.0f ps, one every %.0f um at most" \
+    $added [dict size $slow] $target $spacing]
   return $rewired
 }
 
@@ -445,4 +449,119 @@ proc rke::mend_hold {hold_margin setup_margin} {
     rke::step [format "  hold at %s: %d buffers, smaller slack over its margin %.1f to %.1f ps" $name $count $start $score]
   }
   return $added
+}
+
+# Take a buffer out of a chain: its loads move to its input net
+proc rke::remove_chain_buffer {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [rke::net_loads $output_net] {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  set name [$inst getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  rke::step "removed $name from the axi_clk delay chain"
+  return $input_net
+}
+
+# Func-mode gap of the AXI registers to the core registers, by corner, in ps
+proc rke::func_gap {} {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set axi [rke::mean_arrivals $latencies axi_clk axi_clk]
+  set core [rke::mean_arrivals $latencies clk clk]
+  return [dict map {corner time} $axi {expr {$time - [dict get $core $corner]}}]
+}
+
+# Count of steps that best meets gaps by corner, the steps' sum over the
+# corners coming nearest the gaps' sum
+proc rke::best_count {gaps steps limit} {
+  set best 0
+  set best_error 1e9
+  for {set count 0} {$count <= $limit} {incr count} {
+    set error 0.0
+    dict for {corner gap} $gaps {
+      set error [expr {$error + $gap - $count * [dict get $steps $corner]}]
+    }
+    if {abs($error) < $best_error} {
+      set best_error [expr {abs($error)}]
+      set best $count
+    }
+  }
+  return $best
+}
+
+# Shift-mode gap of partition u_part6's registers after the top's on phase 0
+# The registers of the partition are its shift_clk pin plus its view's mean
+# insertion at each corner; the top's are their mean, with the phase's cut
+# lifted for the measurement.
+proc rke::phase_gap {partition} {
+  set loads [clock_leaf_loads [get_nets -of_objects [phase_drivers 0]]]
+  unset_disable_timing $loads
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set pin [get_pins $partition/shift_clk]
+  set times [::clock_arrival::at_vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0] rise 1]
+  set_disable_timing $loads
+  set top [rke::mean_arrivals $latencies shift_clk0 clk]
+  set gaps [dict create]
+  foreach {corner view} [list slow $::env(PART_SLOW_LIB) fast $::env(PART_FAST_LIB)] {
+    set insertion [view_insertion $view shift_clk]
+    dict set gaps $corner [expr {1e12 * [dict get $times shift_clk0 $corner] + $insertion - [dict get $top $corner]}]
+  }
+  return $gaps
+}
+
+# Delay the phase 0 drivers whose tree does not reach the partition
+# Returns the nets whose pins changed.
+proc rke::delay_phase_roots {partition count} {
+  set rewired {}
+  if {$count == 0} {
+    return $rewired
+  }
+  set target [get_full_name [get_pins $partition/shift_clk]]
+  foreach driver [get_cells -of_objects [phase_drivers 0]] {
+    set output [get_pins -of_objects $driver -filter "direction == output"]
+    set net [get_nets -of_objects $output]
+    set leaves [lmap pin [clock_leaf_loads $net] {get_full_name $pin}]
+    if {$target in $leaves} {
+      continue
+    }
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set db_driver [sta::sta_to_db_pin $output]
+    lassign [rke::centre [$db_driver getInst]] x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net $net -load_pins $loads \
+        -location [list [rke::um $x] [rke::um $y]] -buffer_name phase0_delay_$index
+      set buffer [[rke::net_driver [[sta::sta_to_db_pin [lindex $loads 0]] getNet]] getInst]
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
+      lappend rewired [[$buffer findITerm Y] getNet]
+      set loads [get_pins [$buffer getName]/A]
+    }
+    lappend rewired [$db_driver getNet]
+    rke::step "[get_full_name $driver]: $count delay buffers ahead of its tree"
+  }
+  return $rewired
+}
+
+# The partition on phase 0 whose registers come last after the top's, and
+# its gaps by corner
+proc rke::latest_phase0_partition {} {
+  set leaves [lmap pin [clock_leaf_loads [get_nets -of_objects [phase_drivers 0]]] {get_full_name $pin}]
+  set latest ""
+  set latest_gaps {}
+  foreach pin [get_pins u_part*/shift_clk] {
+    if {[get_full_name $pin] ni $leaves} {
+      continue
+    }
+    set partition [get_full_name [get_cells -of_objects $pin]]
+    set gaps [rke::phase_gap $partition]
+    rke::step [format "%s on phase 0: registers %.1f ps at slow and %.1f ps at fast after the top's" \
+      $partition [dict get $gaps slow] [dict get $gaps fast]]
+    if {$latest eq "" || [dict get $gaps slow] > [dict get $latest_gaps slow]} {
+      set latest $partition
+      set latest_gaps $gaps
+    }
+  }
+  return [list $latest $latest_gaps]
 }
