@@ -52,3 +52,11 @@ flat-4,both,flat,-230.3,-15358.2,-368.2,,,,,make flat-timing on build/part5 and 
 part-make-6,rke_part,eco,10.8,0,7.8,0,,,,make part-views from synthesis on build/part with the committed flow: final netlist and LEF byte-identical to build/part5 (part-signoff-5); signoff --only slack electrical clocks routing all pass; see part/part-signoff-5.rst
 part-bench-6,both,function,,,,,,,,signoff --only bench,coverage,mutants at commit 72f889a (partition on the RTL; top likewise): partition 28 of 30 and 20 of 20 caught (survivors 5 and 8); top unchanged (survivors 8 and 12); signoff --only gatesim,bench on build/part5 with the new checks: 24 of 24 and 16 of 16 pass
 top-sdc-4,rke_top,signoff,,,,,,,,signoff run --only sdc on build/top4 (eco) at commit 9b613ca after the dummy-load fix of f51c81f: 29 of 31 items pass; only the two shift-mode partition port items fail (tool: row rke_top:sdc); see top/top-signoff-3.rst
+top-sdc-5,rke_top,signoff,,,,,,,,signoff 1.6d run --only sdc on build/top4 (eco) at commit 7a8b844 (the tool: row tried again after the tool's update): 29 of 31 items pass; the two shift-mode partition port items fail as in top-sdc-4
+top-eco-2,rke_top,eco,1.0,0,-0.1,,0,,,first placement and routing ECO (flow/top/eco.tcl at commit 0457c44) on build/top5 (a copy of build/top4's routed base): 17 axi_clk delay buffers ahead of the AXI root mux (shift gap 424 to 13 ps at slow); 131 repeaters; 2 clock leaf buffers; partition clk delays 20 to 84 ps; driver sizing at 27 hold endpoints; figures are the ECO's own estimate before routing; detailed route 0 violations (52 min; 13.0 GB); superseded by top-eco-3
+top-timing-5,rke_top,signoff,-123.5,,-124.9,,,,,signoff run --only slack electrical clocks on top-eco-2: setup misses only on p2_scan_in[9] (-40.2 ps) and p1_scan_out[15] (-123.5 ps); hold -19.7 ps SS and -15.6 ps FF in func (core to AXI slave and engine input bits within 10 ps); shift hold -124.9 ps SS on u_part6 inputs (phase 0 branch late); 33 slew pins (repeaters routed over M2 and M3 again; worst 818 ps); make checks on it all pass (hold buffers 7.81%; SLVT 5.3%)
+top-eco-3,rke_top,eco,-0.8,-1.4,-0.5,,0,5308.0,,placement and routing ECO (flow/top/eco.tcl at commit 3ef5c60) on build/top5's routed base: 17 axi_clk delay buffers ahead of the AXI root mux and 1 taken out (shift gap 424 to 13 ps at slow; func 42.6 to 18.8 ps); 7 BUFx24 ahead of the top's phase 0 tree (u_part6 120.4 ps after the top at slow before); 822 repeaters on 180 nets at most 40 um apart; 2 clock leaf buffers; partition clk delays 20 to 105 ps; port buffer sizing at 36 hold endpoints; figures are the ECO's own estimate before routing; detailed route 0 violations (59 min; 12.9 GB)
+top-signoff-4,rke_top,signoff,-138.7,,-15.1,,0,5308.0,,whole signoff run on build/top5 (eco of top-eco-3) with build/part5 at commit 3ef5c60: 23 checks pass (clocks now pass but for the stale pending row); setup -138.7 ps on 16 scan inputs and 3 scan outputs; hold -15.1 ps SS and -4.8 ps FF on engine input bits in func; shift hold -7.2 ps FF (5) and output hold -9.8 ps FF (279); 57 slew pins; IR VSS 1.9044%; 12 M5.S.2 DRC markers; sdc 29 of 31 (tool: row); power 323.8 mW; see top/top-signoff-4.rst
+top-shift-4,rke_top,signoff,,,,,,,,signoff run signoff/rke_top_shift.toml --only power ir on build/top5 (eco): power 130.09 mW; IR VDD 0.634% VSS 0.757%; both pass
+top-checks-5,rke_top,checks,,,,,,5308.0,,make check-hold-buffers-top check-slvt-top check-chains-top check-scan-flush-top check-clock-slew-top on build/top5 (eco of top-eco-3): hold buffers 7.80% (5676 buffers 413.8 um2); SLVT 5.2%; chains pass (4661 of 4661 flops; 3.74% across levels); scan flush of the 8 top chains passes; clock slew not applicable (no SDC limit)
+part-make-7,rke_part,eco,,,,,,,,make part-views on build/part after the partition ECO's routing procedures moved to flow/lib/route_eco.tcl (commit 0457c44): eco stage rerun (6158 s); final netlist and LEF byte-identical to build/part5 (part-signoff-5); the SS, TT and FF Liberty views differ in 23, 26 and 25 lines, each by under 0.001 ps

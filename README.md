@@ -17,31 +17,35 @@ judged by whole `signoff` runs. The partition is signed off: its finished
 copy (build/part5) gives SIGNOFF PASS in part-signoff-5, with setup +10.8 ps
 and hold +7.8 ps in every mode, and its shift-mode power and IR pass too.
 The top was rebuilt from synthesis with edge strips for the engine port
-buffers, scan pins beside their partitions and a new grid via pitch, routed
-and finished by a threshold-voltage ECO (runs/top/top-signoff-3.rst). Its
-whole run passes 19 checks, gate simulation among them, and fails or
-leaves open setup (-77.0 ps on engine inputs), hold (-13.0 ps in func,
--366.5 ps in shift), slew, one spine leaf's clock slew, VSS drop (1.904%
-against 1.9%), 12 DRC markers and the shift-mode port check of the sdc
-group. Every miss stands in `signoff/pending` with its figure.
+buffers, scan pins beside their partitions and a new grid via pitch, routed,
+and finished by a placement and routing ECO on its routed database
+(runs/top/top-signoff-4.rst). Its whole run (top-signoff-4) passes 23
+checks, the clock tree's among them, and leaves open setup (-138.7 ps on 19
+scan ports; the engine inputs now pass), hold (-15.1 ps in func on engine
+input bits, -9.8 ps in shift on partition outputs at FF), slew (57 pins),
+VSS drop (1.9044% against 1.9%), 12 DRC markers and the shift-mode port
+check of the sdc group. Every miss stands in `signoff/pending` with its
+figure.
 Figures name their run; the run table is `runs/runs.csv`, and the recorded
 sign-off figures are in `runs/signoff.csv`. The partition's sign-off figures
 come from the flow of commit ab12db7 finished by the ECO script of commit
 8006991 (part-finish-5, part-signoff-5); part-make-6 rebuilt it with the
-partition flow of commit 707ceec, unchanged since. The top's come from build/top4,
-placed and routed at commit 14fc2c0, finished by the ECO script of commit
-707ceec, and judged at commit 72f889a (top-signoff-3); top-signoff-1 judged
-the earlier top of commit 7feb130. The RTL was
+partition flow of commit 707ceec, unchanged since. The top's come from build/top5, whose
+routed base is build/top4's (placed and routed at commit 14fc2c0), finished
+by the ECO script of commit 3ef5c60 (top-eco-3) and judged at that commit
+(top-signoff-4); top-signoff-3 judged the same base finished by the
+threshold-voltage ECO of commit 707ceec, and top-signoff-1 the earlier top
+of commit 7feb130. The RTL was
 frozen at commit 301dff0; one change followed, with its reason from a
 sign-off report (the AXI valid outputs in reset, commit da4d694).
 
-![Routed top of top-signoff-3: eight partitions in two rows, the top's logic in the spine between them, engine port buffers in the strips along the north and south edges](doc/images/rke_top.png)
+![Routed top of top-signoff-4: eight partitions in two rows, the top's logic in the spine between them, engine port buffers in the strips along the north and south edges](doc/images/rke_top.png)
 
 ## Targets and measured figures
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Inbound throughput, half ambiguous | at least 298 Mpps | 333.2 (partition), 333.3 (worst top port) | bench run `workload` (part-signoff-5, top-signoff-3) |
+| Inbound throughput, half ambiguous | at least 298 Mpps | 333.2 (partition), 333.3 (worst top port) | bench run `workload` (part-signoff-5, top-signoff-4) |
 | Outbound throughput | at least 298 Mpps | 500.0 | same |
 | Descriptor to first context, from idle | at most 6 cycles | 5 (gate closed) | bench run `latency` |
 | Partition setup, routed, SS, 5% OCV | slack not negative | +10.8 ps (func and capture); +11.0 ps before the new finishing step, -35.8 ps before any | part-signoff-5, part-signoff-4, part-signoff-3 |
@@ -52,22 +56,24 @@ sign-off report (the AXI valid outputs in reset, commit da4d694).
 | Partition static IR drop | 0.5% a rail, at full load and in shift | full load: VDD 0.39%, VSS 0.39%; shift: VDD 0.15%, VSS 0.16% | part-signoff-5, `signoff run signoff/rke_part_shift.toml --only power,ir` on the same build |
 | Partition power | as measured | 38.9 mW at full load (25.5 mW the SRAM estimates), 15.6 mW in shift | same |
 | Idle standard-cell power | at most 15% of full load | 6.4% (0.913 of 14.226 mW) | `make check-idle-power` on part-signoff-3's database |
-| Hold buffers | under 8% of cell area | partition 4.93% (4,820 buffers, 351.4 um2); top 7.87% (5,620, 409.7 um2) | `make checks` on build/part5 and build/top4 (eco) |
+| Hold buffers | under 8% of cell area | partition 4.93% (4,820 buffers, 351.4 um2); top 7.80% (5,676, 413.8 um2) | `make checks` on build/part5 and build/top5 (eco) |
 | Partition size | 26,000 placed cells (estimate), ceiling 52,000 | 37,874 at synthesis, 46,001 placed (with taps, tree, repair and ECO) | part-signoff-3 |
 | Partition outline and utilization | 52% | 190.08 x 140.4 um, 26,687.2 um2 die, 53.0% | part-signoff-3, `make check-utilization` |
 | Top's own size | 13,000 placed cells (estimate), ceiling 26,000 | 24,893 at synthesis (sign-off's count); 35,003 placed with the engine port buffers; 41,440 after global route | top-signoff-3, runs.csv top-place-5, top-grt-4 |
-| Top setup, routed, SS | slack not negative | -77.0 ps, 73 endpoints (70 of them engine inputs of the partitions); -242.0 ps on the earlier top | top-signoff-3 (open); top-signoff-1 |
-| Top hold, routed | slack not negative | -13.0 ps at FF in func (16 endpoints, and 54 commit outputs at -5.3 ps); -366.5 ps in shift (224 endpoints at the AXI registers); -72.7 and -375.0 ps on the earlier top | top-signoff-3 (open); top-signoff-1 |
-| Top static IR drop | 1.9% a rail (the top's share) | full load: VDD passes, VSS 1.904%; shift: VDD 0.63%, VSS 0.76% | top-signoff-3 (open), its shift-mode run |
-| Top power | as measured | 323.7 mW at full load, 130.0 mW in shift | top-signoff-3, its shift-mode run |
+| Top setup, routed, SS | slack not negative | -138.7 ps, 16 scan inputs and 3 scan outputs (engine inputs pass); before the placement and routing ECO -77.0 ps on 73 endpoints, 70 of them engine inputs; -242.0 ps on the earlier top | top-signoff-4 (open); top-signoff-3; top-signoff-1 |
+| Top hold, routed | slack not negative | func: -15.1 ps at SS, -4.8 ps at FF on engine input bits (26 and 72 endpoints); shift: -7.2 ps at FF (5 endpoints) and output hold -9.8 ps at FF (279 partition outputs); before the ECO -13.0 ps in func and -366.5 ps in shift | top-signoff-4 (open); top-signoff-3 |
+| Top clock tree | port registers within 50 ps of the mean; clock-pin slew 60 ps at TT | pass (every clocks item); before the ECO one spine leaf's five sinks at 203.6 ps of slew | top-signoff-4; top-signoff-3 |
+| Top slew | Liberty's 320 ps | 57 pins over, worst 937 ps at an ECO repeater; 116 over before the ECO | top-signoff-4 (open); top-signoff-3 |
+| Top static IR drop | 1.9% a rail (the top's share) | full load: VDD passes, VSS 1.9044%; shift: VDD 0.63%, VSS 0.76% | top-signoff-4 (open), top-shift-4 |
+| Top power | as measured | 323.8 mW at full load, 130.1 mW in shift | top-signoff-4, top-shift-4 |
 | Block outline | about 2.5:1 | 800.5 x 330.5 um, 264,547.9 um2, 2.42:1; rebuilt with edge strips: 800.5 x 339.1 um, 271,464.2 um2, 2.36:1 | top-signoff-1; top-place-5 |
 | Channels between partitions | at most 10 um | 9.936 um (partitions), 9.72 um (spine) | `make check-channels` |
 | Scan chains | 16 per partition, 8 at the top, within 5% | 16 of 562 to 563 flops; 8 of 582 to 583; 3.74% across the levels | `make check-chains`, `doc/scan_chains.csv` |
 | Scan flush | every chain | 16 partition chains and 8 top chains, on the final netlists | `make check-scan-flush`, `make check-scan-flush-top` |
 | Four-state outputs after reset | no unknown control output | 0 unknown of 10,368 samples (partition), 42,075 (top) | `make check-four-state` |
-| SLVT share | at most 28% of cells | 5.8% (partition), 5.4% (top, after the ECO's 504 swaps) | `make checks` on build/part5 and build/top4 (eco) |
+| SLVT share | at most 28% of cells | 5.8% (partition), 5.2% (top, after the ECO) | `make checks` on build/part5 and build/top5 (eco) |
 | Coverage | 90% of lines and branches | partition 99.72% / 99.43%, top 99.45% / 98.48% | CI at commit 0edb2ba |
-| Mutants | 85% of the draw, 70% of control | partition 28 of 30 and 20 of 20; top 28 of 30 (2 equivalent, 1 set aside) and 20 of 20; survivors listed below | part-bench-6 (partition), top-signoff-3 |
+| Mutants | 85% of the draw, 70% of control | partition 28 of 30 and 20 of 20; top 28 of 30 (2 equivalent, 1 set aside) and 20 of 20; survivors listed below | part-bench-6 (partition), top-signoff-4 |
 | Flat timing of the hierarchy | as the levels | inside the partitions as part-signoff-5; crossing paths setup -230.3 ps and hold -56.0 ps at SS in func against -77.0 and -11.0 ps in the top's run on the views; shift hold -368.2 ps | `make flat-timing` on build/part5 and build/top4 (open) |
 
 ## State
@@ -95,10 +101,14 @@ Closed:
   rebuilt by `make part-views` from synthesis to the same netlist
   (part-make-6).
 - The top rebuilt, routed with the eight partitions to GDS and finished by
-  its threshold-voltage ECO (`make top-eco`, variant `eco`), with a whole
-  `signoff` run and its shift-mode power and IR run
-  (runs/top/top-signoff-3.rst). Gate simulation, the constrained check,
-  parasitics, routing, LVS and equivalence pass there.
+  its placement and routing ECO on the routed database (`make top-eco`,
+  variant `eco`: threshold-voltage swaps, the AXI tree balanced in shift
+  and func, the top's phase 0 tree delayed to meet `u_part6`, repeater
+  chains, clock leaf buffers, partition clock delays, hold repair, and a
+  route of the changed nets), with a whole `signoff` run and its
+  shift-mode power and IR run (runs/top/top-signoff-4.rst). Gate
+  simulation, the clock tree, the constrained check, parasitics, routing,
+  LVS and equivalence pass there.
 - Flat timing of the routed hierarchy runs to its end (its figures are
   open below).
 - The project's own checks (`make checks`) on both final databases, each
@@ -109,23 +119,28 @@ Open (each in `signoff/pending` with its figure):
 - Partition: part-signoff-5 judged a copy of build/part3 finished by the
   committed ECO steps. `make part-views` from synthesis rebuilt the same
   netlist and LEF byte for byte and passes slack, electrical, clocks and
-  routing (part-make-6); its whole run was not repeated. build/top4 was
+  routing (part-make-6), and again after the ECO's routing procedures
+  moved to a shared file (part-make-7: the same netlist and LEF, views
+  within 0.001 ps); its whole run was not repeated. build/top4 was
   placed and routed on the views of build/part3, which have the same LEF
   as build/part5's, and judged on build/part5's.
-- Top setup (-77.0 ps at 73 endpoints, 70 of them engine inputs): the
-  routed tree reaches the partition clock pins up to 61 ps ahead of the
-  spine, and the engine budgets count from the top's long tree. A placement
-  and routing ECO that balances the partition clock pins on the routed
-  database does not exist yet; the threshold-voltage ECO cannot reach a
-  path that is a port buffer alone.
-- Top hold: -13.0 ps on 16 core-to-AXI endpoints and -5.3 ps on 54 commit
-  outputs in func, and -366.5 ps in shift, where the AXI registers take the
-  shift phase through the 28-buffer axi_clk delay chain. The chain belongs
-  on the functional input of the AXI root multiplexer only. The hold
-  buffers already take 7.87% of the top's cell area against 8%.
-- Top slew (116 pins, port buffers and repeaters with long routed inputs),
-  one spine leaf's clock slew (203.6 ps against 60 ps), VSS drop (1.904%
-  against 1.9%) and 12 M5 spacing markers at the south edge's scan pins.
+- Top setup (-138.7 ps on 16 scan inputs and 3 scan outputs): their port
+  nets cross the partition rows in the 10 um channels, and the ECO's
+  repeaters, spaced on the straight line from driver to loads, were
+  legalized off the partitions to the die edges and the spine, up to
+  153 um apart, so that their routed wires ran over M2 and M3 again. The
+  same nets hold most of the 57 slew pins. Repeaters placed along the
+  routed path are not written yet.
+- Top hold: -15.1 ps at SS and -4.8 ps at FF in func on engine input bits,
+  some of whose setup and hold windows are only 10 to 19 ps wide at SS
+  (the views' figures); the ECO centres them by sizing their port buffers
+  on its own estimate, 2 ps from the margin. In shift, -7.2 ps at FF on
+  five `u_part0`-to-spine endpoints and output hold -9.8 ps at FF on 279
+  partition outputs, one port buffer from their ports; the ECO times func
+  only, so shift-mode misses are not repaired there. The hold buffers
+  take 7.80% of the top's cell area against 8%.
+- VSS drop (1.9044% against 1.9%) and 12 M5 spacing markers next to scan
+  port pins at the die edges, unchanged by the ECO.
 - Flat timing reads the paths that cross a partition edge up to 153 ps
   worse than the top's run on the views: a spine bit fanned out to four
   partitions reaches them with a 1,064 ps transition, which the views do
@@ -135,11 +150,14 @@ Open (each in `signoff/pending` with its figure):
   insertion), which sign-off's check reads as a minimum delay over 0 (a
   `tool:` row); the read failure of top-signoff-3 is mended (commit
   f51c81f), and `signoff run --only sdc` on the same database then passed
-  29 of 31 items, leaving only the two shift-mode port items.
+  29 of 31 items, leaving only the two shift-mode port items, as did the
+  same run with signoff 1.6d (top-sdc-5) and top-signoff-4.
 - The top's flow stages followed file dates until commit 6461fd3
   (they are now keyed by content, as the partition's are); build/top4 was
   made before that and was driven by the flow's `do-` steps where only a
-  later stage had changed.
+  later stage had changed, and build/top5's ECO ran as the recipe of
+  `make top-eco` by hand. `make top-eco` has not run end to end on a fresh
+  top build.
 - Timing-driven placement of the top reweights its nets once, because its
   second pass stops on an assertion in OpenSTA's required-time search.
 - Two mutants survive at each level: the outbound salt read kept for a
