@@ -155,10 +155,12 @@ Review of the plan
        nets are registered in the spine beside each partition and again at
        the partition pins.
      - Flat timing script of the whole hierarchy (``make flat-timing``):
-       on the top of top-signoff-3 it reads the spine-to-partition
+       on the top of top-signoff-3 it read the spine-to-partition
        register bits at -230.3 ps of setup at SS, against -77.0 ps for the
        top's run on the views, because a spine bit fanned out to four
-       partitions arrives with a 1,064 ps transition.
+       partitions arrived with a 1,064 ps transition; after the top's
+       placement and routing ECO (top-signoff-4) it reads -174.8 ps against
+       -138.7 ps (flat-5).
        ``signoff run --early`` of the partition.
 
 The review also raised these points without a full failing case, and the

@@ -182,4 +182,5 @@ Not run
 
 ``make top-eco`` has not run end to end on a fresh top build; build/top5's
 ECO ran as its recipe by hand. Flat timing on this database is in the run
-table (flat-5).
+table (flat-5): crossing setup -174.8 ps and hold -39.8 ps at SS in func,
+shift hold -248.4 ps at SS; its paths were not read.

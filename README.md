@@ -74,7 +74,7 @@ sign-off report (the AXI valid outputs in reset, commit da4d694).
 | SLVT share | at most 28% of cells | 5.8% (partition), 5.2% (top, after the ECO) | `make checks` on build/part5 and build/top5 (eco) |
 | Coverage | 90% of lines and branches | partition 99.72% / 99.43%, top 99.45% / 98.48% | CI at commit 0edb2ba |
 | Mutants | 85% of the draw, 70% of control | partition 28 of 30 and 20 of 20; top 28 of 30 (2 equivalent, 1 set aside) and 20 of 20; survivors listed below | part-bench-6 (partition), top-signoff-4 |
-| Flat timing of the hierarchy | as the levels | inside the partitions as part-signoff-5; crossing paths setup -230.3 ps and hold -56.0 ps at SS in func against -77.0 and -11.0 ps in the top's run on the views; shift hold -368.2 ps | `make flat-timing` on build/part5 and build/top4 (open) |
+| Flat timing of the hierarchy | as the levels | inside the partitions as part-signoff-5; crossing paths setup -174.8 ps (1,092 endpoints) and hold -39.8 ps at SS in func against -138.7 and -15.1 ps in the top's run on the views; shift hold -248.4 ps at SS; before the ECO -230.3, -56.0 and -368.2 ps | flat-5, `make flat-timing` on build/part5 and build/top5 (open); flat-4 |
 
 ## State
 
@@ -141,10 +141,12 @@ Open (each in `signoff/pending` with its figure):
   take 7.80% of the top's cell area against 8%.
 - VSS drop (1.9044% against 1.9%) and 12 M5 spacing markers next to scan
   port pins at the die edges, unchanged by the ECO.
-- Flat timing reads the paths that cross a partition edge up to 153 ps
-  worse than the top's run on the views: a spine bit fanned out to four
-  partitions reaches them with a 1,064 ps transition, which the views do
-  not carry into the partition.
+- Flat timing reads the paths that cross a partition edge up to 36 ps
+  worse in setup and 25 ps worse in hold than the top's run on the views
+  in func, and up to 266 ps worse in shift-mode hold (flat-5). In flat-4
+  the worst path was a spine bit whose 1,064 ps transition at the
+  partition pin the views do not carry into the partition; the paths of
+  flat-5 were not read yet.
 - Top sdc: the shift-mode partition ports are counted from each
   partition's registers (its shift_clk pin plus its view's clock
   insertion), which sign-off's check reads as a minimum delay over 0 (a
