@@ -159,8 +159,9 @@ the clock tree are closed. What is left:
   from driver to loads, which crosses the partitions, and the legalizer
   moved them off to the die edges and the spine: ``slew_repeater_60722815``
   at the north edge drives ``slew_repeater_60622814`` 153 um away by the
-  channel at x = 210.8 um, on M3 (937 ps). Repeaters need to be placed
-  along the routed path, which the script does not do yet.
+  channel at x = 210.8 um, on M3 (937 ps). 54 of the 57 slew pins are
+  inputs of the ECO's repeaters; only this one was read. Repeaters need to
+  be placed along the routed path, which the script does not do yet.
 - Hold in func. The engine input bits that miss hold by up to 15 ps at SS
   were centred by the ECO's own timing, 2 ps from its margin, and the
   routed, extracted nets differ from that estimate by more than that. Bits

@@ -128,9 +128,9 @@ Open (each in `signoff/pending` with its figure):
   nets cross the partition rows in the 10 um channels, and the ECO's
   repeaters, spaced on the straight line from driver to loads, were
   legalized off the partitions to the die edges and the spine, up to
-  153 um apart, so that their routed wires ran over M2 and M3 again. The
-  same nets hold most of the 57 slew pins. Repeaters placed along the
-  routed path are not written yet.
+  153 um apart, so that their routed wires ran over M2 and M3 again. 54 of
+  the 57 slew pins are inputs of the ECO's repeaters. Repeaters placed
+  along the routed path are not written yet.
 - Top hold: -15.1 ps at SS and -4.8 ps at FF in func on engine input bits,
   some of whose setup and hold windows are only 10 to 19 ps wide at SS
   (the views' figures); the ECO centres them by sizing their port buffers
