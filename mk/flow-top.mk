@@ -96,7 +96,7 @@ TOP_FLOORPLAN_INPUTS = flow/top/floorplan.tcl flow/top/scan_replace.tcl flow/top
 TOP_PLACE_INPUTS = flow/top/scan_stitch.tcl flow/top/report.tcl $(TOP_PART_VIEWS)/rke_part_FF.lib
 TOP_CTS_INPUTS = flow/top/cts_pre.tcl flow/top/cts_post.tcl flow/lib/scan.tcl
 TOP_FINAL_INPUTS = flow/top/final.tcl
-TOP_ECO_INPUTS = flow/top/eco.tcl flow/top/eco_procs.tcl flow/lib/timing_eco.tcl flow/lib/route_eco.tcl flow/lib/report.tcl flow/lib/setup.tcl $(TOP_KEYS)/final
+TOP_ECO_INPUTS = flow/top/eco.tcl flow/top/eco_procs.tcl flow/lib/timing_eco.tcl flow/lib/route_eco.tcl flow/lib/clock.tcl flow/lib/report.tcl flow/lib/setup.tcl $(TOP_KEYS)/final
 
 # Synthesis with the partition as a black box
 top-synth:

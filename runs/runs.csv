@@ -61,3 +61,4 @@ top-shift-4,rke_top,signoff,,,,,,,,signoff run signoff/rke_top_shift.toml --only
 top-checks-5,rke_top,checks,,,,,,5308.0,,make check-hold-buffers-top check-slvt-top check-chains-top check-scan-flush-top check-clock-slew-top on build/top5 (eco of top-eco-3): hold buffers 7.80% (5676 buffers 413.8 um2); SLVT 5.2%; chains pass (4661 of 4661 flops; 3.74% across levels); scan flush of the 8 top chains passes; clock slew not applicable (no SDC limit)
 part-make-7,rke_part,eco,,,,,,,,make part-views on build/part after the partition ECO's routing procedures moved to flow/lib/route_eco.tcl (commit 0457c44): eco stage rerun (6158 s); final netlist and LEF byte-identical to build/part5 (part-signoff-5); the SS, TT and FF Liberty views differ in 23, 26 and 25 lines, each by under 0.001 ps
 flat-5,both,flat,-174.8,-16759.1,-248.4,,,,,make flat-timing on build/part5 and build/top5 (eco of top-eco-3): inside paths as part-signoff-5 (setup 10.8 ps; hold 27.7 ps SS); crossing setup -174.8 ps on 1092 endpoints and hold -39.8 ps at SS in func (top run on views -138.7 and -15.1 ps); crossing hold -29.1 ps at FF; shift crossing hold -248.4 ps at SS and -183.1 ps at FF; every session fails; see top/top-signoff-4.rst
+top-eco-4-dry,rke_top,eco,-0.8,-1.4,-0.5,,,,,flow/top/eco.tcl with RKE_ECO_DRY=1 on build/top5's base after the procedures were shared (phase 0 measurement, slew collection, the flow library's rke::arrival): its 148 log lines up to the dry stop are identical to top-eco-3's; nothing routed or written

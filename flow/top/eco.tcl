@@ -26,6 +26,7 @@
 source $::env(RKE_FLOW)/lib/report.tcl
 source $::env(RKE_FLOW)/lib/timing_eco.tcl
 source $::env(RKE_FLOW)/lib/route_eco.tcl
+source $::env(RKE_FLOW)/lib/clock.tcl
 source $::env(RKE_FLOW)/top/eco_procs.tcl
 
 set setup_margin 10
@@ -112,7 +113,8 @@ rke::eco_figures "after the AXI chain change"
 lassign [rke::latest_phase0_partition] latest phase_gaps
 set phase_delay [rke::best_count $phase_gaps $per_buffer 20]
 lappend rewired {*}[rke::delay_phase_roots $latest $phase_delay]
-lassign [rke::latest_phase0_partition] latest phase_gaps
+# Measured again for the log only
+rke::latest_phase0_partition
 rke::eco_figures "after the phase 0 delays"
 
 # 3. Repeaters on long nets
@@ -136,9 +138,9 @@ rke::eco_figures "after the clock leaf buffers"
 # 5. Partition clock pins
 # The engine inputs of each partition miss setup by 15 to 77 ps at the slow
 # corner (top-signoff-3), with setup to spare on the partition's outputs.
-# Delay buffers go ahead of the clk pin by the delay that leaves the most
-# slack on the inputs, counting the hold of those inputs that cannot take a
-# hold buffer, and on the paths that the partition launches.
+# Delay buffers go ahead of the clk pin by the smallest delay that gives the
+# inputs the setup margin (rke::partition_delay); the inputs' hold that it
+# takes is left to hold repair.
 foreach partition {0 1 2 3 4 5 6 7} {
   rke::delay_partition_clock u_part$partition 3.0
 }

@@ -69,14 +69,25 @@ proc rke::mean_arrivals {latencies clock domain} {
   return [dict map {corner sum} $sums {expr {$sum / $count}}]
 }
 
-# Shift-mode gap of the AXI registers to the core registers, by corner, in ps
+# Register latencies with shift phase 0 let through, and the phase's arrival
+# at a pin if one is named
 # The flow's constraints cut the stopped shift phases at the end of their
 # buffers. Phase 0 is let through for the measurement and cut again after it.
-proc rke::shift_gap {} {
+proc rke::phase0_arrivals {{pin ""}} {
   set loads [clock_leaf_loads [get_nets -of_objects [phase_drivers 0]]]
   unset_disable_timing $loads
   set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set times {}
+  if {$pin ne ""} {
+    set times [::clock_arrival::at_vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0] rise 1]
+  }
   set_disable_timing $loads
+  return [list $latencies $times]
+}
+
+# Shift-mode gap of the AXI registers to the core registers, by corner, in ps
+proc rke::shift_gap {} {
+  lassign [rke::phase0_arrivals] latencies
   if {![dict exists $latencies shift_clk0]} {
     rke::fail "shift_clk0 reaches no register with its cut lifted"
   }
@@ -155,24 +166,30 @@ proc rke::pins_centre {pins} {
   return [list $x $y]
 }
 
-# Input pins over a slew target at the slow corner, by net
-# Clock nets are left to the clock leaf step.
-proc rke::slow_loads {target} {
+# Pins over a slew target at the slow corner, by net name
+proc rke::pins_over_slew {pins target} {
   set slow [dict create]
-  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+  foreach pin $pins {
     set slew [get_property $pin slew_max]
     if {![string is double -strict $slew] || $slew <= $target} {
       continue
     }
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
-      continue
+    if {$net ne ""} {
+      dict lappend slow [get_full_name $net] $pin
     }
-    set db_net [sta::sta_to_db_net $net]
-    if {[$db_net getSigType] eq "CLOCK"} {
-      continue
+  }
+  return $slow
+}
+
+# Input pins over a slew target at the slow corner, by net
+# Clock nets are left to the clock leaf step.
+proc rke::slow_loads {target} {
+  set slow [rke::pins_over_slew [get_pins -hierarchical * -filter "direction == input"] $target]
+  dict for {net_name loads} $slow {
+    if {[[sta::sta_to_db_net [get_nets $net_name]] getSigType] eq "CLOCK"} {
+      dict unset slow $net_name
     }
-    dict lappend slow [get_full_name $net] $pin
   }
   return $slow
 }
@@ -228,13 +245,7 @@ proc rke::repeat_slow_nets {target spacing} {
 # Returns the nets whose pins changed.
 proc rke::split_clock_leaves {target} {
   set block [ord::get_db_block]
-  set slow [dict create]
-  foreach pin [all_registers -clock_pins] {
-    set slew [get_property $pin slew_max]
-    if {[string is double -strict $slew] && $slew > $target} {
-      dict lappend slow [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-  }
+  set slow [rke::pins_over_slew [all_registers -clock_pins] $target]
   set rewired {}
   set added 0
   dict for {net_name loads} $slow {
@@ -280,13 +291,6 @@ proc rke::partition_launch_setup {name} {
   return $worst
 }
 
-# Clock arrival at a pin at the slow corner, in ps
-proc rke::clock_pin_arrival {pin} {
-  sta::worst_slack_cmd max
-  set times [::clock_arrival::at_vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0] rise 1]
-  return [expr {1e12 * [dict get $times clk slow]}]
-}
-
 # Delay of a partition's clk pin
 # The smallest delay that gives every input the setup margin, because each
 # picosecond of it is taken from the inputs' hold, which only hold buffers
@@ -322,7 +326,7 @@ proc rke::delay_partition_clock {name margin} {
   set hold_fast [rke::endpoint_slacks $inputs fast min]
   set launch [rke::partition_launch_setup $name]
   lassign [rke::partition_delay $setup $hold_slow $hold_fast $launch $margin] delay into from hold
-  set start [rke::clock_pin_arrival $pin]
+  set start [rke::arrival $name/clk]
   set target [expr {$start + $delay}]
   # One buffer adds 15 to 27 ps at the slow corner by its size, so the
   # buffers are counted from the largest and then sized one after the other
@@ -344,7 +348,7 @@ proc rke::delay_partition_clock {name margin} {
     foreach master {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
         BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} {
       replace_cell [get_cells $buffer] $master
-      set gap [expr {abs($target - [rke::clock_pin_arrival $pin])}]
+      set gap [expr {abs($target - [rke::arrival $name/clk])}]
       if {$gap < $best_gap} {
         set best_gap $gap
         set best_master $master
@@ -352,7 +356,7 @@ proc rke::delay_partition_clock {name margin} {
     }
     replace_cell [get_cells $buffer] $best_master
   }
-  set arrival [rke::clock_pin_arrival $pin]
+  set arrival [rke::arrival $name/clk]
   rke::step [format "%s clk: %d delay buffers, %.1f ps later (aimed at %.1f ps for setup %.1f ps into it and %.1f ps\
     from it, input hold then %.1f ps before repair)" $name $added [expr {$arrival - $start}] $delay $into $from $hold]
   return $added
@@ -368,13 +372,13 @@ proc rke::report_endpoints {side corner count} {
 }
 
 # Mend the hold misses that repair_timing leaves, one endpoint at a time
-# Each endpoint within the margin at either corner takes a buffer at its pin,
-# sized to leave the most of the smaller of its hold slack and its setup
-# slack less the margins, and up to two more while that improves.
-# repair_timing can leave a few (RSZ-0064). The buffers are named hold_eco_*,
-# so that the hold-buffer check counts them. Returns the count.
+# repair_timing can leave a few (RSZ-0064). Each endpoint within the margin
+# at either corner first has its driver sized, if that is a buffer with no
+# other load, then takes up to three buffers at its pin while they improve,
+# each sized to leave the most of the smaller of its hold slack and its
+# setup slack less the margins. The buffers are named hold_eco_*, so that
+# the hold-buffer check counts them. Returns the count of buffers.
 proc rke::mend_hold {hold_margin setup_margin} {
-  set block [ord::get_db_block]
   set ends [dict create]
   foreach corner {slow fast} {
     foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
@@ -492,17 +496,11 @@ proc rke::best_count {gaps steps limit} {
   return $best
 }
 
-# Shift-mode gap of partition u_part6's registers after the top's on phase 0
+# Shift-mode gap of a partition's registers after the top's on phase 0
 # The registers of the partition are its shift_clk pin plus its view's mean
-# insertion at each corner; the top's are their mean, with the phase's cut
-# lifted for the measurement.
+# insertion at each corner; the top's are their mean.
 proc rke::phase_gap {partition} {
-  set loads [clock_leaf_loads [get_nets -of_objects [phase_drivers 0]]]
-  unset_disable_timing $loads
-  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-  set pin [get_pins $partition/shift_clk]
-  set times [::clock_arrival::at_vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0] rise 1]
-  set_disable_timing $loads
+  lassign [rke::phase0_arrivals [get_pins $partition/shift_clk]] latencies times
   set top [rke::mean_arrivals $latencies shift_clk0 clk]
   set gaps [dict create]
   foreach {corner view} [list slow $::env(PART_SLOW_LIB) fast $::env(PART_FAST_LIB)] {
