@@ -33,7 +33,9 @@ come from the flow of commit ab12db7 finished by the ECO script of commit
 partition flow of commit 707ceec, unchanged since. The top's come from build/top5, whose
 routed base is build/top4's (placed and routed at commit 14fc2c0), finished
 by the ECO script of commit 3ef5c60 (top-eco-3) and judged at that commit
-(top-signoff-4); top-signoff-3 judged the same base finished by the
+(top-signoff-4); the script's procedures were shared afterwards (commit
+ad47a27), and a dry run printed the same log up to its routing
+(top-eco-4-dry). top-signoff-3 judged the same base finished by the
 threshold-voltage ECO of commit 707ceec, and top-signoff-1 the earlier top
 of commit 7feb130. The RTL was
 frozen at commit 301dff0; one change followed, with its reason from a
