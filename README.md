@@ -30,7 +30,9 @@ Figures name their run; the run table is `runs/runs.csv`, and the recorded
 sign-off figures are in `runs/signoff.csv`. The partition's sign-off figures
 come from the flow of commit ab12db7 finished by the ECO script of commit
 8006991 (part-finish-5, part-signoff-5); part-make-6 rebuilt it with the
-partition flow of commit 707ceec, unchanged since. The top's come from build/top5, whose
+partition flow of commit 707ceec, and part-make-7 again after its ECO's routing
+procedures moved to flow/lib/route_eco.tcl (commit 0457c44), to the same
+netlist and LEF. The top's come from build/top5, whose
 routed base is build/top4's (placed and routed at commit 14fc2c0), finished
 by the ECO script of commit 3ef5c60 (top-eco-3) and judged at that commit
 (top-signoff-4); the script's procedures were shared afterwards (commit
