@@ -21,7 +21,7 @@ module rke_ib_sel (
   output logic         ambiguous_issue,
 
   // Control word
-  output logic [5:0]   next_sa,
+  output logic [5:0]   read_sa,
   input  logic [1:0]   ctrl_live,
   input  logic [15:0]  ctrl_tag0,
   input  logic [15:0]  ctrl_tag1,
@@ -101,9 +101,8 @@ module rke_ib_sel (
     end
   end
 
-  // Name the row the issue stage reads in the next B cycle. Ready is high only when stage 1 holds nothing, so
-  // it selects the pins without the late valid, and a row read with no descriptor behind it goes unused.
-  assign next_sa = ib_desc_ready ? ib_desc_data[105:100] : s1_sa;
+  // Read the control word of the stage 1 row in the B cycle
+  assign read_sa = s1_sa;
 
   logic [15:0] tag;
   logic [1:0]  candidate;

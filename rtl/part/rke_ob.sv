@@ -23,7 +23,7 @@ module rke_ob (
   input  logic [55:0]  pseudo_pn,
 
   // Control word
-  output logic [5:0]   next_sa,
+  output logic [5:0]   read_sa,
   output logic [5:0]   update_next_sa,
   input  logic [1:0]   ctrl_live,
   input  logic         ctrl_tx_slot,
@@ -88,6 +88,7 @@ module rke_ob (
   logic        s1_valid;
   logic        s1_pseudo;
   logic [5:0]  s1_sa;
+  logic [5:0]  next_sa;
   logic        s1_slot;
   logic [55:0] s1_pn;
 
@@ -107,8 +108,9 @@ module rke_ob (
     s1_pn <= pseudo_pn;
   end
 
-  // Name the rows read in the next cycle
+  // Name the row of stage 1 and read its control word in the B cycle
   assign next_sa = pseudo_valid ? pseudo_sa : ob_desc_data[5:0];
+  assign read_sa = s1_sa;
 
   logic       slot;
   logic       s1_drop;

@@ -249,9 +249,9 @@ module rke_part #(
   logic         installed;
   logic         install_busy;
 
-  logic [5:0]   ib_next_sa;
+  logic [5:0]   ib_read_sa;
   logic [5:0]   cm_next_sa;
-  logic [5:0]   ob_next_sa;
+  logic [5:0]   ob_read_sa;
   logic [5:0]   ob_update_next_sa;
   logic [1:0]   ctrl_live;
   logic [15:0]  ctrl_tag0;
@@ -366,7 +366,7 @@ module rke_part #(
     .install_grant(install_grant),
     .install_next(install_next),
     .ambiguous_issue(ambiguous_issue),
-    .next_sa(ib_next_sa),
+    .read_sa(ib_read_sa),
     .ctrl_live(ctrl_live),
     .ctrl_tag0(ctrl_tag0),
     .ctrl_tag1(ctrl_tag1),
@@ -499,7 +499,7 @@ module rke_part #(
     .pseudo_sa(pseudo_sa),
     .pseudo_slot(pseudo_slot),
     .pseudo_pn(pseudo_pn),
-    .next_sa(ob_next_sa),
+    .read_sa(ob_read_sa),
     .update_next_sa(ob_update_next_sa),
     .ctrl_live(ob_live),
     .ctrl_tx_slot(ob_tx_slot),
@@ -538,9 +538,9 @@ module rke_part #(
     .reset_n(reset_n),
     .slot_b(slot_b),
     .test_mode(test_mode),
-    .ib_next_sa(ib_next_sa),
+    .ib_sa(ib_read_sa),
     .cm_next_sa(cm_next_sa),
-    .ob_next_sa(install_ctrl_read ? install_ctrl_sa : ob_next_sa),
+    .ob_sa(ob_read_sa),
     .update_next_sa(install_ctrl_next ? install_ctrl_sa : ob_update_next_sa),
     .live(ctrl_live),
     .tag0(ctrl_tag0),
@@ -560,6 +560,7 @@ module rke_part #(
     .update_slot(update_slot),
     .update_threshold(update_threshold),
     .update_exhausted(update_exhausted),
+    .install_read(install_ctrl_read),
     .install_valid(install_ctrl_valid),
     .install_command(install_ctrl_command),
     .install_clear(install_ctrl_clear),

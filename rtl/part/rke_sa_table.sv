@@ -6,10 +6,10 @@ module rke_sa_table (
   input  logic         slot_b,
   input  logic         test_mode,
 
-  // Rows of the next cycle for each port
-  input  logic [5:0]   ib_next_sa,
+  // Rows of the B cycle's reads and of the next A cycle
+  input  logic [5:0]   ib_sa,
   input  logic [5:0]   cm_next_sa,
-  input  logic [5:0]   ob_next_sa,
+  input  logic [5:0]   ob_sa,
   input  logic [5:0]   update_next_sa,
 
   // Inbound fields in B cycles, commit fields in A cycles
@@ -37,6 +37,7 @@ module rke_sa_table (
   input  logic         update_exhausted,
 
   // Install command update in A cycles
+  input  logic         install_read,
   input  logic         install_valid,
   input  logic [2:0]   install_command,
   input  logic         install_clear,
@@ -97,36 +98,62 @@ module rke_sa_table (
   logic [63:0]          closed;
   logic [63:0]          close_pending;
 
-  // Register one-hot row selects for the next cycle
+  // Register the A cycle's row selects
 
   logic        write;
   logic [63:0] written_next;
-  logic [5:0]  first_sa;
-  logic [5:0]  second_sa;
+  logic [63:0] cm_select;
+  logic [63:0] cm_read;
+  logic [63:0] update_select;
+  logic [63:0] update_read;
+  logic [5:0]  update_row;
+  logic        install_read_b;
+  logic [5:0]  install_row_b;
+  logic [5:0]  ob_row;
+  logic [63:0] ib_select;
+  logic [63:0] ob_select;
   logic [63:0] first_select;
   logic [63:0] second_select;
   logic [63:0] first_read;
   logic [63:0] second_read;
+  logic [5:0]  second_row;
 
-  assign first_sa = slot_b ? cm_next_sa : ib_next_sa;
-  assign second_sa = slot_b ? update_next_sa : ob_next_sa;
   assign written_next = written | (second_select & {64{write}});
 
   // The read selects carry the written flags, so that a row not written since reset reads as zero without a
   // further gate in the read path. Zero is a valid codeword.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      first_select <= '0;
-      second_select <= '0;
-      first_read <= '0;
-      second_read <= '0;
+      cm_select <= '0;
+      cm_read <= '0;
+      update_select <= '0;
+      update_read <= '0;
     end else begin
-      first_select <= 64'd1 << first_sa;
-      second_select <= 64'd1 << second_sa;
-      first_read <= (64'd1 << first_sa) & written_next;
-      second_read <= (64'd1 << second_sa) & written_next;
+      cm_select <= 64'd1 << cm_next_sa;
+      cm_read <= (64'd1 << cm_next_sa) & written_next;
+      update_select <= 64'd1 << update_next_sa;
+      update_read <= (64'd1 << update_next_sa) & written_next;
     end
   end
+
+  always_ff @(posedge clk) begin
+    update_row <= update_next_sa;
+    install_read_b <= install_read;
+    install_row_b <= install_sa;
+  end
+
+  // Decode the B cycle's rows from the units' stage registers
+  // The descriptor pins then reach a register through at most one gate, and the decode takes the B cycle,
+  // which starts from registers.
+
+  assign ob_row = install_read_b ? install_row_b : ob_sa;
+  assign ib_select = 64'd1 << ib_sa;
+  assign ob_select = 64'd1 << ob_row;
+  assign first_select = slot_b ? ib_select : cm_select;
+  assign first_read = slot_b ? (ib_select & written) : cm_read;
+  assign second_select = slot_b ? ob_select : update_select;
+  assign second_read = slot_b ? (ob_select & written) : update_read;
+  assign second_row = slot_b ? ob_row : update_row;
 
   // Read both ports
 
@@ -212,15 +239,10 @@ module rke_sa_table (
 
   logic [WORD_BITS-1:0] held_word;
   logic [5:0]           held_sa;
-  logic [5:0]           second_row;
   logic                 held_error;
   logic [WORD_BITS-1:0] base_word;
   logic                 base_error;
   logic [WORD_BITS-1:0] write_word;
-
-  always_ff @(posedge clk) begin
-    second_row <= second_sa;
-  end
 
   always_ff @(posedge clk) begin
     if (slot_b) begin
