@@ -577,7 +577,7 @@ read-only register returns OKAY and changes nothing. ``s_axi_awprot`` and
      - ``STATUS``
      - RO
      - [0] install busy, [1] event queue not empty, [2] event lost (set
-       until a core reset), [3] core domain in reset
+       until a core reset). Bits 31:3 read zero.
    * - 0x0008
      - ``IRQ_ENABLE``
      - RW

@@ -215,7 +215,7 @@ module rke_axi_slave
       local_rdata = ID_VALUE;
     end
     if (hit_status) begin
-      local_rdata = {28'd0, !core_active, event_lost, (event_count != 5'd0), install_busy};
+      local_rdata = {29'd0, event_lost, (event_count != 5'd0), install_busy};
     end
     if (hit_irq_enable) begin
       local_rdata = {31'd0, irq_enable};
