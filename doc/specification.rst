@@ -835,12 +835,15 @@ to M7.
        reset and test logic sit at its west end near their pins, and each
        partition's registers sit beside it.
    * - West channel
-     - Between the west die edge and ``u_part0`` and ``u_part4``. The AXI4-Lite,
-       clock, reset and test pins, with the scan pins of ``u_part0`` and
-       ``u_part4``, spread over the whole west edge.
-   * - Scan pins of the other partitions
-     - On the die edge at the mouth of the channel west of each partition,
-       on M5
+     - 10.368 um between the west die edge and ``u_part0`` and ``u_part4``.
+       A strip of rows along the edge, 48 sites wide, holds the port buffers
+       and the repeaters of the runs from the west pins. The rest of the
+       channel carries wires only.
+   * - Top pins
+     - Every port other than the engine ports is on the west edge, on M4
+       and M6, in the order given under `West edge`_. Scan nets run from
+       there along the spine to each partition's top-facing scan pins, never
+       along a channel between partitions.
    * - Channels
      - At most 10 um between neighbouring partitions, and between a
        partition and the spine's placement region
@@ -858,6 +861,60 @@ OpenROAD reports it. The context buses run from four macros to the outer
 edge. With both stacks against the inner edge, a band of about 45 um along
 the outer edge is left for context assembly, between the pins and the
 macros.
+
+West edge
+~~~~~~~~~
+
+The west edge carries 402 pins: the AXI4-Lite slave, the clocks and resets,
+``irq`` and ``alarm``, and every test pin, among them the 256 scan ports of
+the partitions. They are listed below from south to north.
+
+.. list-table:: West edge pins, south to north
+   :header-rows: 1
+   :widths: 26 60 14
+
+   * - Group
+     - Ports
+     - Pins
+   * - South row scan
+     - ``pN_scan_in`` and ``pN_scan_out`` of ``u_part0`` to ``u_part3``, in
+       the west-to-east order of the partition pins that they feed
+       (``p0_scan_in[0]`` first, ``p3_scan_out[15]`` last)
+     - 128
+   * - AXI4-Lite read
+     - ``s_axi_ar*``, ``s_axi_r*``
+     - 57
+   * - Top chains
+     - ``top_scan_in[k]`` and ``top_scan_out[k]`` in pairs, chain 0 first
+     - 16
+   * - Status, resets, modes and clocks
+     - ``irq``, ``alarm``, ``rst_n``, ``axi_rst_n``, ``test_mode``,
+       ``scan_en``, ``shift_clk_run``, ``test_clk``, ``clk``, ``axi_clk``
+     - 10
+   * - AXI4-Lite write
+     - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``
+     - 63
+   * - North row scan
+     - ``pN_scan_out`` and ``pN_scan_in`` of ``u_part7`` to ``u_part4``, in
+       the east-to-west order of the partition pins that they feed
+       (``p7_scan_out[15]`` first, ``p4_scan_in[0]`` last)
+     - 128
+
+The order follows the scan runs. Each run climbs the west channel to the
+spine, follows the spine east and turns into its partition's top-facing
+edge. The south row's ports rise towards the spine in the order of the
+partition pins that they feed, and the north row's ports fall towards it in
+the same order, so the runs nest without crossing. The runs to ``u_part3``
+and ``u_part7`` follow the spine for 650 to 760 um and climb 40 to 70 um,
+while the runs to ``u_part0`` and ``u_part4`` follow it for under 150 um
+and climb up to about 150 um. The AXI slave, clock, reset and test logic
+sit at the spine's west end, so their pins take the middle of the edge,
+with the top's chains, modes and clocks facing the spine's rows.
+
+The pins are spread evenly from 1 um inside each end of the edge,
+alternately on M4 and M6, and each is moved to the nearest track of its
+layer. On the 339.12 um edge the step is 0.839 um, so pins of one layer lie
+about 1.68 um apart, which is about 35 M4 tracks or 26 M6 tracks.
 
 Sizes
 ~~~~~

@@ -38,10 +38,12 @@ foreach inst [$block getInsts] {
 puts "Engine pins placed: $engine_count"
 
 # West edge order
-# Pins are listed south to north. The AXI pins take the ends of the edge,
-# because the slave sits at the spine's west end, and clocks, resets and
-# modes face the spine. The scan pins of the two west partitions lie beside
-# their rows.
+# Every other port goes on the west edge, listed south to north. A scan run
+# climbs the west channel and follows the spine east, so the south row's scan
+# ports rise towards the spine in the west-to-east order of their partition
+# pins, and the north row's fall towards it in the same order. The runs then
+# nest without crossing, and the longest runs along the spine have the
+# shortest climb.
 proc ports_of {pattern} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -52,73 +54,69 @@ proc ports_of {pattern} {
   return [lsort -dictionary $names]
 }
 
-set south {}
-foreach group {s_axi_ar* s_axi_r* top_scan_in* top_scan_out*} {
-  lappend south {*}[ports_of $group]
-}
-lappend south {*}[ports_of p0_scan_in*] {*}[ports_of p0_scan_out*]
-
-set middle {rst_n axi_rst_n test_mode scan_en shift_clk_run test_clk clk axi_clk irq alarm}
-
-set north {}
-lappend north {*}[ports_of p4_scan_in*] {*}[ports_of p4_scan_out*]
-foreach group {s_axi_aw* s_axi_w* s_axi_b*} {
-  lappend north {*}[ports_of $group]
-}
-
-# Spread each group over its stretch of the edge
-# Pins alternate between M4 and M6 and are snapped to their tracks.
-set partition [[ord::get_db] findMaster rke_part]
-set spine_low [expr {$::env(TOP_EDGE_STRIP) + [$partition getHeight] / double($micron) + $::env(TOP_SPINE_CHANNEL)}]
-set spine_high [expr {$spine_low + $::env(TOP_SPINE_HEIGHT)}]
-set ::pin_tracks {M4 {0.012 0.048 0.024} M6 {0.016 0.064 0.032}}
-
-proc spread {names low high} {
-  set count [llength $names]
-  set step [expr {($high - $low) / $count}]
-  set index 0
-  foreach name $names {
-    set layer [lindex {M4 M6} [expr {$index % 2}]]
-    lassign [dict get $::pin_tracks $layer] offset pitch width
-    set y [expr {$low + ($index + 0.5) * $step}]
-    set y [expr {$offset + round(($y - $offset) / $pitch) * $pitch}]
-    place_pin -pin_name $name -layer $layer -location [list 0 $y] -pin_size [list 0.5 $width] \
-      -force_to_die_boundary
-    incr index
-  }
-  puts [format "West pins %s to %s: %d from %.2f to %.2f um" [lindex $names 0] [lindex $names end] $count $low $high]
-}
-
-spread $south 1.0 $spine_low
-spread $middle $spine_low $spine_high
-spread $north $spine_high [expr {$die_height - 1.0}]
-
-# Scan pins in the channels
-# The scan pins of each partition away from the west edge take the die edge
-# at the mouth of the channel on its west side, so that each scan run is about as long as the
-# channel and the partition's own edge. The pins use M5 tracks.
+# Sort the partition scan ports by the x of their partition pins
+set south_scan {}
+set north_scan {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "rke_part"} {
     continue
   }
-  regexp {u_part([0-7])$} [$inst getName] -> number
-  if {$number % 4 == 0} {
-    continue
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^scan_(in|out)\[} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] does not reach one top port"
+    }
+    set box [$iterm getBBox]
+    set entry [list [expr {[$box xMin] + [$box xMax]}] [[lindex [$net getBTerms] 0] getName]]
+    if {[$inst getOrient] eq "R0"} {
+      lappend south_scan $entry
+    } else {
+      lappend north_scan $entry
+    }
   }
-  set names [concat [ports_of p${number}_scan_in*] [ports_of p${number}_scan_out*]]
-  set high [expr {[lindex [$inst getLocation] 0] / double($micron) - 0.5}]
-  set low [expr {$high + 1.0 - $::env(TOP_PARTITION_GAP)}]
-  set edge_y [expr {$number < 4 ? 0 : $die_height}]
-  set step [expr {($high - $low) / [llength $names]}]
-  set index 0
-  foreach name $names {
-    set x [expr {$low + ($index + 0.5) * $step}]
-    set x [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
-    place_pin -pin_name $name -layer M5 -location [list $x $edge_y] -pin_size {0.024 0.5} -force_to_die_boundary
-    incr index
-  }
-  puts [format "Scan pins of u_part%d: %d from %.2f to %.2f um" $number [llength $names] $low $high]
 }
+set south_scan [lmap entry [lsort -integer -index 0 $south_scan] {lindex $entry 1}]
+set north_scan [lmap entry [lsort -integer -decreasing -index 0 $north_scan] {lindex $entry 1}]
+
+# Put the top's own ports between the rows
+# Their logic sits at the spine's west end. The AXI read channel takes the
+# south side and the write channel the north side, so that the top's chain
+# pairs, modes, clocks and resets face the spine's rows.
+set west $south_scan
+foreach group {s_axi_ar* s_axi_r*} {
+  lappend west {*}[ports_of $group]
+}
+foreach scan_in [ports_of top_scan_in*] scan_out [ports_of top_scan_out*] {
+  lappend west $scan_in $scan_out
+}
+lappend west irq alarm rst_n axi_rst_n test_mode scan_en shift_clk_run test_clk clk axi_clk
+foreach group {s_axi_aw* s_axi_w* s_axi_b*} {
+  lappend west {*}[ports_of $group]
+}
+lappend west {*}$north_scan
+
+# Spread the pins over the whole edge
+# Pins alternate between M4 and M6 and are snapped to their tracks.
+set pin_tracks {M4 {0.012 0.048 0.024} M6 {0.016 0.064 0.032}}
+set low 1.0
+set high [expr {$die_height - 1.0}]
+set step [expr {($high - $low) / [llength $west]}]
+set index 0
+foreach name $west {
+  set layer [lindex {M4 M6} [expr {$index % 2}]]
+  lassign [dict get $pin_tracks $layer] offset pitch width
+  set y [expr {$low + ($index + 0.5) * $step}]
+  set y [expr {$offset + round(($y - $offset) / $pitch) * $pitch}]
+  place_pin -pin_name $name -layer $layer -location [list 0 $y] -pin_size [list 0.5 $width] \
+    -force_to_die_boundary
+  incr index
+}
+puts [format "West pins: %d from %.2f to %.2f um, step %.3f um" [llength $west] $low $high $step]
+puts [format "West scan pins: %d of the south row below, %d of the north row above" \
+  [llength $south_scan] [llength $north_scan]]
 
 # Check that every port is placed
 set unplaced 0
