@@ -14,10 +14,11 @@ ci-function:
 ci-flow: part-check part-check-bad
 
 # Early sign-off: the placed partition, and the top's synthesised netlist on
-# views of that placed partition
+# views of that placed partition, with the top's floorplan held to its pin sides
 ci-early: part-place
 	$(MAKE) --no-print-directory top-part-views-placed
 	$(MAKE) --no-print-directory top-synth
+	$(MAKE) --no-print-directory top-check top-check-bad
 	signoff run signoff/rke_part.toml --early $(PART_RESULTS)/3_place.odb --out $(CI_OUT)/part-early
 	signoff run signoff/rke_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_OUT)/top-early
 

@@ -35,7 +35,7 @@ define top-stage
 $(call flow-stage,$(1),$(2),$(3),$(4),$(TOP_KEYS),$(TOP_LOGS),$(TOP_SETTINGS))
 endef
 
-.PHONY: top-part-views top-part-views-placed top-synth top-floorplan top-place top-early
+.PHONY: top-part-views top-part-views-placed top-synth top-floorplan top-check top-check-bad top-place top-early
 .PHONY: top-cts top-grt top-route top-final top-eco top-eco2 top-eco3 top-image
 
 # Views of the placed partition
@@ -113,6 +113,19 @@ top-synth:
 top-floorplan: top-synth
 	$(call top-stage,floorplan,$(TOP_FLOORPLAN_INPUTS),synth, \
 	  $(TOP_ORFS) do-floorplan)
+
+# Pin sides of the floorplan
+TOP_CHECK = RKE_FLOW=$(CURDIR)/flow RKE_ODB=$(TOP_RESULTS)/2_floorplan.odb \
+	openroad -exit -no_init -no_splash -threads 4 $(CURDIR)/scripts/check_top_floorplan.tcl
+
+top-check: top-floorplan
+	@mkdir -p $(TOP_LOGS)
+	@set -o pipefail; $(TOP_CHECK) 2>&1 | tee $(TOP_LOGS)/check_floorplan.log
+
+# Show that the check fails on a floorplan that breaks its rules
+top-check-bad: top-floorplan
+	$(call checks-expect-fail,top_floorplan_scan_pin_north,port p5_scan_in[0] is on the north edge, \
+	  RKE_BREAK=$(CURDIR)/tests/cases/top_floorplan_scan_pin_north.tcl $(TOP_CHECK))
 
 # Placement and its figures
 top-place: top-floorplan
