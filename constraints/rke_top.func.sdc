@@ -56,9 +56,9 @@ set_load 10 [all_outputs]
 
 # Port references
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set axi [at_mean_arrival axi_clk]
-set test [at_mean_arrival test_clk]
+set core [port_reference clk]
+set axi [port_reference axi_clk]
+set test [port_reference test_clk]
 
 # Descriptors
 set descriptors [get_ports {p*_ib_desc_valid p*_ib_desc_data* p*_ob_desc_valid p*_ob_desc_data*}]
@@ -88,6 +88,14 @@ set_input_delay {*}$core -min 0 $test_inputs
 set test_outputs [get_ports {p*_scan_out* top_scan_out*}]
 set_output_delay {*}$core -max 200 $test_outputs
 set_output_delay {*}$core -min 0 $test_outputs
+
+# Scan data
+# scan_en is 0 in this mode, so no flop selects its scan input and the scan
+# ports carry no data at the core clock's period. Their setup is not checked,
+# while their delays and hold checks stay. The testbenches assert that scan_en
+# stays low in every run of this mode.
+set_false_path -setup -from [get_ports {p*_scan_in* top_scan_in*}]
+set_false_path -setup -to [get_ports {p*_scan_out* top_scan_out*}]
 
 # Alarm
 set_output_delay {*}$core -max 500 [get_ports alarm]
