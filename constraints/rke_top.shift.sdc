@@ -53,47 +53,40 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Port references
+# Every port counts from its phase at the block boundary. Phases 1 to 3 clock
+# no register of the top, so at_mean_arrival gives their generated edge, the
+# phase as the tester makes it from test_clk.
 source /opt/signoff/sdc.tcl
 foreach phase {0 1 2 3} {
-  set shift($phase) [at_mean_arrival shift_clk$phase]
+  set shift($phase) [port_reference shift_clk$phase]
 }
-set test [at_mean_arrival test_clk]
+set test [port_reference test_clk]
 
-# Partition register arrival
-# Phases 1 to 3 clock no register of the top, only partition registers, which
-# at_mean_arrival leaves out, so it would count their ports from the ideal
-# edge. Once the clocks are propagated, those ports count from the partition's
-# shift_clk pin instead, later by the mean insertion that the partition's view
-# gives for the loaded corner (its min and max clock tree paths).
-proc partition_arrival {partition phase} {
-  upvar shift shift
-  if {"-reference_pin" in $shift($phase) || ![get_property [get_clocks shift_clk$phase] is_propagated]} {
-    return [list $shift($phase) 0]
-  }
-  set pin [get_pins u_part$partition/shift_clk]
-  set view [file join $::env(RKE_PART_VIEWS) rke_part_$::env(SIGNOFF_CORNER).lib]
-  return [list [list -clock shift_clk$phase -reference_pin $pin] [view_insertion $view shift_clk]]
-}
+# Tester timing set
+# Inputs change from 1.5 to 2.5 ns after their phase's edge, and outputs are
+# strobed 8.0 ns after it, within the 10 ns shift period.
+set input_early 1500
+set input_late 2500
+set output_required 2000
 
 # Partition ports on their phases
 foreach {partition phase} {0 0 1 1 2 2 3 3 4 2 5 3 6 0 7 1} {
-  lassign [partition_arrival $partition $phase] outside insertion
   set inputs [get_ports -filter "direction == input" p${partition}_*]
-  set_input_delay {*}$outside -max [expr {2000 + $insertion}] $inputs
-  set_input_delay {*}$outside -min $insertion $inputs
+  set_input_delay {*}$shift($phase) -max $input_late $inputs
+  set_input_delay {*}$shift($phase) -min $input_early $inputs
 
   set outputs [get_ports -filter "direction == output" p${partition}_*]
-  set_output_delay {*}$outside -max [expr {2000 - $insertion}] $outputs
-  set_output_delay {*}$outside -min [expr {-$insertion}] $outputs
+  set_output_delay {*}$shift($phase) -max $output_required $outputs
+  set_output_delay {*}$shift($phase) -min 0 $outputs
 }
 
 # Top ports on phase 0
 set top_inputs [get_ports -filter "direction == input" {s_axi_* top_scan_in* test_mode scan_en}]
-set_input_delay {*}$shift(0) -max 2000 $top_inputs
-set_input_delay {*}$shift(0) -min 0 $top_inputs
+set_input_delay {*}$shift(0) -max $input_late $top_inputs
+set_input_delay {*}$shift(0) -min $input_early $top_inputs
 
 set top_outputs [get_ports -filter "direction == output" {s_axi_* top_scan_out* irq alarm}]
-set_output_delay {*}$shift(0) -max 2000 $top_outputs
+set_output_delay {*}$shift(0) -max $output_required $top_outputs
 set_output_delay {*}$shift(0) -min 0 $top_outputs
 
 # Shift-clock generator control

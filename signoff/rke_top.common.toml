@@ -24,6 +24,17 @@ synth = "$top_work/results/asap7/rke_top/base/1_2_yosys.v"
 odb = "$top_work/results/asap7/rke_top/$top_variant/6_final.odb"
 gds = "$top_work/results/asap7/rke_top/$top_variant/6_final.gds"
 
+# Bench with design probes
+# The probes bind to the clock gate wrapper and the SRAM models, which a
+# mutant's flat netlist keeps only for the SRAMs and a gate-level netlist not
+# at all, so they run here for coverage and mutants and never in gatesim.
+[[extra_bench]]
+top = "rke_top_tb"
+files = ["model/rke_model_pkg.sv", "tb/top/rke_top_tb_pkg.sv", "tb/top/rke_axi_master.sv", "tb/top/rke_top_tb.sv"]
+inc = ["tb/top"]
+defines = ["RKE_TB_PROBES"]
+plusargs = ["+test=axi", "+test=shift"]
+
 # Modes
 [[mode]]
 name = "func"
@@ -36,7 +47,6 @@ sdc = ["constraints/rke_top.capture.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rke_top.shift.sdc"]
-vars = { RKE_PART_VIEWS = "$part_views" }
 
 # Hardened partition
 [[macro]]
@@ -90,10 +100,12 @@ name = "irq"
 output_ns = [0.0, 0.900]
 modes = ["func", "capture"]
 
-# Shift mode: every port on its shift phase
+# Shift mode: every port on its shift phase, by the tester's timing set
+# (inputs change 1.5 to 2.5 ns after the phase's edge, outputs are strobed
+# 8.0 ns after it)
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 2.0]
+input_ns = [1.5, 2.5]
 output_ns = [0.0, 2.0]
 modes = ["shift"]
 
