@@ -86,3 +86,19 @@ proc clock_leaf_loads {roots} {
   }
   return $leaves
 }
+
+# Port delay reference of a clock
+# Normally the register nearest the clock's mean arrival (at_mean_arrival). A
+# flat session of the whole hierarchy sees the partitions' registers too, so
+# it sets port_references to the references of the hierarchical sign-off run,
+# and the ports are then timed from the same points in both analyses. An
+# empty reference stands for the clock's own edge.
+proc port_reference {clock} {
+  if {![info exists ::port_references($clock)]} {
+    return [at_mean_arrival $clock]
+  }
+  if {$::port_references($clock) eq ""} {
+    return [list -clock $clock]
+  }
+  return [list -clock $clock -reference_pin [get_pins $::port_references($clock)]]
+}

@@ -221,6 +221,43 @@ if {[llength $gate_pins] > 0} {
 }
 step "held SE at 0 on [llength $gate_pins] clock gates"
 
+# Take the port references of the top's sign-off run
+# The flat netlist holds the partitions' registers, so the clocks' mean
+# arrival here would differ from the top's. The SDC's port_reference procedure
+# reads these references instead (rke_top constraint procedures).
+set effective [file join [file dirname [setting RKE_TOP_REPORT]] timing $mode $corner effective.sdc]
+if {![file readable $effective]} {
+  fail "no constraints of the top's sign-off run for $mode at $corner ($effective)"
+}
+set channel [open $effective r]
+while {[gets $channel line] >= 0} {
+  if {![regexp {^set_(input|output)_delay } $line]} {
+    continue
+  }
+  if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $line -> clock]} {
+    fail "[file tail $effective]: no clock in: $line"
+  }
+  if {![info exists ::port_references($clock)]} {
+    set ::port_references($clock) ""
+  }
+  # Delays set on the clock alone, such as the resets', leave the reference as it is
+  if {![regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin]} {
+    continue
+  }
+  if {$::port_references($clock) ni [list "" $pin]} {
+    fail "[file tail $effective]: $clock has two references, $::port_references($clock) and $pin"
+  }
+  set ::port_references($clock) $pin
+}
+close $channel
+if {[array size ::port_references] == 0} {
+  fail "[file tail $effective] holds no port delay"
+}
+foreach clock [lsort [array names ::port_references]] {
+  set reference [expr {$::port_references($clock) eq "" ? "its own edge" : $::port_references($clock)}]
+  step "port delays on $clock count from $reference, as in the top's sign-off run"
+}
+
 # Read the constraints
 # The SDC places its port delays at the clocks' mean arrival, which it measures
 # only once the clocks are propagated.
