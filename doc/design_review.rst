@@ -292,10 +292,136 @@ These were found while the specification was completed.
        because the AXI ready outputs are low while either domain is in
        reset.
      - minor
-     - Either let reads of the top's own registers complete during a core
-       reset, or remove the bit
-     - Open, a change to the interface document is proposed
-     - None yet
+     - The bit is removed, and bits 31:3 of ``STATUS`` read zero
+     - Closed in the interface document and the RTL
+     - Every ``STATUS`` read of the top bench compares the whole word but
+       the install busy bit
+
+Review of the first full pass
+-----------------------------
+
+The landed design was read after its first full pass, from the documents,
+constraints, floorplan and pin scripts, run records, layout pictures and
+worst paths, without running a flow. Each row is a case in which the design
+misses a requirement, closes timing that it need not close, or reads its
+own figures wrongly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 24 14 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - C1
+     - The scan ports of ``u_part1`` to ``u_part3`` and ``u_part5`` to
+       ``u_part7`` sat on the north and south die edges at the channel
+       mouths, against the rule that test pins go on the west edge. Their
+       192 nets ran along the row-less channels, where their repeaters were
+       legalized up to 130 um away, and a third ECO round had to rebuild
+       them.
+     - blocks sign-off
+     - Every test and AXI4-Lite pin on the west edge, each scan net routed
+       along the spine to its partition's inner-edge scan pins, with its
+       repeaters placed by the flow's own stages
+     - Open: pins moved, top to be rebuilt
+     - Top floorplan check in CI, with a bad case that moves a scan pin
+       off the west edge
+   * - C2
+     - The scan ports were held to the 1 ns period in func and capture,
+       where ``scan_en`` is 0 and no flop selects its scan input. From a
+       west-edge pin up to 700 um from its chain that cannot close.
+     - blocks sign-off
+     - Delays and hold checks kept, setup from the scan inputs and to the
+       scan outputs not checked in func and capture, with the reason in
+       the SDC
+     - Open: in the SDCs, top to be rebuilt
+     - Sign-off's exceptions and constrained checks; a bench assertion
+       that ``scan_en`` stays low in every func and capture run
+   * - C3
+     - In shift mode the ports of phases 1 to 3 counted from a partition's
+       ``shift_clk`` pin plus the view's insertion (463.4 ps at SS), which
+       the sdc check reads as a minimum input delay over the budget's 0
+       and flat timing as 240.9 ps of hold. A tester cannot align its edges
+       with a partition's internal clock.
+     - blocks sign-off
+     - A tester timing set against each phase's edge at the block boundary
+       (inputs change 1.5 to 2.5 ns after it, outputs are strobed 8.0 ns
+       after it), used by the SDC, the sign-off configuration and flat
+       timing
+     - Open: in the SDC and configuration
+     - The sdc and slack checks in shift; flat timing in shift at SS and
+       FF
+   * - C4
+     - ``ib_desc_data[105:100]`` passed the ready and slot multiplexers
+       into the SA table's 6-to-64 decode and its 128 select registers in
+       the cycle of their 450 ps input delay. The view gave bit 103 a
+       setup of -9.7 ps and a hold of 336 ps, and flat timing missed setup
+       by 38.8 ps on 1,286 endpoints. ``ob_desc_data[5:0]`` reached the
+       second port's selects the same way.
+     - blocks sign-off
+     - The SA table reads the inbound and outbound rows from the units'
+       stage 1 registers and decodes them in the B cycle, so that each
+       index pin reaches one register through at most one gate. The
+       inbound latency stays 5 cycles.
+     - Open: in the RTL, partition to be rebuilt
+     - Partition bench (latency and workload runs); flat timing; the
+       top's slack
+   * - C5
+     - Flat timing read the paths across a partition edge 38 ps worse in
+       setup and 26 ps worse in hold than the top's run on the views
+       (flat-7 against top-signoff-7).
+     - costs margin
+     - Flat timing counts the ports from the references of the top's
+       sign-off run, read from that run's constraints. The remaining
+       difference is to be found stage by stage on one path.
+     - Open
+     - ``make flat-timing`` beside the top's sign-off run on the same
+       databases
+   * - C6
+     - The top's hold buffers were 8.02% of its cell area, not split by
+       class.
+     - blocks sign-off
+     - The hold-buffer check lists the buffers by source and sink class.
+       The install crossing (``u_install_stage`` to ``u_install_bcast``)
+       holds about 3,500 of the 5,868, and the partitions' ``reg_rdata``
+       into the spine registers 1,324.
+     - Open
+     - ``make check-hold-buffers-top``
+   * - C7
+     - About 0.9 ns of clock path under 5% OCV across the hierarchy: 463 ps
+       inside each partition at SS, about 400 ps to the partition pins and
+       780 ps to the top's own registers, on paths that share little.
+     - costs margin
+     - Latency targets for the partition and top trees
+     - Open
+     - Latency and skew report per clock and mode
+   * - C8
+     - The top's sign-off database came from three ECO rounds run by hand
+       on linked builds, and no clean build repeats it.
+     - blocks sign-off
+     - Lasting fixes in the flow's stages, one scripted ECO stage a level,
+       and every figure from a clean ``make signoff``
+     - Open
+     - That run
+   * - C9
+     - Two mutants survived at each level: the outbound salt read kept for
+       a dropped descriptor, the beat-8 install gate enable and one row
+       gate's test enable.
+     - costs margin
+     - Bench assertions on the clock gate enables and on SRAM reads for
+       dropped descriptors
+     - Open
+     - Mutant runs
+   * - C10
+     - ``STATUS`` bit 3 could never read as 1 (P3).
+     - minor
+     - The bit is removed
+     - Closed
+     - See P3
 
 Model checking
 --------------

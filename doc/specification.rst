@@ -1098,16 +1098,41 @@ set here.
      - 900 ps
      - ``axi_clk``
 
-In shift mode every port of either level, scan ports included, has an input
-and output delay of 2.0 ns against the shift phase that clocks its
-registers. At the top, phases 1 to 3 clock only partition registers, so their
-ports count from the partition's ``shift_clk`` pin plus the mean insertion
-that the partition's view gives (its minimum and maximum clock tree paths),
-which is where those registers are clocked. ``shift_clk_run`` keeps its
-``test_clk`` budget, and the AXI ports are timed against ``shift_clk0``. ``test_mode`` and ``scan_en`` are
-constant in each mode by case analysis. ``rst_n`` and ``axi_rst_n`` at the
-top are asynchronous inputs, bounded by a maximum delay of 1.0 ns to their
-synchronizers.
+In shift mode every port of the partition, scan ports included, has an input
+and output delay of 2.0 ns against its shift clock. At the top, every port
+is timed against the phase that clocks its registers, at the block boundary,
+by the tester's timing set below. Phases 1 to 3 clock no register of the
+top, so their ports count from the phase's generated edge, as the tester
+makes it from ``test_clk``. Phase 0 ports count from the mean arrival at the
+top's phase 0 registers. ``shift_clk_run`` keeps its ``test_clk`` budget,
+and the AXI ports are timed against ``shift_clk0``. ``test_mode`` and
+``scan_en`` are constant in each mode by case analysis. ``rst_n`` and
+``axi_rst_n`` at the top are asynchronous inputs, bounded by a maximum delay
+of 1.0 ns to their synchronizers.
+
+.. list-table:: Tester timing set in shift mode, from each phase's rising edge
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Event
+     - Time
+     - SDC
+   * - Scan and other inputs change
+     - 1.5 to 2.5 ns
+     - input delay -min 1.5 ns, -max 2.5 ns
+   * - Outputs are strobed
+     - 8.0 ns
+     - output delay -max 2.0 ns, -min 0
+   * - Next edge of the phase
+     - 10.0 ns
+     -
+
+The inputs change late enough that the phase has reached every register of
+the level before the next value arrives. The top's clock paths reach a
+partition's registers about 0.9 ns after the phase's edge at SS (0.4 ns to
+the partition pin and the view's 463 ps inside), so a 1.5 ns earliest change
+keeps hold without delay buffers on the scan inputs, while 7.5 ns remain for
+setup at the far end of the spine.
 
 The engine ports keep the same budgets at the top, because between a
 partition's outer edge and the die edge there is only the edge strip, where
@@ -1131,13 +1156,16 @@ slow corner: 60 ps clock-to-output of a flop, 30 ps of setup, and 75 ps per
   pin register is at most about 120 um (under 100 ps of wire), so the cycle
   is split nearly evenly. The top side gets 500 ps and the partition keeps
   470 ps, each for a register, a buffer and its part of the wire.
-- The top's scan pins lie beside their partitions, so that a scan run
-  covers the channel and the partition's own edge, up to about 300 um to
-  the first flop of a chain. In func and capture modes no
-  register captures a scan input, because ``scan_en`` is 0, so these budgets
-  only give every port a delay. The tester keeps 200 ps at the top, and the
-  partition's scan ports take the 500 ps of its other spine ports. The scan
-  paths that carry data are timed in shift mode, against a 10 ns phase.
+- The top's scan pins lie on the west edge, and a scan run climbs the west
+  channel and follows the spine to its partition's inner edge, up to about
+  800 um to the first flop of a chain. In func and capture modes no
+  register captures a scan input, because ``scan_en`` is 0, so these
+  budgets only give every port a delay and a hold check. Setup from the scan
+  inputs and to the scan outputs is not checked in those modes. The bench
+  asserts that ``scan_en`` stays low in every run of them. The tester keeps
+  200 ps at the top, and the partition's scan ports take the 500 ps of its
+  other spine ports. The scan paths that carry data are timed in shift mode,
+  against a 10 ns phase.
 
 Flat timing of the whole hierarchy checks these splits against the routed
 layout.
