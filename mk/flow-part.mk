@@ -84,16 +84,15 @@ part-check: part-place
 	@$(call PART_OPENROAD,$(CURDIR)/scripts/check_floorplan.tcl,check_floorplan, \
 	  RKE_ODB=$(PART_RESULTS)/3_place.odb)
 
-# Show that the floorplan check fails on a database that breaks its rules
+# Show that the floorplan check fails on a database that breaks its rules,
+# and names the fault
+PART_CHECK = $(call PART_OPENROAD,$(CURDIR)/scripts/check_floorplan.tcl,check_floorplan_bad, \
+  RKE_ODB=$(PART_RESULTS)/3_place.odb RKE_BREAK=$(CURDIR)/tests/cases/$(1).tcl)
+
 part-check-bad: part-place
-	@for case in tests/cases/floorplan_*.tcl; do \
-	  name=$$(basename $$case .tcl); \
-	  if $(call PART_OPENROAD,$(CURDIR)/scripts/check_floorplan.tcl,$$name, \
-	       RKE_ODB=$(PART_RESULTS)/3_place.odb RKE_BREAK=$(CURDIR)/$$case) >/dev/null; then \
-	    echo "$$name: the check passed a broken database"; exit 1; \
-	  fi; \
-	  echo "$$name: the check failed, as it must"; \
-	done
+	$(call checks-expect-fail,floorplan_chain_cut,does not reach scan_out,$(call PART_CHECK,floorplan_chain_cut))
+	$(call checks-expect-fail,floorplan_macro_turned,macro u_key0.u_macro is R180,$(call PART_CHECK,floorplan_macro_turned))
+	$(call checks-expect-fail,floorplan_pins_swapped,is out of the engine's order,$(call PART_CHECK,floorplan_pins_swapped))
 
 part-early: part-place
 	signoff run signoff/rke_part.toml --early $(PART_RESULTS)/3_place.odb
