@@ -112,11 +112,14 @@ module rke_sa_table (
   logic [5:0]  ob_row;
   logic [63:0] ib_select;
   logic [63:0] ob_select;
-  logic [63:0] first_select;
-  logic [63:0] second_select;
-  logic [63:0] first_read;
-  logic [63:0] second_read;
   logic [5:0]  second_row;
+
+  // Keep each row select as one net, because synthesis otherwise builds the
+  // B cycle's read a second time from the row index (about 1,800 more cells)
+  (* keep *) logic [63:0] first_select;
+  (* keep *) logic [63:0] second_select;
+  (* keep *) logic [63:0] first_read;
+  (* keep *) logic [63:0] second_read;
 
   assign written_next = written | (second_select & {64{write}});
 
