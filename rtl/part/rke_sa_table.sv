@@ -114,10 +114,11 @@ module rke_sa_table (
   logic [63:0] ob_select;
   logic [5:0]  second_row;
 
-  // Keep each row select as one net, because synthesis otherwise builds the
+  logic [63:0] first_select;
+  logic [63:0] second_select;
+
+  // Keep each read select as one net, because synthesis otherwise builds the
   // B cycle's read a second time from the row index (about 1,800 more cells)
-  (* keep *) logic [63:0] first_select;
-  (* keep *) logic [63:0] second_select;
   (* keep *) logic [63:0] first_read;
   (* keep *) logic [63:0] second_read;
 
