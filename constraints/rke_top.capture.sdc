@@ -91,11 +91,13 @@ set_output_delay {*}$core -min 0 $test_outputs
 
 # Scan data
 # scan_en is 0 in this mode, so no flop selects its scan input and the scan
-# ports carry no data at the core clock's period. Their setup is not checked,
-# while their delays and hold checks stay. The testbenches assert that scan_en
-# stays low in every run of this mode.
-set_false_path -setup -from [get_ports {p*_scan_in* top_scan_in*}]
-set_false_path -setup -to [get_ports {p*_scan_out* top_scan_out*}]
+# ports carry no data at the core clock's period. Their setup against clk is
+# not checked, while their delays and hold checks stay. A top chain that
+# starts or ends on axi_clk registers keeps its setup check there, because
+# the crossing needs a bound. The testbenches assert that scan_en stays low in
+# every run of this mode.
+set_false_path -setup -from [get_ports {p*_scan_in* top_scan_in*}] -to [get_clocks clk]
+set_false_path -setup -from [get_clocks clk] -to [get_ports {p*_scan_out* top_scan_out*}]
 
 # Alarm
 set_output_delay {*}$core -max 500 [get_ports alarm]
