@@ -170,6 +170,20 @@ check-clock-slew-top:
 	  RKE_MODES="$(CHECKS_TOP_MODES)" RKE_MACRO_LIBS="$(PART_VIEWS)/rke_part_@CORNER@.lib" \
 	  $(CHECKS_OPENROAD) scripts/check_clock_slew.tcl)
 
+# Clock latency and skew by clock, mode and corner, a report without a limit
+.PHONY: report-clock-latency report-clock-latency-part report-clock-latency-top
+report-clock-latency: report-clock-latency-part report-clock-latency-top
+
+report-clock-latency-part:
+	$(call checks-run,clock_latency_part,RKE_ODB=$(CHECKS_PART_BASE)/6_final.odb RKE_SPEF=$(CHECKS_PART_SPEF) \
+	  RKE_MODES="$(CHECKS_PART_MODES)" RKE_MACRO_LIBS="$(CHECKS_MACRO_LIBS)" RKE_OUT=$(CHECKS_DIR)/latency_part \
+	  $(CHECKS_OPENROAD) scripts/report_clock_latency.tcl)
+
+report-clock-latency-top:
+	$(call checks-run,clock_latency_top,RKE_ODB=$(CHECKS_TOP_BASE)/6_final.odb RKE_SPEF=$(CHECKS_TOP_SPEF) \
+	  RKE_MODES="$(CHECKS_TOP_MODES)" RKE_MACRO_LIBS="$(PART_VIEWS)/rke_part_@CORNER@.lib" RKE_OUT=$(CHECKS_DIR)/latency_top \
+	  $(CHECKS_OPENROAD) scripts/report_clock_latency.tcl)
+
 # Every check, carrying on past a failure so that each one reports
 CHECKS_TARGETS := check-four-state-part check-four-state-top check-scan-flush check-scan-flush-top check-chains-part \
   check-chains-top check-slvt-part check-slvt-top check-hold-buffers-part check-hold-buffers-top check-utilization \

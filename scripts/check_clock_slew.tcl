@@ -128,7 +128,7 @@ if {[info exists ::env(RKE_MODE)]} {
     rke::fail "$::env(RKE_MODE) $corner: $over of $measured clock-tree pins over their limit"
   }
   rke::step "$::env(RKE_MODE) $corner: $measured clock-tree pins within their limit"
-  return
+  exit 0
 }
 
 # Check the inputs

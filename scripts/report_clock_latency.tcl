@@ -1,0 +1,81 @@
+# Clock latency and skew by clock and mode
+
+source $::env(RKE_FLOW)/lib/setup.tcl
+
+set script [file normalize [info script]]
+
+# One mode at one corner
+if {[info exists ::env(RKE_MODE)]} {
+  set corner $::env(RKE_CORNER)
+  set tag [dict get {slow SS fast FF} $corner]
+  set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  foreach lib [glob $lib_dir/asap7sc7p5t_*_{R,L,SL}VT_${tag}_nldm_2*.lib*] {
+    read_liberty $lib
+  }
+  foreach lib [split $::env(RKE_MACRO_LIBS)] {
+    read_liberty [string map [list @CORNER@ $tag] $lib]
+  }
+  read_db $::env(RKE_ODB)
+  set ::clock_tree_built 1
+  read_sdc $::env(RKE_SDC)
+  read_spef $::env(RKE_SPEF)
+  set_propagated_clock [all_clocks]
+
+  # Report every clock, with the views' internal latency
+  report_clock_latency -include_internal_latency -digits 1 > $::env(RKE_OUT)/latency_$::env(RKE_MODE)_$tag.rpt
+
+  # Summarize the rise edges by clock
+  set channel [open $::env(RKE_OUT)/latency_$::env(RKE_MODE)_$tag.rpt]
+  set clock ""
+  set edge ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^Clock (\S+)} $line -> clock]} {
+      continue
+    }
+    if {[regexp {^(rise|fall) -> } $line -> edge]} {
+      continue
+    }
+    if {$edge eq "rise" && [regexp {^\s*([-0-9.]+)\s+([-0-9.]+) latency$} $line -> early late]} {
+      set latency($clock) [list $early $late]
+    }
+    if {$edge eq "rise" && [regexp {^\s+([-0-9.]+) skew$} $line -> skew]} {
+      rke::step [format "%s %s: %s latency %s to %s ps, skew %s ps" \
+        $::env(RKE_MODE) $tag $clock {*}$latency($clock) $skew]
+    }
+  }
+  close $channel
+  if {[array size latency] == 0} {
+    rke::fail "$::env(RKE_MODE) $tag: no clock latency in the report"
+  }
+  exit 0
+}
+
+# Check the inputs
+foreach name {RKE_ODB RKE_SPEF} {
+  if {![file exists $::env($name)]} {
+    rke::fail "no file $::env($name)"
+  }
+}
+file mkdir $::env(RKE_OUT)
+
+# Report each mode at each corner in its own session
+set failed {}
+foreach {mode sdc} $::env(RKE_MODES) {
+  foreach corner {slow fast} {
+    set ::env(RKE_MODE) $mode
+    set ::env(RKE_SDC) $sdc
+    set ::env(RKE_CORNER) $corner
+    if {[catch {exec openroad -exit -no_init -no_splash -threads 2 $script 2>@1} output]} {
+      lappend failed "$mode $corner"
+    }
+    foreach line [split $output "\n"] {
+      if {[string match "rke: *" $line]} {
+        puts $line
+      }
+    }
+  }
+}
+if {[llength $failed] > 0} {
+  rke::fail "no latency report for [join $failed {, }]"
+}
+rke::step "latency reports in $::env(RKE_OUT)"
