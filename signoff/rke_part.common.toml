@@ -14,6 +14,16 @@ synth = "$part_work/results/asap7/rke_part/base/1_2_yosys.v"
 odb = "$part_work/results/asap7/rke_part/$part_variant/6_final.odb"
 gds = "$part_work/results/asap7/rke_part/$part_variant/6_final.gds"
 
+# Bench with design probes
+# The probes bind to the clock gate wrapper and the SRAM models, which a
+# mutant's flat netlist keeps only for the SRAMs and a gate-level netlist not
+# at all, so they run here for coverage and mutants and never in gatesim.
+[[extra_bench]]
+top = "rke_part_tb"
+files = ["model/rke_model_pkg.sv", "tb/part/rke_part_tb.sv"]
+defines = ["RKE_TB_PROBES"]
+plusargs = ["+test=install", "+test=resets", "+test=shift"]
+
 # Modes
 [[mode]]
 name = "func"

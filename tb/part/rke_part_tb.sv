@@ -2,6 +2,150 @@
 
 `timescale 1ns/1ps
 
+`ifdef RKE_TB_PROBES
+
+// Design probes
+// They bind to the clock gate wrapper and to the SRAM models, so only the
+// extra bench of the sign-off configuration defines RKE_TB_PROBES. A
+// mutant's netlist is flat and keeps the SRAM instances alone, and a
+// gate-level netlist keeps neither.
+package rke_part_tb_probes;
+  localparam int SRAMS = 5;
+  localparam int SRAM_KEY0 = 0;
+  localparam int SRAM_KEY1 = 1;
+  localparam int SRAM_SALT = 2;
+  localparam int SRAM_RX_STATE = 3;
+  localparam int SRAM_TX_PN = 4;
+
+  localparam int GATE_OTHER = 0;
+  localparam int GATE_ROW = 1;
+  localparam int GATE_ENTRY = 2;
+  localparam int GATE_BEAT = 3;
+
+  logic test_mode = 1'b0;
+  int gates = 0;
+  int srams = 0;
+
+  // Set at the falling edge of each clock and cleared by the bench at the
+  // next rising edge, so a stopped clock leaves them clear
+  bit sram_access[SRAMS];
+  bit sram_write[SRAMS];
+  bit row_open[64];
+  bit entry_open[32];
+  bit beat_open[16];
+
+  function automatic int find(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic int index_after(string text, string part);
+    int at = find(text, part);
+    int value = 0;
+    if (at < 0)
+      return -1;
+    for (int i = at + part.len(); i < text.len() && text.getc(i) inside {["0":"9"]}; i++)
+      value = 10 * value + int'(text.getc(i) - "0");
+    return value;
+  endfunction
+
+  function automatic int sram_role(string path);
+    if (find(path, ".u_key0.") >= 0)
+      return SRAM_KEY0;
+    if (find(path, ".u_key1.") >= 0)
+      return SRAM_KEY1;
+    if (find(path, ".u_salt.") >= 0)
+      return SRAM_SALT;
+    if (find(path, ".u_rx_state.") >= 0)
+      return SRAM_RX_STATE;
+    if (find(path, ".u_tx_pn.") >= 0)
+      return SRAM_TX_PN;
+    return -1;
+  endfunction
+endpackage
+
+// Record each macro access at the clock edge that takes it
+module rke_part_tb_sram_probe (
+  input logic clk,
+  input logic ce_in,
+  input logic we_in
+);
+  int role = -1;
+
+  initial begin
+    role = rke_part_tb_probes::sram_role($sformatf("%m"));
+    if (role < 0)
+      $error("SRAM probe %m has no role");
+    rke_part_tb_probes::srams++;
+  end
+
+  always @(negedge clk)
+    if (role >= 0) begin
+      rke_part_tb_probes::sram_access[role] = (ce_in === 1'b1);
+      rke_part_tb_probes::sram_write[role] = (ce_in === 1'b1 && we_in === 1'b1);
+    end
+endmodule
+
+// Check each clock gate in test mode, and record when it opens
+// The enable is taken at the falling edge, while the gate's latch is
+// transparent, so it is the value that decides the next rising edge.
+module rke_part_tb_gate_probe (
+  input logic clk,
+  input logic enable,
+  input logic test_enable,
+  input logic gated_clk
+);
+  int kind = rke_part_tb_probes::GATE_OTHER;
+  int index = 0;
+  int clock_edges = 0;
+  int gated_edges = 0;
+
+  initial begin
+    string path = $sformatf("%m");
+    if (rke_part_tb_probes::index_after(path, ".g_row[") >= 0) begin
+      kind = rke_part_tb_probes::GATE_ROW;
+      index = rke_part_tb_probes::index_after(path, ".g_row[");
+    end else if (rke_part_tb_probes::index_after(path, ".g_entry[") >= 0) begin
+      kind = rke_part_tb_probes::GATE_ENTRY;
+      index = rke_part_tb_probes::index_after(path, ".g_entry[");
+    end else if (rke_part_tb_probes::index_after(path, ".g_beat[") >= 0) begin
+      kind = rke_part_tb_probes::GATE_BEAT;
+      index = rke_part_tb_probes::index_after(path, ".g_beat[");
+    end
+    rke_part_tb_probes::gates++;
+  end
+
+  always @(posedge clk)
+    clock_edges++;
+
+  always @(posedge gated_clk)
+    gated_edges++;
+
+  always @(negedge clk) begin
+    if (test_enable !== rke_part_tb_probes::test_mode)
+      $error("clock gate test enable %b while test_mode is %b", test_enable, rke_part_tb_probes::test_mode);
+    if (test_enable === 1'b1 && gated_edges != clock_edges)
+      $error("clock gate passed %0d of %0d clock edges in test mode", gated_edges, clock_edges);
+    clock_edges = 0;
+    gated_edges = 0;
+    case (kind)
+      rke_part_tb_probes::GATE_ROW: rke_part_tb_probes::row_open[index] = (enable !== 1'b0);
+      rke_part_tb_probes::GATE_ENTRY: rke_part_tb_probes::entry_open[index] = (enable !== 1'b0);
+      rke_part_tb_probes::GATE_BEAT: rke_part_tb_probes::beat_open[index] = (enable !== 1'b0);
+      default: ;
+    endcase
+  end
+endmodule
+
+bind fakeram7_64x256 rke_part_tb_sram_probe u_tb_probe (.clk(clk), .ce_in(ce_in), .we_in(we_in));
+bind fakeram7_128x64 rke_part_tb_sram_probe u_tb_probe (.clk(clk), .ce_in(ce_in), .we_in(we_in));
+bind rke_clk_gate rke_part_tb_gate_probe u_tb_probe (.clk(clk), .enable(enable), .test_enable(test_enable),
+                                                     .gated_clk(gated_clk));
+
+`endif
+
 module rke_part_tb;
   import rke_model_pkg::*;
 
@@ -958,6 +1102,9 @@ module rke_part_tb;
     end
 
     check_outputs(t);
+`ifdef RKE_TB_PROBES
+    check_probes(t);
+`endif
     watch_install(t);
 
     // Verdicts free entries before descriptors of the same cycle choose
@@ -1314,7 +1461,139 @@ module rke_part_tb;
     end
   endtask
 
+`ifdef RKE_TB_PROBES
+  // Design probes
+
+  localparam int PROBE_HISTORY = 8;
+
+  longint probe_cycle[PROBE_HISTORY];
+  bit probe_reset[PROBE_HISTORY];
+  bit probe_access[PROBE_HISTORY][rke_part_tb_probes::SRAMS];
+  bit probe_write[PROBE_HISTORY][rke_part_tb_probes::SRAMS];
+  bit probe_row[64];
+  bit probe_entry[32];
+  bit probe_entry_before[32];
+  bit probe_beat[16];
+  int probe_pin_beat = -1;
+  int probe_pin_beat_before = -1;
+  int probe_beat_run = 0;
+  int probe_command_sa = -1;
+  longint probe_ob_reads = 0;
+  longint probe_ob_drops = 0;
+  longint probe_gate_opens = 0;
+
+  always @(test_mode)
+    rke_part_tb_probes::test_mode = test_mode;
+
+  // Take what the probes saw in the cycle that just ended
+  task automatic take_probes(longint t);
+    int slot = int'(t % PROBE_HISTORY);
+    probe_cycle[slot] = t;
+    probe_reset[slot] = (rst_n !== 1'b1);
+    for (int sram = 0; sram < rke_part_tb_probes::SRAMS; sram++) begin
+      probe_access[slot][sram] = rke_part_tb_probes::sram_access[sram];
+      probe_write[slot][sram] = rke_part_tb_probes::sram_write[sram];
+      rke_part_tb_probes::sram_access[sram] = 0;
+      rke_part_tb_probes::sram_write[sram] = 0;
+    end
+    probe_entry_before = probe_entry;
+    for (int row = 0; row < 64; row++) begin
+      probe_row[row] = rke_part_tb_probes::row_open[row];
+      rke_part_tb_probes::row_open[row] = 0;
+    end
+    for (int entry = 0; entry < 32; entry++) begin
+      probe_entry[entry] = rke_part_tb_probes::entry_open[entry];
+      rke_part_tb_probes::entry_open[entry] = 0;
+    end
+    for (int index = 0; index < 16; index++) begin
+      probe_beat[index] = rke_part_tb_probes::beat_open[index];
+      rke_part_tb_probes::beat_open[index] = 0;
+    end
+
+    // Number the install beats at the pins within their command
+    probe_pin_beat_before = probe_pin_beat;
+    if (inst_valid === 1'b1) begin
+      probe_pin_beat = probe_beat_run;
+      if (probe_beat_run == 0)
+        probe_command_sa = int'(inst_data[16:11]);
+      probe_beat_run = inst_last ? 0 : probe_beat_run + 1;
+    end else begin
+      probe_pin_beat = -1;
+      probe_beat_run = 0;
+    end
+  endtask
+
+  // Hold the clock gates and the outbound macro reads to the work of the cycle
+  task automatic check_probes(longint t);
+    int read_slot;
+    ob_ctx_t ob_ctx;
+    ib_ctx_t ib_ctx;
+    bit salt_read;
+    bit own_key;
+    bit other_key;
+
+    if (test_mode !== 1'b0)
+      return;
+    ob_ctx = ob_ctx_data;
+    ib_ctx = ib_ctx_data;
+
+    // Outbound key and salt reads, two cycles before the context leaves
+    read_slot = int'((t + PROBE_HISTORY - 2) % PROBE_HISTORY);
+    if (ob_ctx_valid === 1'b1 && probe_cycle[read_slot] == t - 2) begin
+      salt_read = probe_access[read_slot][rke_part_tb_probes::SRAM_SALT] &&
+                  !probe_write[read_slot][rke_part_tb_probes::SRAM_SALT];
+      own_key = probe_access[read_slot][ob_ctx.key_slot ? rke_part_tb_probes::SRAM_KEY1 : rke_part_tb_probes::SRAM_KEY0];
+      other_key = probe_access[read_slot][ob_ctx.key_slot ? rke_part_tb_probes::SRAM_KEY0 : rke_part_tb_probes::SRAM_KEY1];
+      if (!ob_ctx.drop) begin
+        probe_ob_reads++;
+        if (!salt_read || !own_key)
+          fail($sformatf("outbound context for SA %0d slot %0d without its key and salt reads (key %0b salt %0b)",
+                         ob_ctx.sa, ob_ctx.key_slot, own_key, salt_read));
+        if (other_key)
+          fail($sformatf("outbound context for SA %0d read the key of slot %0d, which does not transmit", ob_ctx.sa,
+                         !ob_ctx.key_slot));
+      end else if (ob_ctx.reason == DROP_NO_KEY) begin
+        probe_ob_drops++;
+        if (own_key || other_key || probe_access[read_slot][rke_part_tb_probes::SRAM_SALT])
+          fail($sformatf("outbound descriptor for SA %0d dropped as no_key by its control word, yet read the macros (key %0b %0b salt %0b)",
+                         ob_ctx.sa, own_key, other_key, probe_access[read_slot][rke_part_tb_probes::SRAM_SALT]));
+      end
+    end
+
+    // Row gates open only for a control word write: a command on the row, or
+    // a threshold or last-PN update by the outbound context that leaves now
+    for (int row = 0; row < 64; row++)
+      if (probe_row[row]) begin
+        probe_gate_opens++;
+        if (!(ob_ctx_valid === 1'b1 && ob_ctx.sa == row) && !(inst_busy === 1'b1 && probe_command_sa == row))
+          fail($sformatf("control word row %0d clock gate open with no write for it", row));
+      end
+
+    // Entry gates open only in the cycle before the entry's first context.
+    // A reset that reaches the units at that edge drops the context.
+    for (int entry = 0; entry < 32; entry++)
+      if (probe_entry_before[entry]) begin
+        probe_gate_opens++;
+        if (!(ib_ctx_valid === 1'b1 && !ib_ctx.drop && !ib_ctx.second && ib_ctx.tag_index == entry) &&
+            !probe_reset[read_slot])
+          fail($sformatf("tracker entry %0d clock gate open with no allocation behind it", entry));
+      end
+
+    // Beat gates open only for their own beat, one cycle after the pins
+    for (int index = 0; index < 16; index++)
+      if (probe_beat[index]) begin
+        probe_gate_opens++;
+        if (probe_pin_beat_before != index)
+          fail($sformatf("install beat %0d clock gate open, beat at the pins one cycle before: %0d", index,
+                         probe_pin_beat_before));
+      end
+  endtask
+
+`endif
   always @(posedge clk) begin
+`ifdef RKE_TB_PROBES
+    take_probes(now);
+`endif
     monitor(now);
     now++;
     drive(now);
@@ -1334,6 +1613,17 @@ module rke_part_tb;
   always @(posedge shift_clk)
     if (scan_en && scan_out_sampled && scan_out !== scan_out_settled)
       fail($sformatf("scan_out %h changed to %h in the second half of a shift period", scan_out_settled, scan_out));
+
+  // Hold scan_en low outside the shift window
+  // The top's SDC drops the setup checks from the scan inputs and to the scan
+  // outputs in func and capture, because no flop selects its scan input while
+  // scan_en is 0. Only the shift run raises it, between entering and leaving
+  // shift mode.
+  bit shift_window = 0;
+
+  always @(scan_en or posedge clk or posedge shift_clk)
+    if (scan_en !== 1'b0 && !shift_window)
+      $error("scan_en is %b outside the shift window, in run %s", scan_en, test_name);
 
   // Watch the outputs in shift mode
   // The root multiplexer clocks every register on the rising edge of
@@ -2417,6 +2707,15 @@ module rke_part_tb;
     drain();
     check_reset_state("after a reset with entries in use");
 
+    note("core reset after each beat of an install");
+    for (int beats = 1; beats < 9; beats++) begin
+      send_command(key_command(3, 1, 16'h0002, 0, 1, 1), 0);
+      while (!(inst_sending && inst_index >= beats))
+        @(negedge clk);
+      core_reset(8);
+      check_reset_state($sformatf("after a reset %0d beats into an install", beats));
+    end
+
     note("resets from random start states");
     for (int round = 0; round < 3; round++) begin
       stop_traffic();
@@ -2458,6 +2757,7 @@ module rke_part_tb;
     shift_changes = 0;
     shift_scan_moved = 0;
     shift_watch = 1;
+    shift_window = 1;
     test_mode = 1;
     scan_en = 1;
     #20.0;
@@ -2487,6 +2787,7 @@ module rke_part_tb;
                      shift_stop - shift_last_change));
     note("shift mode left, capture cycles, then functional");
     scan_en = 0;
+    shift_window = 0;
     scan_in = '0;
     #10.0;
     clk_run = 1;
@@ -2779,6 +3080,12 @@ module rke_part_tb;
     wait_cycles(80);
     if (busy())
       fail("bench not idle at the end of the run");
+`ifdef RKE_TB_PROBES
+    note($sformatf("probes on %0d clock gates and %0d macros: %0d outbound contexts and %0d no_key drops against their reads, %0d gate openings",
+                   rke_part_tb_probes::gates, rke_part_tb_probes::srams, probe_ob_reads, probe_ob_drops, probe_gate_opens));
+    if (rke_part_tb_probes::gates == 0 && rke_part_tb_probes::srams == 0)
+      fail("RKE_TB_PROBES is defined, but no probe is bound");
+`endif
     note($sformatf("done: %0d inbound, %0d outbound, %0d verdicts, %0d errors", ib_accepted, ob_accepted, vd_accepted, errors));
     if (errors == 0)
       $display("BENCH PASS");

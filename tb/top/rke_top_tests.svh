@@ -523,6 +523,29 @@
     end
   endtask
 
+  // First cycle in which the slave accepts a read after a core reset
+  realtime ar_open_time = 0;
+  bit ar_open_waiting = 0;
+
+  always @(posedge axi_clk)
+    if (rst_n !== 1'b1) begin
+      ar_open_waiting = 1;
+    end else if (ar_open_waiting && s_axi_arready === 1'b1) begin
+      ar_open_time = $realtime;
+      ar_open_waiting = 0;
+    end
+
+  // Read and check a register in that first cycle
+  task automatic read_check_after_core_reset(logic [15:0] address);
+    read_check(address);
+    if (u_axi.ar_time != ar_open_time)
+      fail($sformatf("read of 0x%04x accepted at %0t, after the first cycle with arready high (%0t)", address,
+                     u_axi.ar_time, ar_open_time));
+    else
+      note($sformatf("read of 0x%04x accepted %0d cycles after rst_n rose, in the first cycle with arready high",
+                     address, int'((u_axi.ar_time - core_rise_time) / period_ns)));
+  endtask
+
   // Resets alone, together, in mid-traffic and across a partition access
   task automatic run_reset();
     logic [31:0] data;
@@ -542,7 +565,7 @@
       workload_port[p] = 1;
     wait_clk(200);
     core_reset();
-    read_check(part_address(3, REG_VERDICT_TIMEOUT));
+    read_check_after_core_reset(part_address(3, REG_VERDICT_TIMEOUT));
     wait_clk(100);
     stop_workload();
     check_registers();
@@ -593,7 +616,7 @@
       workload_port[p] = 1;
     wait_clk(100);
     both_resets();
-    read_check(ADDR_STATUS);
+    read_check_after_core_reset(ADDR_STATUS);
     read_check(ADDR_IRQ_ENABLE);
     read_check(ADDR_INSTALL_DATA);
     read_part_registers(7);
@@ -657,6 +680,7 @@
       workload_port[p] = (p != 5);
     wait_clk(200);
     core_reset();
+    read_check_after_core_reset(ADDR_STATUS);
     wait_clk(50);
     stop_workload();
     read_check(ADDR_ALARM);
@@ -825,6 +849,16 @@
   always @(posedge test_clk)
     parked_edges = shift_clk_run ? 0 : parked_edges + 1;
 
+  // Hold scan_en low outside the shift window
+  // The SDC drops the setup checks from the scan inputs and to the scan
+  // outputs in func and capture, because no flop selects its scan input while
+  // scan_en is 0. Only the shift run raises it, while a pattern shifts.
+  bit shift_window = 0;
+
+  always @(scan_en or posedge clk or posedge test_clk)
+    if (scan_en !== 1'b0 && !shift_window)
+      $error("scan_en is %b outside the shift window, in run %s", scan_en, test_name);
+
   // The tester changes scan_en only with clk stopped low and the phases parked
   function automatic void check_quiet();
     if (!clk_stopped || clk !== 1'b0 || axi_clk !== 1'b0)
@@ -865,6 +899,7 @@
       int most = 0;
       periods = (pattern == 0) ? SCAN_FLUSH_PERIODS : 40 + 7 * pattern;
       check_quiet();
+      shift_window = 1;
       test_mode = 1;
       scan_en = 1;
       for (int p = 0; p < PORTS; p++)
@@ -922,6 +957,7 @@
       wait_test_clk(8);
       check_quiet();
       scan_en = 0;
+      shift_window = 0;
       shift_watch = 0;
 
       // Hold the AXI handshake checks until the reset that ends the test once the top's chains have
