@@ -645,7 +645,11 @@ Clocks and modes
 
 Nothing is asynchronous between these clocks, and no clock group or false
 path separates them. The ``clk`` and ``axi_clk`` trees are balanced at the
-top's crossings between the two. At the partition, ``clk`` and
+top's crossings between the two. The install staging registers run on
+``clk``, although the AXI slave writes them, so that the 576-bit copy into
+the broadcaster stays inside one clock and only the 38-bit write port
+crosses. A write lasts one ``axi_clk`` cycle and is written twice with the
+same data. At the partition, ``clk`` and
 ``shift_clk`` are the clock ports. The AXI clock enters the top on its own
 port as a divided clock, so the AXI ports are constrained against
 ``axi_clk`` at the boundary.

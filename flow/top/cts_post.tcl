@@ -37,9 +37,9 @@ report_latencies "after the tree"
 # clock pins, so its tree is much longer than that of axi_clk. Buffers are
 # chained between the AXI root multiplexer and its tree, so that they serve
 # the shift phase that both roots select in shift mode as well. The widest
-# crossing is the staged install data (axi_clk) into the broadcaster (clk),
-# 512 bits wide, so the chain is sized on the clock arrivals of those two
-# units rather than on the means. The chain's delay falls faster from the slow
+# crossing is the AXI slave's staging write port (axi_clk) into the staging
+# registers (clk), 38 bits into 576 registers, so the chain is sized on the
+# clock arrivals of those two units rather than on the means. The chain's delay falls faster from the slow
 # to the fast corner than that of the wire-heavy clk tree, so it stops where
 # the two corners are off by the same amount in opposite directions. BUFx24
 # is the cell of the tree's own delay chains.
@@ -65,9 +65,9 @@ proc latency_gap {} {
   set arrivals [::clock_arrival::latencies [::clock_arrival::macros]]
   set total 0.0
   foreach corner {slow fast} {
-    set core [unit_latency $arrivals clk u_install_bcast.* $corner]
-    set axi [unit_latency $arrivals axi_clk u_install_stage.* $corner]
-    puts [format "Install crossing at %s: clk %.1f ps, axi_clk %.1f ps" $corner $core $axi]
+    set core [unit_latency $arrivals clk u_install_stage.* $corner]
+    set axi [unit_latency $arrivals axi_clk u_axi_slave.* $corner]
+    puts [format "Staging crossing at %s: clk %.1f ps, axi_clk %.1f ps" $corner $core $axi]
     set total [expr {$total + $core - $axi}]
   }
   return $total
@@ -159,10 +159,10 @@ estimate_parasitics -placement
 if {$::env(TOP_HOLD_REPAIR)} {
   repair_timing_helper -setup
   # Cap the hold buffers
-  # The install crossing from axi_clk to clk misses hold at the fast corner
-  # by the two trees' different corner scaling, and unbounded repair ran into
-  # the stock cap (RSZ-0060) with 6,030 buffers. The cap keeps the stage
-  # bounded, and what is left shows as a miss.
+  # Crossings between axi_clk and clk miss hold at the fast corner by the two
+  # trees' different corner scaling. With the install copy on that crossing,
+  # unbounded repair ran into the stock cap (RSZ-0060) with 6,030 buffers.
+  # The cap keeps the stage bounded, and what is left shows as a miss.
   if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)} message]} {
     puts "Hold repair stopped at the buffer cap: $message"
   }

@@ -345,8 +345,13 @@ module rke_top (
     .irq           (irq)
   );
 
+  // Staging on the core clock
+  // The staged command is copied whole into the broadcaster, so the staging
+  // registers run on clk, and only the write port (38 bits) crosses from
+  // axi_clk instead of the 576-bit copy. An AXI write lasts one axi_clk cycle,
+  // so clk writes the same word twice.
   rke_install_stage u_install_stage (
-    .clk   (axi_root_clk),
+    .clk   (core_clk),
     .rst_n (axi_sync_rst_n),
     .write (stage_write),
     .index (stage_index),
