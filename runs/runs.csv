@@ -84,3 +84,6 @@ top-checks-7,rke_top,checks,,,,,,5344.2,,make check-hold-buffers-top check-slvt-
 flat-7,both,flat,-38.8,-22842.7,-240.9,,,,,make flat-timing on build/part5 and build/top6 (eco3 of top-eco3-3) against top-signoff-7: inside paths as part-signoff-5 (setup 10.8 ps; hold 27.7 ps SS); crossing setup -38.8 ps on 1286 endpoints (engine input bits 100 to 105 into u_sa_table reads) and hold -31.0 ps at SS in func (top run on views -0.6 and -5.3 ps); crossing hold -23.8 ps at FF; shift crossing hold -240.9 ps at SS and -180.3 ps at FF; top paths hold -13.8 ps FF func and -18.1/-23.4 ps SS/FF shift on top_scan_in[1]; every session fails; see top/top-signoff-6.rst
 ir-trial-1,rke_top,ir,,,,,,,,sign-off's own IR scripts (VSS and VDD) run by hand on copies of build/top5's eco2 database in build/irx: M8 straps with their V7 and V8 vias moved by -0.95 to +5 um left VSS at 13.3 to 14.3 mV; a VSS M7 strap over each partition's centre line gave VSS 11.4 mV and VDD 11.1 mV (13.3 and 11.1 without); the straps went into flow/top/grid_procs.tcl; nothing of the copies was kept; see top/top-signoff-6.rst
 top-eco3-4-dry,rke_top,eco,-0.8,-0.8,-5.8,,,,,flow/top/eco3.tcl with RKE_ECO_DRY=1 on build/top5's eco2 after the review mends (chain end locations by rke::pin_location, names by rke::pin_name, the round's own procedures moved to flow/top/channel_procs.tcl): its 128 log lines up to the dry stop are identical to top-eco3-1's; nothing routed or written
+top-sdc-8,rke_top,signoff,-0.6,-0.8,-5.3,,,,,signoff run --only sdc constrained exceptions slack on build/top6 (eco3) with build/part5 at commit 1e92eb6 (scan setup excepted in func and capture; shift ports by the tester timing set from each phase's edge): sdc 31 of 31 pass (the tool: row's two shift items now pass); exceptions 3 of 3; constrained fails on two top chains that start at axi_clk registers (clk to axi_clk with no bound); slack as top-signoff-7 with every shift item passing
+flat-8,both,flat,-32.4,-15123.9,-35.3,,,,,make flat-timing on build/part5 and build/top6 (eco3) with the port references of top-sdc-8 (commit 8fbb1a8): shift hold -240.9 to +27.7 ps at SS and -8.4 ps at FF (partition reg_rdata into the spine); func crossing setup -32.4 ps and hold -35.3 ps at SS on engine input bits 100 to 105 (pre-C4 partition netlist); the views read these 30 to 45 ps better than flat
+top-grt-7,rke_top,grt,-147.6,-2839.8,7.1,0,,,,build/top7 at commit 8c81452 (every test pin on the west edge; scan setup excepted; placed on build/part5's views): 0 overflow; 2064 hold buffers at global route; setup -147.6 ps on u_part3/reg_wdata[8] because synthesis had merged the eight spine slices' outbound registers into one driving all eight partitions (1611 ps slew on its last wire)

@@ -45,12 +45,15 @@ module rke_spine (
   // Forward the core reset
   // This register has no reset of its own. It copies the synchronized
   // reset one cycle late, which is the partition's reset pipeline stage.
-  always_ff @(posedge clk) begin
+  // Every slice keeps its own copy of the outbound registers, because
+  // synthesis otherwise merges the eight slices' equal registers into one
+  // that drives all eight partitions across the spine.
+  (* keep *) always_ff @(posedge clk) begin
     part_rst_n <= rst_n;
   end
 
   // Register requests toward the partition
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       part_inst_valid <= 1'b0;
       part_inst_last <= 1'b0;
@@ -62,7 +65,7 @@ module rke_spine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     part_inst_data <= top_inst_data;
     part_reg_write <= top_reg_write;
     part_reg_addr <= top_reg_addr;
