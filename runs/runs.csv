@@ -87,3 +87,5 @@ top-eco3-4-dry,rke_top,eco,-0.8,-0.8,-5.8,,,,,flow/top/eco3.tcl with RKE_ECO_DRY
 top-sdc-8,rke_top,signoff,-0.6,-0.8,-5.3,,,,,signoff run --only sdc constrained exceptions slack on build/top6 (eco3) with build/part5 at commit 1e92eb6 (scan setup excepted in func and capture; shift ports by the tester timing set from each phase's edge): sdc 31 of 31 pass (the tool: row's two shift items now pass); exceptions 3 of 3; constrained fails on two top chains that start at axi_clk registers (clk to axi_clk with no bound); slack as top-signoff-7 with every shift item passing
 flat-8,both,flat,-32.4,-15123.9,-35.3,,,,,make flat-timing on build/part5 and build/top6 (eco3) with the port references of top-sdc-8 (commit 8fbb1a8): shift hold -240.9 to +27.7 ps at SS and -8.4 ps at FF (partition reg_rdata into the spine); func crossing setup -32.4 ps and hold -35.3 ps at SS on engine input bits 100 to 105 (pre-C4 partition netlist); the views read these 30 to 45 ps better than flat
 top-grt-7,rke_top,grt,-147.6,-2839.8,7.1,0,,,,build/top7 at commit 8c81452 (every test pin on the west edge; scan setup excepted; placed on build/part5's views): 0 overflow; 2064 hold buffers at global route; setup -147.6 ps on u_part3/reg_wdata[8] because synthesis had merged the eight spine slices' outbound registers into one driving all eight partitions (1611 ps slew on its last wire)
+top-sdc-9,rke_top,signoff,-0.6,-0.8,-5.3,,,,,signoff run --only constrained exceptions slack on build/top6 (eco3) with build/part5 at commit 6af792f (scan setup exception limited to clk): constrained 26 of 26 and exceptions 3 of 3 pass; slack as top-sdc-8
+top-cts-10,rke_top,cts,,,-7.5,,,,,build/top8 at commit d212765 (staging registers on clk; spine slices' registers kept; west-edge pins; build/part5 views): 30 axi_clk delay buffers; 2091 hold buffers for 856 endpoints without reaching the cap (build/top7 at commit 8c81452: 4028 and the cap reached, -21.3 ps)
