@@ -25,8 +25,153 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # Write the Liberty view
-write_timing_model -library_name rke_part_$corner -cell_name rke_part $views/rke_part_$corner.lib
+# Its delay arcs and clock tree paths come from this model as they are,
+# because the top derates them itself.
+set view $views/rke_part_$corner.lib
+write_timing_model -library_name rke_part_$corner -cell_name rke_part $view
 rke::step "wrote rke_part_$corner.lib"
+
+# Derate the check arcs
+# write_timing_model sets the SDC's derates aside, and the top does not derate
+# a view's setup and hold arcs, so these would leave out the partition's OCV
+# (21 ps of hold and 33 ps of setup on ib_desc_data[103] at SS). The delays are
+# therefore written as SDF, scaled by the SDC's derates and read back, and the
+# check arcs are taken from models written on them.
+
+# Scale the delays of an SDF file by the flow SDC's derates
+# Timing checks are left out, so that they are computed from the libraries.
+proc derate_sdf {from to} {
+  set input [open $from r]
+  set output [open $to w]
+  set factors {0.95 1.05}
+  set checks 0
+  while {[gets $input line] >= 0} {
+    if {$checks} {
+      if {[regexp {^\s*\)\s*$} $line]} {
+        set checks 0
+      }
+      continue
+    }
+    if {[regexp {^\s*\(TIMINGCHECK\s*$} $line]} {
+      set checks 1
+      continue
+    }
+    if {[regexp {\(CELLTYPE "([^"]+)"\)} $line -> type]} {
+      set factors [expr {[string match fakeram7_* $type] ? {0.90 1.10} : {0.95 1.05}}]
+    } elseif {[regexp {\((IOPATH|INTERCONNECT|COND) } $line]} {
+      lassign $factors early late
+      set triples [regexp -all -inline -indices {\(-?[0-9.]+::-?[0-9.]+\)} $line]
+      foreach range [lreverse $triples] {
+        lassign $range first last
+        lassign [split [string map {:: :} [string range $line $first+1 $last-1]] :] low high
+        set line [string replace $line $first $last [format "(%.4f::%.4f)" [expr {$low * $early}] [expr {$high * $late}]]]
+      }
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+}
+
+# Drive the clock pins as the top does
+# The top's tree reaches the eight copies' clock pins with these slews (ps, at
+# their least and most). The late clock takes the larger, for hold, and the
+# early clock the smaller, for setup.
+set clock_slews [dict get {
+  SS {clk {15 50} shift_clk {10 60}}
+  TT {clk {10 35} shift_clk {5 45}}
+  FF {clk {10 25} shift_clk {5 40}}
+} $corner]
+dict for {clock range} $clock_slews {
+  set_input_transition -min [lindex $range 0] [get_ports $clock]
+  set_input_transition -max [lindex $range 1] [get_ports $clock]
+}
+
+# Write a derated model at each data pin slew
+# A slow pin into a hold buffer moved a setup arc by 18 ps, so setup arcs get a
+# table over the data pin's slew.
+set data_inputs [all_inputs -no_clocks]
+set data_slews {0 100}
+set sdf $views/rke_part_$corner.sdf
+foreach slew $data_slews {
+  sta::remove_delay_slew_annotations
+  set_input_transition $slew $data_inputs
+  write_sdf -digits 4 -no_timestamp $sdf
+  derate_sdf $sdf $sdf.derated
+  read_sdf $sdf.derated
+  write_timing_model -library_name rke_part_$corner -cell_name rke_part $views/rke_part_$corner.checks_$slew.lib
+  rke::step "wrote derated check arcs at a data slew of $slew ps"
+}
+file delete $sdf $sdf.derated
+
+# Read the check arcs of a model, keyed by pin, clock, type and edge
+proc check_arcs {file} {
+  set arcs {}
+  set edge ""
+  set channel [open $file r]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    } elseif {[regexp {related_pin : "([^"]+)"} $line -> clock]} {
+    } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+    } elseif {[regexp {(rise|fall)_constraint\(scalar\)} $line -> edge]} {
+    } elseif {$edge ne "" && [regexp {values\("([^"]+)"\)} $line -> value]} {
+      dict set arcs [list $pin $clock $type $edge] $value
+      set edge ""
+    }
+  }
+  close $channel
+  return $arcs
+}
+
+# Put the derated check arcs into the view
+# Hold arcs keep the ideal data slew. That errs to the safe side, and the top's
+# lumped pin load already makes the data late by about as much as a slow slew.
+set low [check_arcs $views/rke_part_$corner.checks_[lindex $data_slews 0].lib]
+set high [check_arcs $views/rke_part_$corner.checks_[lindex $data_slews 1].lib]
+set index [join [lmap slew $data_slews {format %.5f $slew}] ", "]
+set channel [open $view r]
+set lines [split [read $channel] \n]
+close $channel
+set channel [open $view w]
+set edge ""
+set table_written 0
+set setup_arcs 0
+set hold_arcs 0
+foreach line $lines {
+  if {!$table_written && [regexp {^\s*lu_table_template\(} $line]} {
+    puts $channel "  lu_table_template(data_slew) {"
+    puts $channel "    variable_1 : constrained_pin_transition;"
+    puts $channel "    index_1(\"$index\");"
+    puts $channel "  }"
+    set table_written 1
+  }
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+  } elseif {[regexp {related_pin : "([^"]+)"} $line -> clock]} {
+  } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+  } elseif {[regexp {^(\s*)(rise|fall)_constraint\(scalar\)} $line -> indent edge]} {
+    if {[string match setup_* $type]} {
+      set line "${indent}${edge}_constraint(data_slew) \{"
+    }
+  } elseif {$edge ne "" && [regexp {^(\s*)values\(} $line -> indent]} {
+    set key [list $pin $clock $type $edge]
+    if {![dict exists $low $key] || ![dict exists $high $key]} {
+      rke::fail "no derated $type arc for $pin on $clock"
+    }
+    if {[string match setup_* $type]} {
+      puts $channel "${indent}index_1(\"$index\");"
+      set line "${indent}values(\"[dict get $low $key], [dict get $high $key]\");"
+      incr setup_arcs
+    } else {
+      set line "${indent}values(\"[dict get $low $key]\");"
+      incr hold_arcs
+    }
+    set edge ""
+  }
+  puts $channel $line
+}
+close $channel
+file delete {*}[lmap slew $data_slews {string cat $views/rke_part_$corner.checks_$slew.lib}]
+rke::step "derated $setup_arcs setup and $hold_arcs hold constraints in rke_part_$corner.lib"
 
 # Write the abstract once
 if {$corner eq "SS"} {
