@@ -95,6 +95,7 @@ TOP_FLOORPLAN_INPUTS = flow/top/floorplan.tcl flow/top/scan_replace.tcl flow/top
 	flow/top/pdn.tcl flow/top/pdn_post.tcl flow/top/grid_procs.tcl flow/lib/wires.tcl flow/lib/setup.tcl $(TOP_PART_VIEWS)/rke_part.lef
 TOP_PLACE_INPUTS = flow/top/scan_stitch.tcl flow/top/report.tcl $(TOP_PART_VIEWS)/rke_part_FF.lib
 TOP_CTS_INPUTS = flow/top/cts_pre.tcl flow/top/cts_post.tcl flow/lib/scan.tcl
+TOP_GRT_INPUTS = flow/top/grt_post.tcl flow/lib/report.tcl
 TOP_FINAL_INPUTS = flow/top/final.tcl
 TOP_ECO_PROCS = flow/top/eco_procs.tcl flow/lib/wires.tcl flow/lib/timing_eco.tcl flow/lib/route_eco.tcl flow/lib/clock.tcl flow/lib/report.tcl flow/lib/setup.tcl
 TOP_ECO_INPUTS = flow/top/eco.tcl $(TOP_ECO_PROCS) $(TOP_KEYS)/final
@@ -140,7 +141,7 @@ top-cts: top-place
 
 # Global route
 top-grt: top-cts
-	$(call top-stage,grt,/dev/null,cts, \
+	$(call top-stage,grt,$(TOP_GRT_INPUTS),cts, \
 	  $(TOP_ORFS) do-5_1_grt)
 
 # Detailed route and fill

@@ -78,6 +78,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_GATE_CLONING = 1
 export PRE_CTS_TCL = $(TOP_ROOT)/flow/top/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_ROOT)/flow/top/cts_post.tcl
+
+# Global route
+# The hook balances the two partitions of each shift phase on the routed
+# phase nets and reports the stage.
+export POST_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/top/grt_post.tcl
 export TOP_FLOW_SDC = $(TOP_ROOT)/flow/top/flow.sdc
 export HOLD_SLACK_MARGIN = 10
 export TOP_HOLD_REPAIR ?= 1
