@@ -89,8 +89,29 @@ so the shift length of a pattern is the longest chain in the chain and phase
 description. Every scan flop (``SDFHx*``) has only an inverting output, so a
 chain of odd length returns its pattern inverted, which the description's
 ``inverted`` column gives. The chains are ordered by clock leaf after the
-clock tree is built, so that most shift hops stay within one leaf. Each partition's chains shift on its own phase, so its scan
-inputs are launched and its outputs strobed against that phase.
+clock tree is built, so that most shift hops stay within one leaf. Each
+partition's chains shift on its own phase, so its scan inputs are launched
+and its outputs strobed against that phase. Every scan port lies on the west
+edge.
+
+The tester's timing set counts from each phase's rising edge, which the
+generator makes from the rising edges of ``test_clk``, 2.5 ns apart: phase
+0 on the first rising edge of each 10 ns period, phase 1 on the second, and
+so on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Event
+     - Time after the phase's edge
+   * - Scan and other inputs of the phase change
+     - 1.5 to 2.5 ns
+   * - Outputs of the phase are strobed
+     - 8.0 ns
+
+The top's flow balances the two partitions of each phase at their
+``shift_clk`` pins, so one timing set serves both.
 
 The root multiplexers switch on ``scan_en``, so a change of ``scan_en`` or
 ``test_mode`` while a clock is high would make an extra edge and corrupt the
