@@ -22,9 +22,9 @@ TOP_BUILD ?= $(CURDIR)/build/top
 # flow left it
 PART_VARIANT ?= eco
 
-# Finished variant of the top: eco3 after the three rounds of its placement
-# and routing ECO, eco2 or eco after the second or the first, or base as the
-# flow left it
-TOP_VARIANT ?= eco3
+# Finished variant of the top: base as the flow leaves it, or eco3, eco2 or
+# eco after the three, two or one rounds of the placement and routing ECO
+# that finished the top with the channel-mouth scan pins
+TOP_VARIANT ?= base
 
 include $(sort $(wildcard mk/*.mk))

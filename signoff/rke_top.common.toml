@@ -17,7 +17,7 @@ part_work = "build/part"
 part_variant = "eco"
 part_views = "build/part/results/asap7/rke_part/eco/views"
 top_work = "build/top"
-top_variant = "eco"
+top_variant = "base"
 
 [files]
 synth = "$top_work/results/asap7/rke_top/base/1_2_yosys.v"
