@@ -327,7 +327,8 @@ own figures wrongly.
      - Every test and AXI4-Lite pin on the west edge, each scan net routed
        along the spine to its partition's inner-edge scan pins, with its
        repeaters placed by the flow's own stages
-     - Open: pins moved, top to be rebuilt
+     - Pins moved; the top on the new pins reaches global route with no
+       overflow (top-grt-8), not yet routed
      - Top floorplan check in CI, with a bad case that moves a scan pin
        off the west edge
    * - C2
@@ -338,7 +339,8 @@ own figures wrongly.
      - Delays and hold checks kept, setup from the scan inputs and to the
        scan outputs not checked in func and capture, with the reason in
        the SDC
-     - Open: in the SDCs, top to be rebuilt
+     - In the SDCs; sign-off's constrained and exceptions checks pass
+       (top-sdc-9)
      - Sign-off's exceptions and constrained checks; a bench assertion
        that ``scan_en`` stays low in every func and capture run
    * - C3
@@ -352,7 +354,9 @@ own figures wrongly.
        (inputs change 1.5 to 2.5 ns after it, outputs are strobed 8.0 ns
        after it), used by the SDC, the sign-off configuration and flat
        timing
-     - Open: in the SDC and configuration
+     - In the SDC and configuration; sdc passes (top-sdc-8), and flat
+       shift hold went from -240.9 to +27.7 ps at SS (flat-8). The flow
+       balances the two partitions of each phase after global route
      - The sdc and slack checks in shift; flat timing in shift at SS and
        FF
    * - C4
@@ -367,7 +371,7 @@ own figures wrongly.
        stage 1 registers and decodes them in the B cycle, so that each
        index pin reaches one register through at most one gate. The
        inbound latency stays 5 cycles.
-     - Open: in the RTL, partition to be rebuilt
+     - In the RTL; the partition is being rebuilt (build/part7)
      - Partition bench (latency and workload runs); flat timing; the
        top's slack
    * - C5
@@ -376,9 +380,12 @@ own figures wrongly.
        (flat-7 against top-signoff-7).
      - costs margin
      - Flat timing counts the ports from the references of the top's
-       sign-off run, read from that run's constraints. The remaining
-       difference is to be found stage by stage on one path.
-     - Open
+       sign-off run. The views now carry the partition's 5% derates in
+       their setup and hold arcs, which write_timing_model had set aside
+       (runs/part/views-flat-c5.rst)
+     - Hold within 3 ps of flat on build/part5's views; setup up to 15 ps
+       worse than flat on ``ib_desc_data[105]``, whose pin wire a Liberty
+       pin cannot carry
      - ``make flat-timing`` beside the top's sign-off run on the same
        databases
    * - C6
@@ -388,16 +395,20 @@ own figures wrongly.
      - The hold-buffer check lists the buffers by source and sink class.
        The install crossing (``u_install_stage`` to ``u_install_bcast``)
        holds about 3,500 of the 5,868, and the partitions' ``reg_rdata``
-       into the spine registers 1,324.
-     - Open
+       into the spine registers 1,324. The staging registers now run on
+       ``clk``, so only the 38-bit staging write crosses.
+     - 2,694 hold buffers at global route, against 6,092 before the move
+       (top-grt-8); not yet routed
      - ``make check-hold-buffers-top``
    * - C7
      - About 0.9 ns of clock path under 5% OCV across the hierarchy: 463 ps
        inside each partition at SS, about 400 ps to the partition pins and
        780 ps to the top's own registers, on paths that share little.
      - costs margin
-     - Latency targets for the partition and top trees
-     - Open
+     - Latency targets for the partition and top trees. A report of the
+       latency and skew of every clock in every mode (``make
+       report-clock-latency``) is in place.
+     - Open: no tree changed
      - Latency and skew report per clock and mode
    * - C8
      - The top's sign-off database came from three ECO rounds run by hand
@@ -405,7 +416,8 @@ own figures wrongly.
      - blocks sign-off
      - Lasting fixes in the flow's stages, one scripted ECO stage a level,
        and every figure from a clean ``make signoff``
-     - Open
+     - Open: the flow holds the lasting fixes and the top's finished
+       variant is the flow's own; no clean run yet
      - That run
    * - C9
      - Two mutants survived at each level: the outbound salt read kept for
@@ -413,8 +425,12 @@ own figures wrongly.
        gate's test enable.
      - costs margin
      - Bench assertions on the clock gate enables and on SRAM reads for
-       dropped descriptors
-     - Open
+       dropped descriptors, in a probe bench that runs in the coverage and
+       mutant checks
+     - The salt read mutant is caught at both levels (29 of 30 each). The
+       two gate mutants survive: each assertion fails on its mutant in RTL
+       simulation, but sign-off's mutant runs flatten the design and keep
+       only the SRAM instances
      - Mutant runs
    * - C10
      - ``STATUS`` bit 3 could never read as 1 (P3).
