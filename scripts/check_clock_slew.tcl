@@ -1,6 +1,7 @@
 # Clock-tree slew on the routed layout
 
 source $::env(RKE_FLOW)/lib/setup.tcl
+source $::env(RKE_FLOW)/lib/sessions.tcl
 
 set script [file normalize [info script]]
 
@@ -170,22 +171,7 @@ if {[llength $limited] == 0} {
 }
 
 # Measure each mode at each corner in its own session
-set failed {}
-foreach {mode sdc} $limited {
-  foreach corner {slow fast} {
-    set ::env(RKE_MODE) $mode
-    set ::env(RKE_SDC) $sdc
-    set ::env(RKE_CORNER) $corner
-    if {[catch {exec openroad -exit -no_init -no_splash -threads 2 $script 2>@1} output]} {
-      lappend failed "$mode $corner"
-    }
-    foreach line [split $output "\n"] {
-      if {[string match "rke: *" $line]} {
-        puts $line
-      }
-    }
-  }
-}
+set failed [rke::run_sessions $script $limited]
 if {[llength $failed] > 0} {
   rke::fail "clock slew over its limit, or not measured, in [join $failed {, }]"
 }

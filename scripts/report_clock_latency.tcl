@@ -1,6 +1,7 @@
 # Clock latency and skew by clock and mode
 
 source $::env(RKE_FLOW)/lib/setup.tcl
+source $::env(RKE_FLOW)/lib/sessions.tcl
 
 set script [file normalize [info script]]
 
@@ -59,22 +60,7 @@ foreach name {RKE_ODB RKE_SPEF} {
 file mkdir $::env(RKE_OUT)
 
 # Report each mode at each corner in its own session
-set failed {}
-foreach {mode sdc} $::env(RKE_MODES) {
-  foreach corner {slow fast} {
-    set ::env(RKE_MODE) $mode
-    set ::env(RKE_SDC) $sdc
-    set ::env(RKE_CORNER) $corner
-    if {[catch {exec openroad -exit -no_init -no_splash -threads 2 $script 2>@1} output]} {
-      lappend failed "$mode $corner"
-    }
-    foreach line [split $output "\n"] {
-      if {[string match "rke: *" $line]} {
-        puts $line
-      }
-    }
-  }
-}
+set failed [rke::run_sessions $script $::env(RKE_MODES)]
 if {[llength $failed] > 0} {
   rke::fail "no latency report for [join $failed {, }]"
 }
