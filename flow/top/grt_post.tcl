@@ -1,6 +1,6 @@
 # rke_top shift phase balance and global route report
 
-source $::env(RKE_FLOW)/lib/report.tcl
+source $::env(TOP_ROOT)/flow/lib/report.tcl
 
 # Balance the two partitions of each shift phase
 # The tester times each phase's ports against the phase's edge at the block
