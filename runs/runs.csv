@@ -90,3 +90,4 @@ top-grt-7,rke_top,grt,-147.6,-2839.8,7.1,0,,,,build/top7 at commit 8c81452 (ever
 top-sdc-9,rke_top,signoff,-0.6,-0.8,-5.3,,,,,signoff run --only constrained exceptions slack on build/top6 (eco3) with build/part5 at commit 6af792f (scan setup exception limited to clk): constrained 26 of 26 and exceptions 3 of 3 pass; slack as top-sdc-8
 top-cts-10,rke_top,cts,,,-7.5,,,,,build/top8 at commit d212765 (staging registers on clk; spine slices' registers kept; west-edge pins; build/part5 views): 30 axi_clk delay buffers; 2091 hold buffers for 856 endpoints without reaching the cap (build/top7 at commit 8c81452: 4028 and the cap reached, -21.3 ps)
 top-grt-8,rke_top,grt,-72.3,-3359.5,-3.4,0,,,,build/top8 at commit d212765 on build/part5's views: 0 overflow; 603 hold buffers at global route (2694 with the clock tree's, against 6092 in build/top7); setup -72.3 ps on u_part3 engine index inputs (ob_desc_data[5], ib_desc_data[105]) whose view is the partition before its index pins were registered; every scan repeater in the spine or the west strip
+top-grt-9,rke_top,grt,-11.8,-28.5,1.2,0,,5410.0,40994,build/top9 at commit d682859 on the views of build/part7's routed base (registered index; views with derated check arcs): 0 overflow; setup -11.8 ps on p3_ib_desc_valid and -6.4 ps on the AXI slave's staging write into u_install_stage; hold +1.2 ps at FF; 2377 hold buffers at the tree and 468 at global route; the four shift phases balanced with 42 delay buffers (pairs within 11 ps summed over both corners)
