@@ -21,6 +21,7 @@ gds = "$part_work/results/asap7/rke_part/$part_variant/6_final.gds"
 [[extra_bench]]
 top = "rke_part_tb"
 files = ["model/rke_model_pkg.sv", "tb/part/rke_part_tb.sv"]
+inc = ["tb/common"]
 defines = ["RKE_TB_PROBES"]
 plusargs = ["+test=install", "+test=resets", "+test=shift"]
 

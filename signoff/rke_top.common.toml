@@ -31,7 +31,7 @@ gds = "$top_work/results/asap7/rke_top/$top_variant/6_final.gds"
 [[extra_bench]]
 top = "rke_top_tb"
 files = ["model/rke_model_pkg.sv", "tb/top/rke_top_tb_pkg.sv", "tb/top/rke_axi_master.sv", "tb/top/rke_top_tb.sv"]
-inc = ["tb/top"]
+inc = ["tb/top", "tb/common"]
 defines = ["RKE_TB_PROBES"]
 plusargs = ["+test=axi", "+test=shift"]
 

@@ -5,65 +5,22 @@
 `ifdef RKE_TB_PROBES
 
 // Design probes
-// They bind to the clock gate wrapper and to the SRAM models, so only the
-// extra bench of the sign-off configuration defines RKE_TB_PROBES. A
-// mutant's netlist is flat and keeps the SRAM instances alone, and a
-// gate-level netlist keeps neither.
-package rke_part_tb_probes;
-  localparam int SRAMS = 5;
-  localparam int SRAM_KEY0 = 0;
-  localparam int SRAM_KEY1 = 1;
-  localparam int SRAM_SALT = 2;
-  localparam int SRAM_RX_STATE = 3;
-  localparam int SRAM_TX_PN = 4;
+`include "rke_tb_probes.svh"
 
+// Macro accesses and gate openings
+// Set at the falling edge of each clock and cleared by the bench at the next
+// rising edge, so a stopped clock leaves them clear
+package rke_part_tb_probes;
   localparam int GATE_OTHER = 0;
   localparam int GATE_ROW = 1;
   localparam int GATE_ENTRY = 2;
   localparam int GATE_BEAT = 3;
 
-  logic test_mode = 1'b0;
-  int gates = 0;
-  int srams = 0;
-
-  // Set at the falling edge of each clock and cleared by the bench at the
-  // next rising edge, so a stopped clock leaves them clear
-  bit sram_access[SRAMS];
-  bit sram_write[SRAMS];
+  bit sram_access[rke_tb_probes::SRAMS];
+  bit sram_write[rke_tb_probes::SRAMS];
   bit row_open[64];
   bit entry_open[32];
   bit beat_open[16];
-
-  function automatic int find(string text, string part);
-    for (int i = 0; i + part.len() <= text.len(); i++)
-      if (text.substr(i, i + part.len() - 1) == part)
-        return i;
-    return -1;
-  endfunction
-
-  function automatic int index_after(string text, string part);
-    int at = find(text, part);
-    int value = 0;
-    if (at < 0)
-      return -1;
-    for (int i = at + part.len(); i < text.len() && text.getc(i) inside {["0":"9"]}; i++)
-      value = 10 * value + int'(text.getc(i) - "0");
-    return value;
-  endfunction
-
-  function automatic int sram_role(string path);
-    if (find(path, ".u_key0.") >= 0)
-      return SRAM_KEY0;
-    if (find(path, ".u_key1.") >= 0)
-      return SRAM_KEY1;
-    if (find(path, ".u_salt.") >= 0)
-      return SRAM_SALT;
-    if (find(path, ".u_rx_state.") >= 0)
-      return SRAM_RX_STATE;
-    if (find(path, ".u_tx_pn.") >= 0)
-      return SRAM_TX_PN;
-    return -1;
-  endfunction
 endpackage
 
 // Record each macro access at the clock edge that takes it
@@ -75,10 +32,10 @@ module rke_part_tb_sram_probe (
   int role = -1;
 
   initial begin
-    role = rke_part_tb_probes::sram_role($sformatf("%m"));
+    role = rke_tb_probes::sram_role($sformatf("%m"));
     if (role < 0)
       $error("SRAM probe %m has no role");
-    rke_part_tb_probes::srams++;
+    rke_tb_probes::srams++;
   end
 
   always @(negedge clk)
@@ -88,61 +45,42 @@ module rke_part_tb_sram_probe (
     end
 endmodule
 
-// Check each clock gate in test mode, and record when it opens
+// Record when each row, entry and beat clock gate opens
 // The enable is taken at the falling edge, while the gate's latch is
 // transparent, so it is the value that decides the next rising edge.
-module rke_part_tb_gate_probe (
+module rke_part_tb_gate_open (
   input logic clk,
-  input logic enable,
-  input logic test_enable,
-  input logic gated_clk
+  input logic enable
 );
   int kind = rke_part_tb_probes::GATE_OTHER;
   int index = 0;
-  int clock_edges = 0;
-  int gated_edges = 0;
 
   initial begin
     string path = $sformatf("%m");
-    if (rke_part_tb_probes::index_after(path, ".g_row[") >= 0) begin
+    if (rke_tb_probes::index_after(path, ".g_row[") >= 0) begin
       kind = rke_part_tb_probes::GATE_ROW;
-      index = rke_part_tb_probes::index_after(path, ".g_row[");
-    end else if (rke_part_tb_probes::index_after(path, ".g_entry[") >= 0) begin
+      index = rke_tb_probes::index_after(path, ".g_row[");
+    end else if (rke_tb_probes::index_after(path, ".g_entry[") >= 0) begin
       kind = rke_part_tb_probes::GATE_ENTRY;
-      index = rke_part_tb_probes::index_after(path, ".g_entry[");
-    end else if (rke_part_tb_probes::index_after(path, ".g_beat[") >= 0) begin
+      index = rke_tb_probes::index_after(path, ".g_entry[");
+    end else if (rke_tb_probes::index_after(path, ".g_beat[") >= 0) begin
       kind = rke_part_tb_probes::GATE_BEAT;
-      index = rke_part_tb_probes::index_after(path, ".g_beat[");
+      index = rke_tb_probes::index_after(path, ".g_beat[");
     end
-    rke_part_tb_probes::gates++;
   end
 
-  always @(posedge clk)
-    clock_edges++;
-
-  always @(posedge gated_clk)
-    gated_edges++;
-
-  always @(negedge clk) begin
-    if (test_enable !== rke_part_tb_probes::test_mode)
-      $error("clock gate test enable %b while test_mode is %b", test_enable, rke_part_tb_probes::test_mode);
-    if (test_enable === 1'b1 && gated_edges != clock_edges)
-      $error("clock gate passed %0d of %0d clock edges in test mode", gated_edges, clock_edges);
-    clock_edges = 0;
-    gated_edges = 0;
+  always @(negedge clk)
     case (kind)
       rke_part_tb_probes::GATE_ROW: rke_part_tb_probes::row_open[index] = (enable !== 1'b0);
       rke_part_tb_probes::GATE_ENTRY: rke_part_tb_probes::entry_open[index] = (enable !== 1'b0);
       rke_part_tb_probes::GATE_BEAT: rke_part_tb_probes::beat_open[index] = (enable !== 1'b0);
       default: ;
     endcase
-  end
 endmodule
 
 bind fakeram7_64x256 rke_part_tb_sram_probe u_tb_probe (.clk(clk), .ce_in(ce_in), .we_in(we_in));
 bind fakeram7_128x64 rke_part_tb_sram_probe u_tb_probe (.clk(clk), .ce_in(ce_in), .we_in(we_in));
-bind rke_clk_gate rke_part_tb_gate_probe u_tb_probe (.clk(clk), .enable(enable), .test_enable(test_enable),
-                                                     .gated_clk(gated_clk));
+bind rke_clk_gate rke_part_tb_gate_open u_tb_gate_open (.clk(clk), .enable(enable));
 
 `endif
 
@@ -1468,8 +1406,8 @@ module rke_part_tb;
 
   longint probe_cycle[PROBE_HISTORY];
   bit probe_reset[PROBE_HISTORY];
-  bit probe_access[PROBE_HISTORY][rke_part_tb_probes::SRAMS];
-  bit probe_write[PROBE_HISTORY][rke_part_tb_probes::SRAMS];
+  bit probe_access[PROBE_HISTORY][rke_tb_probes::SRAMS];
+  bit probe_write[PROBE_HISTORY][rke_tb_probes::SRAMS];
   bit probe_row[64];
   bit probe_entry[32];
   bit probe_entry_before[32];
@@ -1478,19 +1416,17 @@ module rke_part_tb;
   int probe_pin_beat_before = -1;
   int probe_beat_run = 0;
   int probe_command_sa = -1;
-  longint probe_ob_reads = 0;
-  longint probe_ob_drops = 0;
   longint probe_gate_opens = 0;
 
   always @(test_mode)
-    rke_part_tb_probes::test_mode = test_mode;
+    rke_tb_probes::test_mode = test_mode;
 
   // Take what the probes saw in the cycle that just ended
   task automatic take_probes(longint t);
     int slot = int'(t % PROBE_HISTORY);
     probe_cycle[slot] = t;
     probe_reset[slot] = (rst_n !== 1'b1);
-    for (int sram = 0; sram < rke_part_tb_probes::SRAMS; sram++) begin
+    for (int sram = 0; sram < rke_tb_probes::SRAMS; sram++) begin
       probe_access[slot][sram] = rke_part_tb_probes::sram_access[sram];
       probe_write[slot][sram] = rke_part_tb_probes::sram_write[sram];
       rke_part_tb_probes::sram_access[sram] = 0;
@@ -1528,9 +1464,7 @@ module rke_part_tb;
     int read_slot;
     ob_ctx_t ob_ctx;
     ib_ctx_t ib_ctx;
-    bit salt_read;
-    bit own_key;
-    bit other_key;
+    rke_tb_probes::faults_t faults;
 
     if (test_mode !== 1'b0)
       return;
@@ -1540,24 +1474,9 @@ module rke_part_tb;
     // Outbound key and salt reads, two cycles before the context leaves
     read_slot = int'((t + PROBE_HISTORY - 2) % PROBE_HISTORY);
     if (ob_ctx_valid === 1'b1 && probe_cycle[read_slot] == t - 2) begin
-      salt_read = probe_access[read_slot][rke_part_tb_probes::SRAM_SALT] &&
-                  !probe_write[read_slot][rke_part_tb_probes::SRAM_SALT];
-      own_key = probe_access[read_slot][ob_ctx.key_slot ? rke_part_tb_probes::SRAM_KEY1 : rke_part_tb_probes::SRAM_KEY0];
-      other_key = probe_access[read_slot][ob_ctx.key_slot ? rke_part_tb_probes::SRAM_KEY0 : rke_part_tb_probes::SRAM_KEY1];
-      if (!ob_ctx.drop) begin
-        probe_ob_reads++;
-        if (!salt_read || !own_key)
-          fail($sformatf("outbound context for SA %0d slot %0d without its key and salt reads (key %0b salt %0b)",
-                         ob_ctx.sa, ob_ctx.key_slot, own_key, salt_read));
-        if (other_key)
-          fail($sformatf("outbound context for SA %0d read the key of slot %0d, which does not transmit", ob_ctx.sa,
-                         !ob_ctx.key_slot));
-      end else if (ob_ctx.reason == DROP_NO_KEY) begin
-        probe_ob_drops++;
-        if (own_key || other_key || probe_access[read_slot][rke_part_tb_probes::SRAM_SALT])
-          fail($sformatf("outbound descriptor for SA %0d dropped as no_key by its control word, yet read the macros (key %0b %0b salt %0b)",
-                         ob_ctx.sa, own_key, other_key, probe_access[read_slot][rke_part_tb_probes::SRAM_SALT]));
-      end
+      faults = rke_tb_probes::outbound_faults(ob_ctx, probe_access[read_slot], probe_write[read_slot]);
+      foreach (faults[i])
+        fail(faults[i]);
     end
 
     // Row gates open only for a control word write: a command on the row, or
@@ -3082,8 +3001,9 @@ module rke_part_tb;
       fail("bench not idle at the end of the run");
 `ifdef RKE_TB_PROBES
     note($sformatf("probes on %0d clock gates and %0d macros: %0d outbound contexts and %0d no_key drops against their reads, %0d gate openings",
-                   rke_part_tb_probes::gates, rke_part_tb_probes::srams, probe_ob_reads, probe_ob_drops, probe_gate_opens));
-    if (rke_part_tb_probes::gates == 0 && rke_part_tb_probes::srams == 0)
+                   rke_tb_probes::gates, rke_tb_probes::srams, rke_tb_probes::ob_reads, rke_tb_probes::ob_drops,
+                   probe_gate_opens));
+    if (rke_tb_probes::gates == 0 && rke_tb_probes::srams == 0)
       fail("RKE_TB_PROBES is defined, but no probe is bound");
 `endif
     note($sformatf("done: %0d inbound, %0d outbound, %0d verdicts, %0d errors", ib_accepted, ob_accepted, vd_accepted, errors));

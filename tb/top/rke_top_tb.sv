@@ -5,58 +5,16 @@
 `ifdef RKE_TB_PROBES
 
 // Design probes
-// They bind to the clock gate wrapper and to the SRAM models, so only the
-// extra bench of the sign-off configuration defines RKE_TB_PROBES. A
-// mutant's netlist is flat and keeps the SRAM instances alone, and a
-// gate-level netlist keeps neither.
+`include "rke_tb_probes.svh"
+
+// Macro accesses by partition
+// Set at the falling edge of each macro clock and cleared by the bench at
+// the next rising edge, so a stopped clock leaves them clear
 package rke_top_tb_probes;
   localparam int PARTS = 8;
-  localparam int SRAMS = 5;
-  localparam int SRAM_KEY0 = 0;
-  localparam int SRAM_KEY1 = 1;
-  localparam int SRAM_SALT = 2;
-  localparam int SRAM_RX_STATE = 3;
-  localparam int SRAM_TX_PN = 4;
 
-  logic test_mode = 1'b0;
-  int gates = 0;
-  int srams = 0;
-
-  // Set at the falling edge of each macro clock and cleared by the bench at
-  // the next rising edge, so a stopped clock leaves them clear
-  bit sram_access[PARTS][SRAMS];
-  bit sram_write[PARTS][SRAMS];
-
-  function automatic int find(string text, string part);
-    for (int i = 0; i + part.len() <= text.len(); i++)
-      if (text.substr(i, i + part.len() - 1) == part)
-        return i;
-    return -1;
-  endfunction
-
-  function automatic int index_after(string text, string part);
-    int at = find(text, part);
-    int value = 0;
-    if (at < 0)
-      return -1;
-    for (int i = at + part.len(); i < text.len() && text.getc(i) inside {["0":"9"]}; i++)
-      value = 10 * value + int'(text.getc(i) - "0");
-    return value;
-  endfunction
-
-  function automatic int sram_role(string path);
-    if (find(path, ".u_key0.") >= 0)
-      return SRAM_KEY0;
-    if (find(path, ".u_key1.") >= 0)
-      return SRAM_KEY1;
-    if (find(path, ".u_salt.") >= 0)
-      return SRAM_SALT;
-    if (find(path, ".u_rx_state.") >= 0)
-      return SRAM_RX_STATE;
-    if (find(path, ".u_tx_pn.") >= 0)
-      return SRAM_TX_PN;
-    return -1;
-  endfunction
+  bit sram_access[PARTS][rke_tb_probes::SRAMS];
+  bit sram_write[PARTS][rke_tb_probes::SRAMS];
 endpackage
 
 // Record each macro access at the clock edge that takes it
@@ -69,11 +27,11 @@ module rke_top_tb_sram_probe (
   int role = -1;
 
   initial begin
-    part = rke_top_tb_probes::index_after($sformatf("%m"), ".u_part");
-    role = rke_top_tb_probes::sram_role($sformatf("%m"));
+    part = rke_tb_probes::index_after($sformatf("%m"), ".u_part");
+    role = rke_tb_probes::sram_role($sformatf("%m"));
     if (part < 0 || part >= rke_top_tb_probes::PARTS || role < 0)
       $error("SRAM probe %m has no partition or role");
-    rke_top_tb_probes::srams++;
+    rke_tb_probes::srams++;
   end
 
   always @(negedge clk)
@@ -83,37 +41,8 @@ module rke_top_tb_sram_probe (
     end
 endmodule
 
-// Check each clock gate in test mode
-module rke_top_tb_gate_probe (
-  input logic clk,
-  input logic test_enable,
-  input logic gated_clk
-);
-  int clock_edges = 0;
-  int gated_edges = 0;
-
-  initial
-    rke_top_tb_probes::gates++;
-
-  always @(posedge clk)
-    clock_edges++;
-
-  always @(posedge gated_clk)
-    gated_edges++;
-
-  always @(negedge clk) begin
-    if (test_enable !== rke_top_tb_probes::test_mode)
-      $error("clock gate test enable %b while test_mode is %b", test_enable, rke_top_tb_probes::test_mode);
-    if (test_enable === 1'b1 && gated_edges != clock_edges)
-      $error("clock gate passed %0d of %0d clock edges in test mode", gated_edges, clock_edges);
-    clock_edges = 0;
-    gated_edges = 0;
-  end
-endmodule
-
 bind fakeram7_64x256 rke_top_tb_sram_probe u_tb_probe (.clk(clk), .ce_in(ce_in), .we_in(we_in));
 bind fakeram7_128x64 rke_top_tb_sram_probe u_tb_probe (.clk(clk), .ce_in(ce_in), .we_in(we_in));
-bind rke_clk_gate rke_top_tb_gate_probe u_tb_probe (.clk(clk), .test_enable(test_enable), .gated_clk(gated_clk));
 
 `endif
 
@@ -602,20 +531,18 @@ module rke_top_tb;
   localparam int PROBE_HISTORY = 8;
 
   longint probe_cycle[PROBE_HISTORY];
-  bit probe_access[PROBE_HISTORY][PORTS][rke_top_tb_probes::SRAMS];
-  bit probe_write[PROBE_HISTORY][PORTS][rke_top_tb_probes::SRAMS];
-  longint probe_ob_reads = 0;
-  longint probe_ob_drops = 0;
+  bit probe_access[PROBE_HISTORY][PORTS][rke_tb_probes::SRAMS];
+  bit probe_write[PROBE_HISTORY][PORTS][rke_tb_probes::SRAMS];
 
   always @(test_mode)
-    rke_top_tb_probes::test_mode = test_mode;
+    rke_tb_probes::test_mode = test_mode;
 
   // Take what the macro probes saw in the cycle that just ended
   function automatic void take_probes();
     int slot = int'(cycle % PROBE_HISTORY);
     probe_cycle[slot] = cycle;
     for (int p = 0; p < PORTS; p++)
-      for (int sram = 0; sram < rke_top_tb_probes::SRAMS; sram++) begin
+      for (int sram = 0; sram < rke_tb_probes::SRAMS; sram++) begin
         probe_access[slot][p][sram] = rke_top_tb_probes::sram_access[p][sram];
         probe_write[slot][p][sram] = rke_top_tb_probes::sram_write[p][sram];
         rke_top_tb_probes::sram_access[p][sram] = 0;
@@ -627,31 +554,14 @@ module rke_top_tb;
   function automatic void check_probes(int p);
     int read_slot = int'((cycle + PROBE_HISTORY - 2) % PROBE_HISTORY);
     ob_ctx_t ctx;
-    bit salt_read;
-    bit own_key;
-    bit other_key;
+    rke_tb_probes::faults_t faults;
 
     if (test_mode !== 1'b0 || ob_ctx_valid[p] !== 1'b1 || probe_cycle[read_slot] != cycle - 2)
       return;
     ctx = ob_ctx_data[p];
-    salt_read = probe_access[read_slot][p][rke_top_tb_probes::SRAM_SALT] &&
-                !probe_write[read_slot][p][rke_top_tb_probes::SRAM_SALT];
-    own_key = probe_access[read_slot][p][ctx.key_slot ? rke_top_tb_probes::SRAM_KEY1 : rke_top_tb_probes::SRAM_KEY0];
-    other_key = probe_access[read_slot][p][ctx.key_slot ? rke_top_tb_probes::SRAM_KEY0 : rke_top_tb_probes::SRAM_KEY1];
-    if (!ctx.drop) begin
-      probe_ob_reads++;
-      if (!salt_read || !own_key)
-        fail($sformatf("p%0d outbound context for SA %0d slot %0d without its key and salt reads (key %0b salt %0b)", p,
-                       ctx.sa, ctx.key_slot, own_key, salt_read));
-      if (other_key)
-        fail($sformatf("p%0d outbound context for SA %0d read the key of slot %0d, which does not transmit", p, ctx.sa,
-                       !ctx.key_slot));
-    end else if (ctx.reason == DROP_NO_KEY) begin
-      probe_ob_drops++;
-      if (own_key || other_key || probe_access[read_slot][p][rke_top_tb_probes::SRAM_SALT])
-        fail($sformatf("p%0d outbound descriptor for SA %0d dropped as no_key by its control word, yet read the macros (key %0b %0b salt %0b)",
-                       p, ctx.sa, own_key, other_key, probe_access[read_slot][p][rke_top_tb_probes::SRAM_SALT]));
-    end
+    faults = rke_tb_probes::outbound_faults(ctx, probe_access[read_slot][p], probe_write[read_slot][p]);
+    foreach (faults[i])
+      fail($sformatf("p%0d %s", p, faults[i]));
   endfunction
 
 `endif
@@ -1206,8 +1116,8 @@ module rke_top_tb;
         fail($sformatf("p%0d outputs still expected at the end", p));
 `ifdef RKE_TB_PROBES
     note($sformatf("probes on %0d clock gates and %0d macros: %0d outbound contexts and %0d no_key drops against their reads",
-                   rke_top_tb_probes::gates, rke_top_tb_probes::srams, probe_ob_reads, probe_ob_drops));
-    if (rke_top_tb_probes::srams == 0)
+                   rke_tb_probes::gates, rke_tb_probes::srams, rke_tb_probes::ob_reads, rke_tb_probes::ob_drops));
+    if (rke_tb_probes::srams == 0)
       fail("RKE_TB_PROBES is defined, but no SRAM probe is bound");
 `endif
     errors += u_axi.errors;
