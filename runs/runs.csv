@@ -91,3 +91,5 @@ top-sdc-9,rke_top,signoff,-0.6,-0.8,-5.3,,,,,signoff run --only constrained exce
 top-cts-10,rke_top,cts,,,-7.5,,,,,build/top8 at commit d212765 (staging registers on clk; spine slices' registers kept; west-edge pins; build/part5 views): 30 axi_clk delay buffers; 2091 hold buffers for 856 endpoints without reaching the cap (build/top7 at commit 8c81452: 4028 and the cap reached, -21.3 ps)
 top-grt-8,rke_top,grt,-72.3,-3359.5,-3.4,0,,,,build/top8 at commit d212765 on build/part5's views: 0 overflow; 603 hold buffers at global route (2694 with the clock tree's, against 6092 in build/top7); setup -72.3 ps on u_part3 engine index inputs (ob_desc_data[5], ib_desc_data[105]) whose view is the partition before its index pins were registered; every scan repeater in the spine or the west strip
 top-grt-9,rke_top,grt,-11.8,-28.5,1.2,0,,5410.0,40994,build/top9 at commit d682859 on the views of build/part7's routed base (registered index; views with derated check arcs): 0 overflow; setup -11.8 ps on p3_ib_desc_valid and -6.4 ps on the AXI slave's staging write into u_install_stage; hold +1.2 ps at FF; 2377 hold buffers at the tree and 468 at global route; the four shift phases balanced with 42 delay buffers (pairs within 11 ps summed over both corners)
+part-make-8,rke_part,eco,-18.4,-33.8,6.4,0,0,7337.4,,make part-views on build/part7 from synthesis at commit be05e18 (registered index, read selects kept): routed base setup -91.3 ps on 97 endpoints; the eco stage's repair estimated +30.0 ps, and after its route and reroute (146 then 0 violations) setup -18.4 ps on 4 endpoints (u_sa_table.install_read_b into u_ob.s2_error), hold +16.5 ps SS and +6.4 ps FF; views with derated check arcs (commit a1b64b2); 53.6% utilization
+part-signoff-7,rke_part,signoff,-18.4,-33.8,6.4,0,0,7337.4,,whole signoff run on build/part7 (eco) at commit d682859: SIGNOFF FAIL, 27 checks pass (DRC, LVS, IR, clocks, sdc, gatesim, equiv, rtl, mutants among them); slack fails on setup -18.4 ps at SS in func and capture on 4 endpoints, the outbound B-cycle control read through the install row override; power 39.4 mW

@@ -76,3 +76,60 @@ install override (``u_sa_table.install_read_b`` to ``u_ob.s2_error``,
 -85.2 ps) and from ``u_ib_sel.read_sa[4]`` (-64.8 ps into
 ``u_ob.ob_desc_ready``), beside the register view's ``sa_select`` decode
 (-91.3 ps), which the ECO closed before.
+
+ECO and sign-off
+----------------
+
+The partition's ECO stage (``flow/part/eco.tcl``) repaired the routed base
+to an estimate of +30.0 ps and routed the changes. The route left 146
+violations at a pin without an access point, and its reroute step cleared
+them. On the routed result setup is -18.4 ps:
+
+.. code-block:: text
+
+   rke: after hold repair: setup 30.0 ps (tns 0.0 ps) at slow, 197.8 ps at fast; hold 20.0 ps at slow, 10.0 ps at fast
+   rke: reroute, before: setup -17.0 ps (tns -28.8 ps) at slow, 199.6 ps at fast; hold 16.8 ps at slow, 5.6 ps at fast
+   rke: detailed routing left 0 violations
+   -18.4  u_sa_table.install_read_b$_DFF_P_/QN -> u_ob.s2_error$_DFF_P_/D
+
+The whole sign-off run (part-signoff-7) agrees and fails on that alone:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.018354 ns (at least 0), u_sa_table.install_read_b$_DFF_P_/QN to u_ob.s2_error$_DFF_P_/D; 4 of 19231 endpoints miss
+   SIGNOFF FAIL rke_part (not signed off): 27 passed; failed: slack
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - part-signoff-6 (before)
+     - part-signoff-7
+   * - Setup at SS
+     - +10.8 ps
+     - -18.4 ps, 4 endpoints
+   * - Hold
+     - +7.8 ps
+     - +6.4 ps
+   * - Cells at synthesis (sign-off's count)
+     - 37,874
+     - 39,435
+   * - Cell area
+     - 7,124.2 um2
+     - 7,337.4 um2
+   * - Power at full load
+     - 38.9 mW
+     - 39.4 mW
+
+The miss is on the path that the change made: the install row override
+selects the outbound row in the B cycle, ahead of the decode, the read,
+the check code and the drop decision. Two fixes were not tried: register
+the outbound row with the install override in the A cycle (one AO222 from
+the pin), or decode the install row in the A cycle and select between the
+one-hot rows at the end of the decode. Each needs a new build of the
+partition, about 3.5 hours from synthesis to views at four threads (ECO
+stage 6,000 s).
+
+Not checked: the shift-mode power and IR run of this database, and the
+project's own checks on it (scan flush, chains, hold buffers).
