@@ -19,10 +19,12 @@ to C10) changed the partition's RTL (the association index pins now reach
 a register through one gate), the top's RTL (install staging on `clk`,
 each spine slice's registers kept, `STATUS` bit 3 removed), the top's pins
 (every test pin on the west edge) and its constraints (scan setup excepted
-in func and capture, a tester timing set in shift mode). The partition is
-being rebuilt from synthesis on these commits (build/part7), and the top
-was rebuilt to global route on the earlier partition's views
-(runs/top/top-build-8.rst). Every figure below names its run; the run
+in func and capture, a tester timing set in shift mode). The partition,
+rebuilt from synthesis on these commits (build/part7), passes 27 checks of
+its whole run (part-signoff-7) and misses setup by 18.4 ps on the new
+outbound read path (runs/part/part-build-7.rst). The top reaches global
+route on its views with no overflow and 11.8 ps of setup left on the base
+variant's views (runs/top/top-build-8.rst). Every figure below names its run; the run
 table is `runs/runs.csv`.
 
 ![Routed top of top-signoff-7 (commit b44be80, before the test pins moved to the west edge): eight partitions in two rows, the top's logic in the spine between them, engine port buffers in the strips along the north and south edges](doc/images/rke_top.png)
@@ -34,9 +36,10 @@ table is `runs/runs.csv`.
 | Inbound throughput, half ambiguous | at least 298 Mpps | 333.2 (partition), 333.3 (worst top port) | `make sim-part`, `make sim-top` at commit 191173b |
 | Outbound throughput | at least 298 Mpps | 500.0 | same |
 | Descriptor to first context, from idle | at most 6 cycles | 5 | same, run `latency` |
-| Partition setup and hold, routed, every mode | slack not negative | setup +10.8 ps, hold +7.8 ps | part-signoff-6 (RTL before e3f2acb) |
-| Partition clock tree, slew, routing, DRC, LVS, IR | as the limits | pass (IR 0.39% full load, 0.16% shift) | part-signoff-6, part-signoff-5 |
-| Partition outline | 52% utilization, at most 27,200 um2 | 190.08 x 140.4 um, 26,687.2 um2; 53.4% at global route on the new RTL | part-signoff-6; build/part7 |
+| Partition setup and hold, routed, every mode | slack not negative | setup -18.4 ps on 4 endpoints, hold +6.4 ps (+10.8 and +7.8 ps on the RTL before e3f2acb) | part-signoff-7 (part-signoff-6) |
+| Partition clock tree, slew, routing, DRC, LVS, IR, equivalence, gate simulation | as the limits | pass | part-signoff-7 |
+| Partition IR in shift mode | 0.5% a rail | VDD 0.15%, VSS 0.16% | part-signoff-5's database (not run on build/part7) |
+| Partition outline | 52% utilization, at most 27,200 um2 | 190.08 x 140.4 um, 26,687.2 um2, 53.6% | part-signoff-7 |
 | Top setup, routed, SS | slack not negative | -0.59 ps on an engine index input | top-signoff-7 |
 | Top hold, routed | slack not negative | -5.3 ps at SS on engine index inputs, -2.0 ps at FF on `top_scan_in[1]` | top-signoff-7 |
 | Top constraints (sdc, constrained, exceptions) | pass | 31 of 31, 26 of 26, 3 of 3 | top-sdc-8, top-sdc-9 on build/top6 |
@@ -44,7 +47,7 @@ table is `runs/runs.csv`.
 | Top clock tree, slew, routing, DRC, LVS | as the limits | pass | top-signoff-7 |
 | Top static IR drop | 1.9% a rail | full load VDD 1.59%, VSS 1.64%; shift 0.63% and 0.65% | top-signoff-7, top-shift-7 |
 | Top outline | about 2.5:1, at most 276,500 um2 | 800.5 x 339.1 um, 271,464.2 um2 | top-signoff-7 |
-| Power | as measured | partition 38.9 mW, top 323.8 mW at full load; 15.6 and 130.1 mW in shift | part-signoff-5, top-signoff-7, top-shift-7 |
+| Power | as measured | partition 39.4 mW, top 323.8 mW at full load; 15.6 and 130.1 mW in shift | part-signoff-7, top-signoff-7, part-signoff-5, top-shift-7 |
 | Idle standard-cell power | at most 15% of full load | 6.4% | `make check-idle-power` on part-signoff-3's database |
 | Hold buffers | under 8% of cell area | partition 4.93%; top 8.02% on build/top6, whose install crossing held about 3,500 of 5,868; 2,694 at global route in build/top8 | `make checks` (top-checks-7); top-grt-8 |
 | SLVT share | at most 28% of cells | partition 5.8%, top 5.4% | `make checks` |
@@ -63,8 +66,8 @@ Closed:
   passes. An extra bench with design probes (`RKE_TB_PROBES`) runs in the
   coverage and mutant checks and asserts the clock gate enables, the SRAM
   reads of dropped descriptors and `scan_en` low outside shift.
-- The partition signed off on its earlier RTL (part-signoff-5 and
-  part-signoff-6, runs/part/part-signoff-5.rst).
+- The partition signed off on its RTL before the registered index
+  (part-signoff-5 and part-signoff-6, runs/part/part-signoff-5.rst).
 - The top's constraints in every mode pass sign-off's sdc, constrained and
   exceptions checks (top-sdc-8, top-sdc-9).
 - The project's own checks, each seen to fail on its bad input
@@ -72,8 +75,9 @@ Closed:
   `make flat-timing-bad`).
 
 Open (each in `signoff/pending` with its figure):
-- The partition on its new RTL: build/part7 from synthesis through its ECO,
-  views and a whole sign-off run.
+- The partition on its new RTL: setup -18.4 ps on the outbound B-cycle read
+  through the install row override (part-signoff-7), which needs an RTL
+  change and a new build.
 - The top on the new partition views: route, one ECO stage and a whole
   sign-off run. The three ECO rounds of the first pass were written for the
   old pins and are still the default finished top (`TOP_VARIANT=eco3`).
