@@ -123,12 +123,55 @@ The worst setup paths of build/top8 end at the index inputs of ``u_part3``
 view still include the 6-to-64 decode that the partition's new RTL moves
 behind a register.
 
+On the registered-index partition
+---------------------------------
+
+The same top was built twice more on the views of build/part7, the
+partition whose index pins are registered, with the views' check arcs
+derated and the top's global route hook that balances the shift phases
+(commit d682859): build/top9 on the routed base's views, build/top10 on the
+views of its ECO (part-signoff-7's database). The engine index inputs no
+longer limit the top:
+
+.. code-block:: text
+
+   rke: shift phase 1: 11 delay buffers before u_part1/shift_clk, u_part7 later by -6.3 ps (both corners summed)
+   rke: setup wns -6.4 ps, tns -16.3 ps at slow
+   rke: hold wns 7.1 ps, tns 0.0 ps at fast
+   -6.4  p3_ib_desc_valid -> u_part3/ib_desc_valid
+   -5.7  u_axi_slave.w_held$_SDFF_PN0_/QN -> u_install_stage.beat[360]$_SDFFE_PN0P_/D
+   rke: 3214 hold buffers (hold*), 234.3 of 5394.6 um2 of cell area, 4.34%
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Global route
+     - build/top8 (build/part5 views)
+     - build/top9 (part7 base)
+     - build/top10 (part7 eco)
+   * - Setup at SS
+     - -72.3 ps
+     - -11.8 ps
+     - -6.4 ps
+   * - Hold at FF
+     - +7.7 ps
+     - +1.2 ps
+     - +7.1 ps
+   * - Hold buffers (tree and global route)
+     - 2,694
+     - 2,845
+     - 2,724 (3,214 with earlier stages' hold buffers, 4.34% of the cell area)
+
+A global route run of build/top9 first stopped in the new hook, which read
+``RKE_FLOW`` from the environment; the top's flow sets ``TOP_ROOT`` instead,
+and the hook now uses it. The detailed route of build/top10 was started at
+the end of this round.
+
 Not done or not checked
 -----------------------
 
-Neither build was routed in detail or judged by a whole sign-off run. The
-two partitions of each shift phase are not balanced: the top's latency
-report on build/top6 shows up to 926 ps between them, which no check
-limits and the tester's timing set covers. The ECO rounds of the first
+No build was judged by a whole sign-off run, and none had finished its
+detailed route when this record was written. The ECO rounds of the first
 pass (``make top-eco``, ``top-eco2``, ``top-eco3``) were written for the old
 pins and have not been run or reduced to one stage.
