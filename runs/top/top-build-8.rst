@@ -161,7 +161,7 @@ longer limit the top:
    * - Hold buffers (tree and global route)
      - 2,694
      - 2,845
-     - 2,724 (3,214 with earlier stages' hold buffers, 4.34% of the cell area)
+     - 2,724 reported by the two stages; the check counts 3,214 cells named hold*, 4.34% of the cell area
 
 A global route run of build/top9 first stopped in the new hook, which read
 ``RKE_FLOW`` from the environment; the top's flow sets ``TOP_ROOT`` instead,
