@@ -328,7 +328,7 @@ own figures wrongly.
        along the spine to its partition's inner-edge scan pins, with its
        repeaters placed by the flow's own stages
      - Pins moved; the top on the new pins reaches global route with no
-       overflow (top-grt-8), not yet routed
+       overflow (top-grt-8, top-grt-10), not yet routed
      - Top floorplan check in CI, with a bad case that moves a scan pin
        off the west edge
    * - C2
@@ -371,7 +371,10 @@ own figures wrongly.
        stage 1 registers and decodes them in the B cycle, so that each
        index pin reaches one register through at most one gate. The
        inbound latency stays 5 cycles.
-     - In the RTL; the partition is being rebuilt (build/part7)
+     - In the RTL. The top's worst setup at global route moved from the
+       index inputs (-72.3 ps) to -6.4 ps elsewhere (top-grt-10). The
+       partition misses setup by 18.4 ps on the new outbound read
+       (part-signoff-7)
      - Partition bench (latency and workload runs); flat timing; the
        top's slack
    * - C5
@@ -397,8 +400,8 @@ own figures wrongly.
        holds about 3,500 of the 5,868, and the partitions' ``reg_rdata``
        into the spine registers 1,324. The staging registers now run on
        ``clk``, so only the 38-bit staging write crosses.
-     - 2,694 hold buffers at global route, against 6,092 before the move
-       (top-grt-8); not yet routed
+     - 4.34% of the top's cell area at global route on the new partition
+       (top-grt-10), against 8.02% on the last routed top; not yet routed
      - ``make check-hold-buffers-top``
    * - C7
      - About 0.9 ns of clock path under 5% OCV across the hierarchy: 463 ps
