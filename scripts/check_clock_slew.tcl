@@ -70,18 +70,7 @@ proc tree_pins {net} {
 # One mode at one corner
 if {[info exists ::env(RKE_MODE)]} {
   set corner $::env(RKE_CORNER)
-  set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-  set tag [dict get {slow SS fast FF} $corner]
-  foreach lib [glob $lib_dir/asap7sc7p5t_*_{R,L,SL}VT_${tag}_nldm_2*.lib*] {
-    read_liberty $lib
-  }
-  foreach lib [split $::env(RKE_MACRO_LIBS)] {
-    read_liberty [string map [list @CORNER@ $tag] $lib]
-  }
-  read_db $::env(RKE_ODB)
-  set ::clock_tree_built 1
-  read_sdc $::env(RKE_SDC)
-  read_spef $::env(RKE_SPEF)
+  rke::open_session
 
   set block [ord::get_db_block]
   set over 0

@@ -7,19 +7,7 @@ set script [file normalize [info script]]
 
 # One mode at one corner
 if {[info exists ::env(RKE_MODE)]} {
-  set corner $::env(RKE_CORNER)
-  set tag [dict get {slow SS fast FF} $corner]
-  set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-  foreach lib [glob $lib_dir/asap7sc7p5t_*_{R,L,SL}VT_${tag}_nldm_2*.lib*] {
-    read_liberty $lib
-  }
-  foreach lib [split $::env(RKE_MACRO_LIBS)] {
-    read_liberty [string map [list @CORNER@ $tag] $lib]
-  }
-  read_db $::env(RKE_ODB)
-  set ::clock_tree_built 1
-  read_sdc $::env(RKE_SDC)
-  read_spef $::env(RKE_SPEF)
+  set tag [rke::open_session]
   set_propagated_clock [all_clocks]
 
   # Report every clock, with the views' internal latency

@@ -21,3 +21,21 @@ proc rke::run_sessions {script modes} {
   }
   return $failed
 }
+
+# Open the routed database of one session at its corner, with its SDC and
+# parasitics, and return the corner's tag (SS or FF)
+proc rke::open_session {} {
+  set tag [dict get {slow SS fast FF} $::env(RKE_CORNER)]
+  set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  foreach lib [glob $lib_dir/asap7sc7p5t_*_{R,L,SL}VT_${tag}_nldm_2*.lib*] {
+    read_liberty $lib
+  }
+  foreach lib [split $::env(RKE_MACRO_LIBS)] {
+    read_liberty [string map [list @CORNER@ $tag] $lib]
+  }
+  read_db $::env(RKE_ODB)
+  set ::clock_tree_built 1
+  read_sdc $::env(RKE_SDC)
+  read_spef $::env(RKE_SPEF)
+  return $tag
+}
