@@ -10,8 +10,9 @@ related_clocks = [["clk", "axi_clk"]]
 
 
 # Build folders, the partition's finished variant (base, or eco after its
-# timing ECO) and its views, and the top's finished variant (base, or eco
-# after its threshold-voltage ECO), which a run can point elsewhere with -D
+# timing ECO) and its views, and the top's finished variant (base as the flow
+# leaves it, or eco, eco2 or eco3 of the earlier ECO rounds), which a run can
+# point elsewhere with -D
 [vars]
 part_work = "build/part"
 part_variant = "eco"

@@ -26,7 +26,10 @@ outbound read path (runs/part/part-build-7.rst). The top reaches global
 route on its views with no overflow, 6.4 ps of setup left and its hold
 buffers at 4.34% of the cell area, and its detailed route was started at
 the end of this round (build/top10, runs/top/top-build-8.rst). Every figure below names its run; the run
-table is `runs/runs.csv`.
+table is `runs/runs.csv`. The newest figures (part-signoff-7, top-grt-10)
+come from commit d682859, the constraint runs (top-sdc-8, top-sdc-9) from
+1e92eb6 and 6af792f, and the last whole top run (top-signoff-7) from
+b44be80.
 
 ![Routed top of top-signoff-7 (commit b44be80, before the test pins moved to the west edge): eight partitions in two rows, the top's logic in the spine between them, engine port buffers in the strips along the north and south edges](doc/images/rke_top.png)
 
