@@ -1,7 +1,7 @@
 # Partition flow
 
 .PHONY: part-synth part-floorplan part-gpl part-place part-check part-check-bad part-early \
-  part-cts part-grt part-route part-final part-eco part-views part-image
+  part-cts part-grt part-route part-final part-eco part-eco2 part-views part-image
 
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -36,7 +36,7 @@ PART_GRT_INPUTS = flow/part/grt_post.tcl
 PART_ROUTE_INPUTS = flow/part/layout.mk
 PART_FINAL_INPUTS = flow/part/layout.mk constraints/rke_part.func.sdc constraints/rke_part.capture.sdc \
   constraints/rke_part.shift.sdc
-PART_VIEWS_INPUTS = flow/part/views.tcl constraints/rke_part.flow.sdc
+PART_VIEWS_INPUTS = flow/part/views.tcl flow/lib/views.tcl constraints/rke_part.flow.sdc
 PART_VIEWS := $(PART_WORK)/views
 
 # Run a partition stage unless its inputs, settings and previous stage are unchanged
@@ -152,19 +152,19 @@ PART_ECO_INPUTS = flow/part/eco.tcl flow/lib/setup.tcl flow/lib/report.tcl flow/
   constraints/rke_part.flow.sdc constraints/rke_part.func.sdc constraints/rke_part.capture.sdc \
   constraints/rke_part.shift.sdc $(PART_RESULTS)/keys/final
 PART_ECO_RESULTS := $(PART_WORK)/results/asap7/rke_part/eco
-PART_ECO_SETTINGS := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(PART_SETTINGS))
 
-# Folders of variant eco, for every stage that runs on it
-define part-eco-folders
-$(1): private PART_SETTINGS := $(PART_ECO_SETTINGS)
-$(1): private PART_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) $(PART_ECO_SETTINGS)
-$(1): private PART_OBJECTS := $(PART_WORK)/objects/asap7/rke_part/eco
-$(1): private PART_REPORTS := $(PART_WORK)/reports/asap7/rke_part/eco
-$(1): private PART_KEYS := $(PART_ECO_RESULTS)/keys
-$(1): private PART_LOGS := $(PART_WORK)/logs/asap7/rke_part/eco
+# Folders of an ECO variant, for every stage that runs on it
+# $(1) target, $(2) variant
+define part-variant-folders
+$(1): private PART_SETTINGS := $(subst FLOW_VARIANT=base,FLOW_VARIANT=$(2),$(PART_SETTINGS))
+$(1): private PART_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) $(subst FLOW_VARIANT=base,FLOW_VARIANT=$(2),$(PART_SETTINGS))
+$(1): private PART_OBJECTS := $(PART_WORK)/objects/asap7/rke_part/$(2)
+$(1): private PART_REPORTS := $(PART_WORK)/reports/asap7/rke_part/$(2)
+$(1): private PART_KEYS := $(PART_WORK)/results/asap7/rke_part/$(2)/keys
+$(1): private PART_LOGS := $(PART_WORK)/logs/asap7/rke_part/$(2)
 endef
 
-$(eval $(call part-eco-folders,part-eco))
+$(eval $(call part-variant-folders,part-eco,eco))
 part-eco: part-final
 	$(call part-stage,eco,$(PART_ECO_INPUTS),, \
 	  mkdir -p $(PART_REPORTS) && \
@@ -187,16 +187,45 @@ part-eco: part-final
 	  $(PART_REPORTS)/eco_repair.log $(PART_REPORTS)/eco_finish.log $(wildcard $(PART_REPORTS)/eco_reroute.log)
 	$(call part-mode-summary,eco)
 
+# Second timing ECO round on variant eco's routed database, written as variant
+# eco2: flow/part/eco2.tcl sizes the failing setup paths where every wire
+# that it leaves keeps its extracted parasitics, repairs hold, routes the
+# changed cells' nets and writes the filled database. A routing that leaves
+# markers is finished by the first round's reroute step. The flow's own steps
+# then write the final report, netlist, parasitics and GDS.
+PART_ECO2_INPUTS = flow/part/eco2.tcl flow/part/eco.tcl flow/lib/setup.tcl flow/lib/report.tcl flow/lib/timing_eco.tcl \
+  flow/lib/route_eco.tcl flow/part/layout.mk flow/part/report_timing.tcl constraints/rke_part.flow.sdc \
+  constraints/rke_part.func.sdc constraints/rke_part.capture.sdc constraints/rke_part.shift.sdc $(PART_ECO_RESULTS)/keys/eco
+PART_ECO2_RESULTS := $(PART_WORK)/results/asap7/rke_part/eco2
+
+$(eval $(call part-variant-folders,part-eco2,eco2))
+part-eco2: part-eco
+	$(call part-stage,eco2,$(PART_ECO2_INPUTS),, \
+	  mkdir -p $(PART_REPORTS) $(PART_ECO2_RESULTS) && \
+	  cp $(PART_ECO_RESULTS)/6_final.sdc $(PART_ECO2_RESULTS)/6_final.sdc && \
+	  { $(call PART_OPENROAD,$(CURDIR)/flow/part/eco2.tcl,eco2, \
+	      RKE_ODB=$(PART_ECO_RESULTS)/6_final.odb RKE_SPEF=$(PART_ECO_RESULTS)/6_final.spef) || \
+	    { test -f $(PART_ECO2_RESULTS)/6_1_fill-failed.odb && \
+	      $(call PART_OPENROAD,$(CURDIR)/flow/part/eco.tcl,eco_reroute, \
+	        RKE_ECO_STEP=reroute RKE_ODB=$(PART_ECO2_RESULTS)/6_1_fill-failed.odb \
+	        RKE_SPEF=$(PART_ECO_RESULTS)/6_final.spef); }; } && \
+	  $(PART_ORFS) do-6_report && \
+	  $(PART_ORFS) do-gds && \
+	  $(call part-mode-timing,$(PART_ECO2_RESULTS),eco2))
+	@grep -E "^rke: (eco2|after|cells|wires|[0-9]+ nets|detailed|no access)" \
+	  $(PART_REPORTS)/eco2.log $(wildcard $(PART_REPORTS)/eco_reroute.log)
+	$(call part-mode-summary,eco2)
+
 # Finished variant that later stages take (PART_VARIANT, set in the Makefile)
-# The views of variant eco go beside its results, so that the base views stay.
-ifeq ($(filter base eco,$(PART_VARIANT)),)
-$(error PART_VARIANT is base or eco, not $(PART_VARIANT))
+# The views of an ECO variant go beside its results, so that the base views stay.
+ifeq ($(filter base eco eco2,$(PART_VARIANT)),)
+$(error PART_VARIANT is base, eco or eco2, not $(PART_VARIANT))
 endif
 PART_FINISHED := $(PART_WORK)/results/asap7/rke_part/$(PART_VARIANT)
-PART_FINISH_STAGE := $(if $(filter base,$(PART_VARIANT)),final,eco)
-ifeq ($(PART_VARIANT),eco)
-PART_VIEWS := $(PART_ECO_RESULTS)/views
-$(eval $(call part-eco-folders,part-views))
+PART_FINISH_STAGE := $(if $(filter base,$(PART_VARIANT)),final,$(PART_VARIANT))
+ifneq ($(PART_VARIANT),base)
+PART_VIEWS := $(PART_FINISHED)/views
+$(eval $(call part-variant-folders,part-views,$(PART_VARIANT)))
 endif
 
 # Timing views for the top, one corner a session

@@ -1,6 +1,7 @@
 # rke_part timing views
 
 source $::env(RKE_FLOW)/lib/setup.tcl
+source $::env(RKE_FLOW)/lib/views.tcl
 
 set corner $::env(RKE_VIEW_CORNER)
 set views $::env(RKE_VIEWS)
@@ -38,41 +39,6 @@ rke::step "wrote rke_part_$corner.lib"
 # therefore written as SDF, scaled by the SDC's derates and read back, and the
 # check arcs are taken from models written on them.
 
-# Scale the delays of an SDF file by the flow SDC's derates
-# Timing checks are left out, so that they are computed from the libraries.
-proc derate_sdf {from to} {
-  set input [open $from r]
-  set output [open $to w]
-  set factors {0.95 1.05}
-  set checks 0
-  while {[gets $input line] >= 0} {
-    if {$checks} {
-      if {[regexp {^\s*\)\s*$} $line]} {
-        set checks 0
-      }
-      continue
-    }
-    if {[regexp {^\s*\(TIMINGCHECK\s*$} $line]} {
-      set checks 1
-      continue
-    }
-    if {[regexp {\(CELLTYPE "([^"]+)"\)} $line -> type]} {
-      set factors [expr {[string match fakeram7_* $type] ? {0.90 1.10} : {0.95 1.05}}]
-    } elseif {[regexp {\((IOPATH|INTERCONNECT|COND) } $line]} {
-      lassign $factors early late
-      set triples [regexp -all -inline -indices {\(-?[0-9.]+::-?[0-9.]+\)} $line]
-      foreach range [lreverse $triples] {
-        lassign $range first last
-        lassign [split [string map {:: :} [string range $line $first+1 $last-1]] :] low high
-        set line [string replace $line $first $last [format "(%.4f::%.4f)" [expr {$low * $early}] [expr {$high * $late}]]]
-      }
-    }
-    puts $output $line
-  }
-  close $input
-  close $output
-}
-
 # Drive the clock pins as the top does
 # The top's tree reaches the eight copies' clock pins with these slews (ps, at
 # their least and most). The late clock takes the larger, for hold, and the
@@ -97,37 +63,18 @@ foreach slew $data_slews {
   sta::remove_delay_slew_annotations
   set_input_transition $slew $data_inputs
   write_sdf -digits 4 -no_timestamp $sdf
-  derate_sdf $sdf $sdf.derated
+  rke::derate_sdf $sdf $sdf.derated
   read_sdf $sdf.derated
   write_timing_model -library_name rke_part_$corner -cell_name rke_part $views/rke_part_$corner.checks_$slew.lib
   rke::step "wrote derated check arcs at a data slew of $slew ps"
 }
 file delete $sdf $sdf.derated
 
-# Read the check arcs of a model, keyed by pin, clock, type and edge
-proc check_arcs {file} {
-  set arcs {}
-  set edge ""
-  set channel [open $file r]
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-    } elseif {[regexp {related_pin : "([^"]+)"} $line -> clock]} {
-    } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
-    } elseif {[regexp {(rise|fall)_constraint\(scalar\)} $line -> edge]} {
-    } elseif {$edge ne "" && [regexp {values\("([^"]+)"\)} $line -> value]} {
-      dict set arcs [list $pin $clock $type $edge] $value
-      set edge ""
-    }
-  }
-  close $channel
-  return $arcs
-}
-
 # Put the derated check arcs into the view
 # Hold arcs keep the ideal data slew. That errs to the safe side, and the top's
 # lumped pin load already makes the data late by about as much as a slow slew.
-set low [check_arcs $views/rke_part_$corner.checks_[lindex $data_slews 0].lib]
-set high [check_arcs $views/rke_part_$corner.checks_[lindex $data_slews 1].lib]
+set low [rke::check_arcs $views/rke_part_$corner.checks_[lindex $data_slews 0].lib]
+set high [rke::check_arcs $views/rke_part_$corner.checks_[lindex $data_slews 1].lib]
 set index [join [lmap slew $data_slews {format %.5f $slew}] ", "]
 set channel [open $view r]
 set lines [split [read $channel] \n]
