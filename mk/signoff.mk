@@ -30,7 +30,9 @@ signoff-top: signoff-part
 	signoff run signoff/rke_top_shift.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_VARS) --only power,ir \
 	  --out $(SIGNOFF_OUT)/rke_top_shift
 
-# Every level, then the project's own checks and flat timing
+# Every level, then the project's own checks and flat timing, then the
+# hand-off views
 signoff: signoff-part signoff-top
 	$(MAKE) --no-print-directory -k checks flat-timing TOP_PART_VIEWS=$(TOP_ROUTED_VIEWS)
-	@echo "signoff: every run and check finished; verdicts in build/signoff and $(SIGNOFF_OUT)"
+	$(MAKE) --no-print-directory views
+	@echo "signoff: every run and check finished; verdicts in build/signoff and $(SIGNOFF_OUT), views in $(VIEWS_DIR)"
