@@ -18,9 +18,9 @@ help:
 PART_WORK ?= $(CURDIR)/build/part
 TOP_BUILD ?= $(CURDIR)/build/top
 
-# Finished variant of the partition: eco after its timing ECO, or base as the
-# flow left it
-PART_VARIANT ?= eco
+# Finished variant of the partition: eco2 after its two timing ECO rounds, or
+# eco after the first, or base as the flow left it
+PART_VARIANT ?= eco2
 
 # Finished variant of the top: base as the flow leaves it, or eco3, eco2 or
 # eco after the three, two or one rounds of the placement and routing ECO

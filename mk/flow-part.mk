@@ -191,8 +191,10 @@ part-eco: part-final
 # eco2: flow/part/eco2.tcl sizes the failing setup paths where every wire
 # that it leaves keeps its extracted parasitics, repairs hold, routes the
 # changed cells' nets and writes the filled database. A routing that leaves
-# markers is finished by the first round's reroute step. The flow's own steps
-# then write the final report, netlist, parasitics and GDS.
+# markers is finished by the first round's reroute step. Once the flow's own
+# steps have extracted it, its swap step closes what the new wires left by
+# threshold-voltage swaps, and the flow writes the final report, netlist,
+# parasitics and GDS again.
 PART_ECO2_INPUTS = flow/part/eco2.tcl flow/part/eco.tcl flow/lib/setup.tcl flow/lib/report.tcl flow/lib/timing_eco.tcl \
   flow/lib/route_eco.tcl flow/part/layout.mk flow/part/report_timing.tcl constraints/rke_part.flow.sdc \
   constraints/rke_part.func.sdc constraints/rke_part.capture.sdc constraints/rke_part.shift.sdc $(PART_ECO_RESULTS)/keys/eco
@@ -204,16 +206,19 @@ part-eco2: part-eco
 	  mkdir -p $(PART_REPORTS) $(PART_ECO2_RESULTS) && \
 	  cp $(PART_ECO_RESULTS)/6_final.sdc $(PART_ECO2_RESULTS)/6_final.sdc && \
 	  { $(call PART_OPENROAD,$(CURDIR)/flow/part/eco2.tcl,eco2, \
-	      RKE_ODB=$(PART_ECO_RESULTS)/6_final.odb RKE_SPEF=$(PART_ECO_RESULTS)/6_final.spef) || \
+	      RKE_ECO_STEP=size RKE_ODB=$(PART_ECO_RESULTS)/6_final.odb RKE_SPEF=$(PART_ECO_RESULTS)/6_final.spef) || \
 	    { test -f $(PART_ECO2_RESULTS)/6_1_fill-failed.odb && \
 	      $(call PART_OPENROAD,$(CURDIR)/flow/part/eco.tcl,eco_reroute, \
 	        RKE_ECO_STEP=reroute RKE_ODB=$(PART_ECO2_RESULTS)/6_1_fill-failed.odb \
 	        RKE_SPEF=$(PART_ECO_RESULTS)/6_final.spef); }; } && \
 	  $(PART_ORFS) do-6_report && \
+	  $(call PART_OPENROAD,$(CURDIR)/flow/part/eco2.tcl,eco2_swap, \
+	    RKE_ECO_STEP=swap RKE_ODB=$(PART_ECO2_RESULTS)/6_final.odb RKE_SPEF=$(PART_ECO2_RESULTS)/6_final.spef) && \
+	  $(PART_ORFS) do-6_report && \
 	  $(PART_ORFS) do-gds && \
 	  $(call part-mode-timing,$(PART_ECO2_RESULTS),eco2))
-	@grep -E "^rke: (eco2|after|cells|wires|[0-9]+ nets|detailed|no access)" \
-	  $(PART_REPORTS)/eco2.log $(wildcard $(PART_REPORTS)/eco_reroute.log)
+	@grep -E "^rke: (eco2|after|cells|wires|[0-9]+ (nets|threshold)|detailed|no access)" \
+	  $(PART_REPORTS)/eco2.log $(wildcard $(PART_REPORTS)/eco_reroute.log) $(PART_REPORTS)/eco2_swap.log
 	$(call part-mode-summary,eco2)
 
 # Finished variant that later stages take (PART_VARIANT, set in the Makefile)

@@ -3,11 +3,12 @@ include = "signoff/rke_part.limits.toml"
 design = "designs/rke_part.json"
 
 
-# Build folder and finished variant (base, or eco after the timing ECO), which
-# a run can point elsewhere with -D. The ECO keeps the synthesized netlist.
+# Build folder and finished variant (base, or eco and eco2 after the first and
+# second timing ECO rounds), which a run can point elsewhere with -D. The ECO
+# rounds keep the synthesized netlist.
 [vars]
 part_work = "build/part"
-part_variant = "eco"
+part_variant = "eco2"
 
 [files]
 synth = "$part_work/results/asap7/rke_part/base/1_2_yosys.v"

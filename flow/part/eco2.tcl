@@ -16,6 +16,10 @@ source $::env(RKE_FLOW)/lib/report.tcl
 source $::env(RKE_FLOW)/lib/timing_eco.tcl
 source $::env(RKE_FLOW)/lib/route_eco.tcl
 
+set step $::env(RKE_ECO_STEP)
+if {$step ni {size swap}} {
+  rke::fail "RKE_ECO_STEP is size or swap, not $step"
+}
 foreach input {RKE_ODB RKE_SPEF RKE_FLOW_SDC} {
   if {![file readable $::env($input)]} {
     rke::fail "cannot read $input ($::env($input))"
@@ -35,7 +39,25 @@ foreach corner $::env(CORNERS) {
 }
 est::set_parasitics_src placement
 set_dont_use $::env(DONT_USE_CELLS)
-rke::eco_figures "eco2, before"
+rke::eco_figures "eco2 $step, before"
+
+# Swap the cells of the paths still failing on the extracted wires
+# The sized cells' routed wires came out up to 26 ps slower than their
+# estimates (build/part7: +20.1 ps estimated, -6.4 ps extracted). A threshold
+# voltage swap keeps every wire, so this step reads the variant's own final
+# database and parasitics and needs no routing. Cells with less than 5 ps of
+# hold slack keep their threshold voltage. The session's worst slack after the
+# swaps read -580.6 ps on build/part7, where no path report found a path below
+# -50 ps and a new session read +7.8 ps, so the figures come from the flow's
+# timing report of the written database.
+if {$step eq "swap"} {
+  set swaps [rke::swap_failing_paths 10 10 5]
+  rke::step "$swaps threshold-voltage swaps"
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  rke::step "wrote $::env(RESULTS_DIR)/6_1_fill.odb"
+  exit
+}
 
 # Size the failing paths, keeping every cell's place where it can
 # The margin covers the difference between a resized cell's estimated and
