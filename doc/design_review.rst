@@ -373,8 +373,10 @@ own figures wrongly.
        inbound latency stays 5 cycles.
      - In the RTL. The top's worst setup at global route moved from the
        index inputs (-72.3 ps) to -6.4 ps elsewhere (top-grt-10). The
-       partition misses setup by 18.4 ps on the new outbound read
-       (part-signoff-7)
+       partition missed setup by 18.4 ps on the new outbound read after
+       its first ECO round (part-signoff-7). A second round sizes on the
+       routed wires and then swaps threshold voltage, and the partition
+       gives SIGNOFF PASS with +7.8 ps (part-signoff-8)
      - Partition bench (latency and workload runs); flat timing; the
        top's slack
    * - C5
@@ -420,7 +422,9 @@ own figures wrongly.
      - Lasting fixes in the flow's stages, one scripted ECO stage a level,
        and every figure from a clean ``make signoff``
      - Open: the flow holds the lasting fixes and the top's finished
-       variant is the flow's own; no clean run yet
+       variant is the flow's own. The partition has two scripted ECO
+       rounds, ``part-eco`` and ``part-eco2``, as stages of its flow.
+       No clean run yet
      - That run
    * - C9
      - Two mutants survived at each level: the outbound salt read kept for
