@@ -96,3 +96,4 @@ part-signoff-7,rke_part,signoff,-18.4,-33.8,6.4,0,0,7337.4,,whole signoff run on
 top-grt-10,rke_top,grt,-6.4,-16.3,7.1,0,,5394.6,40761,build/top10 at commit d682859 on build/part7's eco views (part-signoff-7's partition): 0 overflow; setup -6.4 ps on p3_ib_desc_valid and -5.7 ps on the AXI slave's staging write; hold +23.6 ps SS and +7.1 ps FF; 3214 hold buffers, 4.34% of the cell area (make check-hold-buffers-top on 5_1_grt.odb; 755 of them partition reg_rdata into the spine); shift phase pairs within 17 ps summed; detailed route started after this row
 part-eco2-8,rke_part,eco2,7.8,0.0,9.9,0,0,7344.4,,make part-eco2 on build/part7 (commits 543682b and 78f7e50): sizing on the routed database with extracted parasitics (+20.1 ps estimated; 110 cells added or resized; 66 swaps); routing of 484 nets left 306 violations and the reroute of 223 marked nets 0; extracted -6.4 ps on slot_b into u_ob.s2_error; 59 threshold-voltage swaps then +7.8 ps; hold +22.7 ps SS and +9.9 ps FF; 3994 s; runs/part/part-signoff-8.rst
 part-signoff-8,rke_part,signoff,7.8,0.0,9.9,0,0,7344.4,,whole signoff run on build/part7 (eco2) at commit 78f7e50 with the rke_part:slack pending row removed: SIGNOFF PASS with 28 checks; power 39.4 mW; IR VDD 0.39% and VSS 0.45%; mutants 29 of 30 and 20 of 20; 16 min at 8 jobs; runs/part/part-signoff-8.rst
+part-shift-8,rke_part,signoff,,,,,,,,signoff run signoff/rke_part_shift.toml --only power,ir on build/part7 (eco2) at commit 9581c52: shift power 15.53 mW; IR VDD 0.16% and VSS 0.19% against 0.5%; pass; the top's shift run now counts each partition at 15.53 mW

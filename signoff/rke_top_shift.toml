@@ -6,6 +6,7 @@ include = ["signoff/rke_top.common.toml", "signoff/rke_top.bumps.toml"]
 mode = "shift"
 workload = "test=shift"
 
-# Each partition draws its own shift-mode power, 15.45 mW in the partition's
-# shift run (signoff/rke_part_shift.toml, run part-signoff-2's database).
-macro_mw.rke_part = 15.45
+# Each partition draws its own shift-mode power, 15.53 mW in the partition's
+# shift run on its signed-off database (signoff/rke_part_shift.toml, run
+# part-shift-8).
+macro_mw.rke_part = 15.53
