@@ -97,3 +97,4 @@ top-grt-10,rke_top,grt,-6.4,-16.3,7.1,0,,5394.6,40761,build/top10 at commit d682
 part-eco2-8,rke_part,eco2,7.8,0.0,9.9,0,0,7344.4,,make part-eco2 on build/part7 (commits 543682b and 78f7e50): sizing on the routed database with extracted parasitics (+20.1 ps estimated; 110 cells added or resized; 66 swaps); routing of 484 nets left 306 violations and the reroute of 223 marked nets 0; extracted -6.4 ps on slot_b into u_ob.s2_error; 59 threshold-voltage swaps then +7.8 ps; hold +22.7 ps SS and +9.9 ps FF; 3994 s; runs/part/part-signoff-8.rst
 part-signoff-8,rke_part,signoff,7.8,0.0,9.9,0,0,7344.4,,whole signoff run on build/part7 (eco2) at commit 78f7e50 with the rke_part:slack pending row removed: SIGNOFF PASS with 28 checks; power 39.4 mW; IR VDD 0.39% and VSS 0.45%; mutants 29 of 30 and 20 of 20; 16 min at 8 jobs; runs/part/part-signoff-8.rst
 part-shift-8,rke_part,signoff,,,,,,,,signoff run signoff/rke_part_shift.toml --only power,ir on build/part7 (eco2) at commit 9581c52: shift power 15.53 mW; IR VDD 0.16% and VSS 0.19% against 0.5%; pass; the top's shift run now counts each partition at 15.53 mW
+top-preview-10,rke_top,signoff,-33.4,-498.5,-243.6,,,,,signoff run signoff/rke_top.toml --only slack,electrical,clocks,sdc,constrained,exceptions on build/top10 (routed base on the eco views; 1 routing violation left) with build/part7 eco2 views at commit 78f7e50: setup -33.4 ps at SS in func and capture (u_axi_slave.w_held into u_install_stage.beat, 37 endpoints); hold -14.3 ps SS (u_install_stage.beat into u_axi_slave.s_axi_rdata) and -8.7 ps FF (u_part3 reg_rdata into the spine) in func and capture; shift hold -243.6 ps SS (the AXI tree against the core tree); 394 slew pins over 320 ps (worst 459 ps into the spine's part_inst_data); clock slew 153.9 ps on 30 spine clock pins; sdc, constrained and exceptions pass
