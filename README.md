@@ -10,26 +10,15 @@ key of a rekey never disturbs the new one. The top (`rke_top`) holds the
 AXI4-Lite slave, the key install broadcast, the rekey event queue, the drop
 counters and the shift-clock generator for staggered-clock scan.
 
-The design is **not signed off**. The last whole sign-off runs judged
-earlier commits: the partition gives SIGNOFF PASS in part-signoff-6, on its
-RTL before commit e3f2acb, and the top passes 25 checks in top-signoff-7
-(commit b44be80), with setup, hold and its shift-mode port check open.
-Since then the review of the first full pass (`doc/design_review.rst`, C1
-to C10) changed the partition's RTL (the association index pins now reach
-a register through one gate), the top's RTL (install staging on `clk`,
-each spine slice's registers kept, `STATUS` bit 3 removed), the top's pins
-(every test pin on the west edge) and its constraints (scan setup excepted
-in func and capture, a tester timing set in shift mode). The partition,
-rebuilt from synthesis on these commits (build/part7), passes 27 checks of
-its whole run (part-signoff-7) and misses setup by 18.4 ps on the new
-outbound read path (runs/part/part-build-7.rst). The top reaches global
-route on its views with no overflow, 6.4 ps of setup left and its hold
-buffers at 4.34% of the cell area, and its detailed route was started at
-the end of this round (build/top10, runs/top/top-build-8.rst). Every figure below names its run; the run
-table is `runs/runs.csv`. The newest figures (part-signoff-7, top-grt-10)
-come from commit d682859, the constraint runs (top-sdc-8, top-sdc-9) from
-1e92eb6 and 6af792f, and the last whole top run (top-signoff-7) from
-b44be80.
+The design is **not signed off**. The partition gives `SIGNOFF PASS` on its
+current RTL (part-signoff-8, build/part7 after its second timing ECO round,
+commit 78f7e50). The top is not signed off. Its current build, on the new
+pins, constraints and partition, is routed but has not had a whole sign-off
+run. A timing preview of it (top-preview-10) fails setup by 33.4 ps, hold by
+14.3 ps in func and by 243.6 ps in shift mode, and the slew limit on 394
+pins. The top's first ECO round addresses each of these, and its routed
+result is not yet judged. Every figure below names its run, and the run
+table is `runs/runs.csv`.
 
 ![Routed top of top-signoff-7 (commit b44be80, before the test pins moved to the west edge): eight partitions in two rows, the top's logic in the spine between them, engine port buffers in the strips along the north and south edges](doc/images/rke_top.png)
 
@@ -40,25 +29,26 @@ b44be80.
 | Inbound throughput, half ambiguous | at least 298 Mpps | 333.2 (partition), 333.3 (worst top port) | `make sim-part`, `make sim-top` at commit 191173b |
 | Outbound throughput | at least 298 Mpps | 500.0 | same |
 | Descriptor to first context, from idle | at most 6 cycles | 5 | same, run `latency` |
-| Partition setup and hold, routed, every mode | slack not negative | setup -18.4 ps on 4 endpoints, hold +6.4 ps (+10.8 and +7.8 ps on the RTL before e3f2acb) | part-signoff-7 (part-signoff-6) |
-| Partition clock tree, slew, routing, DRC, LVS, IR, equivalence, gate simulation | as the limits | pass | part-signoff-7 |
-| Partition IR in shift mode | 0.5% a rail | VDD 0.15%, VSS 0.16% | part-signoff-5's database (not run on build/part7) |
-| Partition outline | 52% utilization, at most 27,200 um2 | 190.08 x 140.4 um, 26,687.2 um2, 53.6% | part-signoff-7 |
-| Top setup, routed, SS | slack not negative | -0.59 ps on an engine index input | top-signoff-7 |
-| Top hold, routed | slack not negative | -5.3 ps at SS on engine index inputs, -2.0 ps at FF on `top_scan_in[1]` | top-signoff-7 |
-| Top constraints (sdc, constrained, exceptions) | pass | 31 of 31, 26 of 26, 3 of 3 | top-sdc-8, top-sdc-9 on build/top6 |
-| Top global route on the new pins and partition | no overflow | 0 overflow, setup -6.4 ps on 6 endpoints, hold +7.1 ps | top-grt-10 |
-| Top clock tree, slew, routing, DRC, LVS | as the limits | pass | top-signoff-7 |
+| Partition sign-off | `SIGNOFF PASS` | pass, 28 checks; setup +7.8 ps, hold +9.9 ps | part-signoff-8 (commit 78f7e50) |
+| Partition IR, full load | 0.5% a rail | VDD 0.39%, VSS 0.45% | part-signoff-8 |
+| Partition IR in shift mode | 0.5% a rail | VDD 0.16%, VSS 0.19% | part-shift-8 |
+| Partition outline | 52% utilization, at most 27,200 um2 | 190.08 x 140.4 um, 26,687.2 um2, 53.6% | part-signoff-8 |
+| Top setup, routed, SS | slack not negative | -33.4 ps on the AXI staging write (37 endpoints) | top-preview-10 |
+| Top hold, routed | slack not negative | func -14.3 ps at SS, -8.7 ps at FF; shift -243.6 ps at SS (AXI tree against the core tree) | top-preview-10 |
+| Top slew | 320 ps data, 60 ps clock | 394 data pins over (worst 459 ps), 30 clock pins over (worst 153.9 ps) | top-preview-10 |
+| Top constraints (sdc, constrained, exceptions) | pass | 31 of 31, 26 of 26, 3 of 3 | top-preview-10 |
+| Top global route on the signed-off partition | no overflow | 0 overflow, setup -5.4 ps on 1 endpoint, hold +7.2 ps (flow SDC) | build/top11, runs/top/top-build-10.rst |
+| Top routing, DRC, LVS | as the limits | 1 routing violation left on the current build; DRC and LVS last passed on the old top | build/top10 route; top-signoff-7 |
 | Top static IR drop | 1.9% a rail | full load VDD 1.59%, VSS 1.64%; shift 0.63% and 0.65% | top-signoff-7, top-shift-7 |
 | Top outline | about 2.5:1, at most 276,500 um2 | 800.5 x 339.1 um, 271,464.2 um2 | top-signoff-7 |
-| Power | as measured | partition 39.4 mW, top 323.8 mW at full load; 15.6 and 130.1 mW in shift | part-signoff-7, top-signoff-7, part-signoff-5, top-shift-7 |
+| Power | as measured | partition 39.4 mW, top 323.8 mW at full load; 15.5 and 130.1 mW in shift | part-signoff-8, top-signoff-7, part-shift-8, top-shift-7 |
 | Idle standard-cell power | at most 15% of full load | 6.4% | `make check-idle-power` on part-signoff-3's database |
 | Hold buffers | under 8% of cell area | partition 4.93% (build/part5); top 4.34% at global route on the new top (8.02% on build/top6, whose install crossing held about 3,500 of 5,868) | `make check-hold-buffers-top` on build/top10's global route (top-grt-10); top-checks-7 |
 | SLVT share | at most 28% of cells | partition 5.8%, top 5.4% | `make checks` |
 | Scan chains | 16 a partition, 8 at the top, within 5% | 16 of 562 to 563 flops, 8 of 582 to 583, 3.74% across the levels | `make check-chains` |
 | Scan flush, four-state outputs | every chain, no unknown control output | pass | `make checks` |
 | Coverage | 90% of lines and branches | partition 99.72% / 99.43%, top 99.45% / 98.48% | CI at commit 0edb2ba |
-| Mutants | 85% of the draw, 70% of control | 29 of 30 and 20 of 20 at each level | bench runs at commit fc5cf9f |
+| Mutants | 85% of the draw, 70% of control | 29 of 30 and 20 of 20 at each level | part-signoff-8; top at commit fc5cf9f |
 | Flat timing of the hierarchy | as the levels | crossing setup -32.4 ps and hold -35.3 ps at SS in func on the earlier partition's index inputs; shift hold +27.7 ps at SS, -8.4 ps at FF | flat-8 |
 
 ## State
@@ -70,33 +60,38 @@ Closed:
   passes. An extra bench with design probes (`RKE_TB_PROBES`) runs in the
   coverage and mutant checks and asserts the clock gate enables, the SRAM
   reads of dropped descriptors and `scan_en` low outside shift.
-- The partition signed off on its RTL before the registered index
-  (part-signoff-5 and part-signoff-6, runs/part/part-signoff-5.rst).
+- The partition: `SIGNOFF PASS` on its current RTL after two scripted timing
+  ECO rounds (`make part-eco2`, part-signoff-8, runs/part/part-signoff-8.rst),
+  and its shift-mode power and IR (part-shift-8).
 - The top's constraints in every mode pass sign-off's sdc, constrained and
-  exceptions checks (top-sdc-8, top-sdc-9).
+  exceptions checks (top-preview-10).
+- The hand-off views of both levels (`make views`) and the integration notes.
 - The project's own checks, each seen to fail on its bad input
   (`make checks-bad`, `make part-check-bad`, `make top-check-bad`,
   `make flat-timing-bad`).
 
 Open (each in `signoff/pending` with its figure):
-- The partition on its new RTL: setup -18.4 ps on the outbound B-cycle read
-  through the install row override (part-signoff-7), which needs an RTL
-  change and a new build.
-- The top on the new partition views: its detailed route, at most one ECO
-  stage and a whole sign-off run. The three ECO rounds of the first pass
-  were written for the old pins and are no longer the default finished
-  top.
-- The views read paths across a partition edge 30 to 45 ps better than
-  flat timing (review finding C5).
+- The top on the signed-off partition. Its current builds are routed
+  (build/top10 on the first round's views, build/top11 on the signed-off
+  views) but have had no whole sign-off run. The timing preview fails setup,
+  hold and slew (top-preview-10). The `axi_clk` delay chain that balances
+  the AXI tree in func sits after the AXI root multiplexer, so it stays in
+  the shift path and leaves the AXI registers 290 ps late at SS. The first
+  ECO round moves part of it ahead of the multiplexer and buffers the slow
+  spine nets. It is being routed on build/top10, and the lasting fix belongs
+  in the tree stage (runs/top/top-build-10.rst).
+- Flat timing of the hierarchy on the current databases (last run flat-8 on
+  the old ones), the hold-buffer share on a routed current top, and DRC of
+  the routed top (one routing violation known).
 - Clock latency (C7): about 880 ps from `clk` to the top's registers and
-  463 ps inside each partition at SS (`make report-clock-latency`); the two
-  partitions of a shift phase are up to 926 ps apart.
+  463 ps inside each partition at SS (`make report-clock-latency`).
 - Two clock-gate mutants survive (the partition's beat-8 install gate
   enable and a top row gate's test enable). The probe bench asserts both
   gates, and each assertion fails on its mutant when run on the RTL, but
   sign-off's mutant runs flatten the design and keep only the SRAM
   instances, so no probe can see a clock gate there.
-- `make signoff` has not run from a clean checkout.
+- `make signoff` has not run from a clean checkout, and release 1.0 is not
+  made.
 
 ## Use
 
@@ -106,10 +101,11 @@ Open (each in `signoff/pending` with its figure):
 | `make signoff` | Both levels from a clean checkout to GDS, every `signoff` run (with the shift-mode power and IR runs) and the project's own checks |
 | `make sim-part`, `make sim-top` | The testbenches in Verilator |
 | `make model`, `make model-cex` | The Murphi models, and their counterexamples shown again (outside CI) |
-| `make part-place` ... `part-eco`, `part-views`, `top-place` ... `top-final`, `top-eco`, `top-eco2`, `top-eco3` | The flows stage by stage, each stage redone only when the content of its inputs, its settings or an earlier stage changes; `PART_WORK` and `TOP_BUILD` choose the build folders, `PART_VARIANT` (`eco` by default, or `base`) the partition that later stages take, and `TOP_VARIANT` (`base` by default, or `eco`, `eco2` and `eco3`, the rounds that finished the top with the channel-mouth scan pins) the finished top |
+| `make part-place` ... `part-eco`, `part-eco2`, `part-views`, `top-place` ... `top-final`, `top-eco`, `top-eco2`, `top-eco3` | The flows stage by stage, each stage redone only when the content of its inputs, its settings or an earlier stage changes; `PART_WORK` and `TOP_BUILD` choose the build folders, `PART_VARIANT` (`eco2` by default, or `eco` and `base`) the partition that later stages take, and `TOP_VARIANT` (`base` by default, or `eco`, `eco2` and `eco3`, the rounds that finished the top with the channel-mouth scan pins) the finished top |
 | `make checks`, `make checks-bad` | The project's own checks, and each one shown failing on its bad input |
 | `make flat-timing` | Flat timing of the whole hierarchy in every mode at SS and FF |
 | `make doc-chains` | The chain and phase description, `doc/scan_chains.csv` |
+| `make views` | The hand-off views of both levels in `build/views` |
 
 The test command is `make ci` (from `.ci/run`). It needs the tools installed
 on this machine: OpenROAD, OpenROAD-flow-scripts at `$FLOW_HOME`, Yosys with
