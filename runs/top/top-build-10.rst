@@ -228,3 +228,10 @@ edge.
 Not run yet: the routed result of the ECO round, the slew figures after it,
 the whole sign-off run of either top build, DRC of the routed top (one
 routing violation is known), and flat timing on the new databases.
+
+The project's own checks on the routed base of build/top10 and the
+partition of part-signoff-8 (``make check-hold-buffers-top
+check-hold-buffers-part check-slvt``): hold buffers 4.34% of the top's cell
+area (3,214, of which 755 on the partitions' ``reg_rdata`` into the spine)
+and 4.50% of the partition's (4,529), SLVT 7.4% of the top's cells and 9.1%
+of the partition's, every one under its limit.

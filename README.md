@@ -43,8 +43,8 @@ table is `runs/runs.csv`.
 | Top outline | about 2.5:1, at most 276,500 um2 | 800.5 x 339.1 um, 271,464.2 um2 | top-signoff-7 |
 | Power | as measured | partition 39.4 mW, top 323.8 mW at full load; 15.5 and 130.1 mW in shift | part-signoff-8, top-signoff-7, part-shift-8, top-shift-7 |
 | Idle standard-cell power | at most 15% of full load | 6.4% | `make check-idle-power` on part-signoff-3's database |
-| Hold buffers | under 8% of cell area | partition 4.93% (build/part5); top 4.34% at global route on the new top (8.02% on build/top6, whose install crossing held about 3,500 of 5,868) | `make check-hold-buffers-top` on build/top10's global route (top-grt-10); top-checks-7 |
-| SLVT share | at most 28% of cells | partition 5.8%, top 5.4% | `make checks` |
+| Hold buffers | under 8% of cell area | partition 4.50%; top 4.34% on the routed top before its ECO round | `make check-hold-buffers-part` on part-signoff-8's database, `make check-hold-buffers-top` on build/top10 |
+| SLVT share | at most 28% of cells | partition 9.1%, top 7.4% | `make check-slvt` on part-signoff-8's database and build/top10 |
 | Scan chains | 16 a partition, 8 at the top, within 5% | 16 of 562 to 563 flops, 8 of 582 to 583, 3.74% across the levels | `make check-chains` |
 | Scan flush, four-state outputs | every chain, no unknown control output | pass | `make checks` |
 | Coverage | 90% of lines and branches | partition 99.72% / 99.43%, top 99.45% / 98.48% | CI at commit 0edb2ba |
