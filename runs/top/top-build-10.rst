@@ -94,7 +94,12 @@ design.
 The round's detailed route of the 2,330 changed nets stopped twice on pins
 without an access point (``u_install_stage.beat[357]/SE`` and
 ``slice[7].u_drops.count[66]/SE``, on nets that the round had not touched)
-and started again each time without those nets' wires.
+and started again each time without those nets' wires. Its third start
+was stopped at 07:37, 24 minutes in, with the machine's memory spent: the
+detailed route of build/top11 below had grown to 39.5 GB in its stubborn
+tiles iterations, against a peak of 31.2 GB for build/top10's. The round's
+routed result on build/top10 was therefore not reached, and nothing of it
+is kept.
 
 Top on the signed-off partition
 -------------------------------
