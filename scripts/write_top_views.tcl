@@ -45,47 +45,14 @@ rke::step "wrote rke_top_$corner.lib"
 # a view's setup and hold arcs, so these would leave out the top's own OCV on
 # the port buffers and spine wires (20 to 70 ps at SS). The delays are
 # therefore written as SDF, scaled and read back, as for the partition's
-# views, and the check arcs are taken from a model written on them. The
+# views, and the check arcs are taken from models written on them. The
 # partition's scaling serves unchanged, because its 5% on cells and nets is
 # the top SDC's derate and the top holds no fakeram of its own.
 
-# Write a derated model
-set sdf $work/rke_top_$corner.sdf
-write_sdf -digits 4 -no_timestamp $sdf
-rke::derate_sdf $sdf $sdf.derated
-read_sdf $sdf.derated
-set checks $work/rke_top_$corner.checks.lib
-write_timing_model -library_name rke_top_$corner -cell_name rke_top $checks
-file delete $sdf $sdf.derated
-rke::step "wrote the derated check arcs"
-
-# Put the derated check arcs into the view
-set derated [rke::check_arcs $checks]
-set channel [open $view r]
-set lines [split [read $channel] \n]
-close $channel
-set channel [open $view w]
-set edge ""
-set replaced 0
-foreach line $lines {
-  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-  } elseif {[regexp {related_pin : "([^"]+)"} $line -> clock]} {
-  } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
-  } elseif {[regexp {(rise|fall)_constraint\(scalar\)} $line -> edge]} {
-  } elseif {$edge ne "" && [regexp {^(\s*)values\(} $line -> indent]} {
-    set key [list $pin $clock $type $edge]
-    if {![dict exists $derated $key]} {
-      rke::fail "no derated $type arc for $pin on $clock"
-    }
-    set line "${indent}values(\"[dict get $derated $key]\");"
-    incr replaced
-    set edge ""
-  }
-  puts $channel $line
-}
-close $channel
-file delete $checks
-rke::step "derated $replaced setup and hold constraints in rke_top_$corner.lib"
+# Write derated models and take their check arcs into the view
+set data_slews {0 100}
+set models [rke::write_derated_models rke_top rke_top_$corner $work/rke_top_$corner $data_slews]
+rke::merge_check_arcs $view $models $data_slews
 
 # Write the abstract once
 if {$corner eq "SS"} {
