@@ -628,11 +628,9 @@ built, so that most shift hops stay within one leaf. The chains of a
 partition shift on its phase (see `Shift mode`_), and all scan ports lie on
 the west edge.
 
-The description was written from an earlier top build, whose chains held
-582 and 583 flops. The current top, build/top10, stitched its 8 chains with
-676 and 677 flops (top-grt-10), against 562 and 563 in each partition
-(build/part7). A pattern therefore takes 677 shift periods until the
-description is written again from the final database.
+The description was written from the signed-off partition and the routed
+top of build/top11. The partition's chains hold 562 and 563 flops and the
+top's 676 and 677, so a pattern takes 677 shift periods.
 
 The generator's 10 ns period is fixed by the release of ``rst_n``. Release
 ``rst_n`` more than 0.5 ns after a rising edge of ``test_clk`` and at least

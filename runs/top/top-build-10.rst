@@ -240,3 +240,9 @@ check-hold-buffers-part check-slvt``): hold buffers 4.34% of the top's cell
 area (3,214, of which 755 on the partitions' ``reg_rdata`` into the spine)
 and 4.50% of the partition's (4,529), SLVT 7.4% of the top's cells and 9.1%
 of the partition's, every one under its limit.
+
+build/top11's detailed route took 8,267 s with a peak of 40.6 GB and left
+no violation; its final stage took 353 s. ``make doc-chains`` on it and on
+the signed-off partition wrote the chain description again: 16 chains of
+562 to 563 flops a partition and 8 of 676 to 677 at the top, each level
+within 0.15%, with the top's chains 20.5% longer than the partition's.

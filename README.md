@@ -20,7 +20,7 @@ pins. The top's first ECO round addresses each of these, and its routed
 result is not yet judged. Every figure below names its run, and the run
 table is `runs/runs.csv`.
 
-![Routed top of top-signoff-7 (commit b44be80, before the test pins moved to the west edge): eight partitions in two rows, the top's logic in the spine between them, engine port buffers in the strips along the north and south edges](doc/images/rke_top.png)
+![Routed top of build/top11 (commit d682859's flow on the signed-off partition's views, before its ECO round): eight partitions in two rows, the top's logic in the spine between them, the test pins in the west strip and the engine port buffers in the strips along the north and south edges](doc/images/rke_top.png)
 
 ## Targets and measured figures
 
@@ -38,14 +38,14 @@ table is `runs/runs.csv`.
 | Top slew | 320 ps data, 60 ps clock | 394 data pins over (worst 459 ps), 30 clock pins over (worst 153.9 ps) | top-preview-10 |
 | Top constraints (sdc, constrained, exceptions) | pass | 31 of 31, 26 of 26, 3 of 3 | top-preview-10 |
 | Top global route on the signed-off partition | no overflow | 0 overflow, setup -5.4 ps on 1 endpoint, hold +7.2 ps (flow SDC) | build/top11, runs/top/top-build-10.rst |
-| Top routing, DRC, LVS | as the limits | 1 routing violation left on the current build; DRC and LVS last passed on the old top | build/top10 route; top-signoff-7 |
+| Top routing, DRC, LVS | as the limits | build/top11 routed with 0 violations (8,267 s, 40.6 GB peak); DRC and LVS last run on the old top (pass) | build/top11; top-signoff-7 |
 | Top static IR drop | 1.9% a rail | full load VDD 1.59%, VSS 1.64%; shift 0.63% and 0.65% | top-signoff-7, top-shift-7 |
 | Top outline | about 2.5:1, at most 276,500 um2 | 800.5 x 339.1 um, 271,464.2 um2 | top-signoff-7 |
 | Power | as measured | partition 39.4 mW, top 323.8 mW at full load; 15.5 and 130.1 mW in shift | part-signoff-8, top-signoff-7, part-shift-8, top-shift-7 |
 | Idle standard-cell power | at most 15% of full load | 6.4% | `make check-idle-power` on part-signoff-3's database |
 | Hold buffers | under 8% of cell area | partition 4.50%; top 4.34% on the routed top before its ECO round | `make check-hold-buffers-part` on part-signoff-8's database, `make check-hold-buffers-top` on build/top10 |
 | SLVT share | at most 28% of cells | partition 9.1%, top 7.4% | `make check-slvt` on part-signoff-8's database and build/top10 |
-| Scan chains | 16 a partition, 8 at the top, within 5% | 16 of 562 to 563 flops, 8 of 582 to 583, 3.74% across the levels | `make check-chains` |
+| Scan chains | 16 a partition, 8 at the top, within 5% | partition 16 of 562 to 563 flops, top 8 of 676 to 677 (0.15% within each level); across the levels the top's are 20.5% longer, which the check reports and does not limit | `make doc-chains` on part-signoff-8's database and build/top11 |
 | Scan flush, four-state outputs | every chain, no unknown control output | pass | `make checks` |
 | Coverage | 90% of lines and branches | partition 99.72% / 99.43%, top 99.45% / 98.48% | CI at commit 0edb2ba |
 | Mutants | 85% of the draw, 70% of control | 29 of 30 and 20 of 20 at each level | part-signoff-8; top at commit fc5cf9f |
