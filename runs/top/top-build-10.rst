@@ -246,3 +246,29 @@ no violation; its final stage took 353 s. ``make doc-chains`` on it and on
 the signed-off partition wrote the chain description again: 16 chains of
 562 to 563 flops a partition and 8 of 676 to 677 at the top, each level
 within 0.15%, with the top's chains 20.5% longer than the partition's.
+
+The same timing preview on build/top11 (top-preview-11, clocks left out):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - build/top10 (top-preview-10)
+     - build/top11 (top-preview-11)
+   * - Setup, func and capture, SS
+     - -33.4 ps, 37 endpoints
+     - -45.0 ps, 77 endpoints (spine ``part_reg_valid`` into ``u_part7``)
+   * - Hold, func and capture, SS / FF
+     - -14.3 / -8.7 ps
+     - -14.9 / -10.4 ps
+   * - Hold, shift, SS / FF
+     - -243.6 / -154.1 ps
+     - -229.2 / -147.7 ps
+   * - Slew pins over 320 ps at SS
+     - 394 (worst 459 ps)
+     - 177 (worst 477 ps)
+
+The shift-mode miss is the same chain, and the func misses the same
+crossings, so the ECO round and the tree-stage fix above apply to
+build/top11 unchanged.

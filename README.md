@@ -14,8 +14,8 @@ The design is **not signed off**. The partition gives `SIGNOFF PASS` on its
 current RTL (part-signoff-8, build/part7 after its second timing ECO round,
 commit 78f7e50). The top is not signed off. Its current build, on the new
 pins, constraints and partition, is routed but has not had a whole sign-off
-run. A timing preview of it (top-preview-10) fails setup by 33.4 ps, hold by
-14.3 ps in func and by 243.6 ps in shift mode, and the slew limit on 394
+run. A timing preview of it (top-preview-11) fails setup by 45.0 ps, hold by
+14.9 ps in func and by 229.2 ps in shift mode, and the slew limit on 177
 pins. The top's first ECO round addresses each of these, and its routed
 result is not yet judged. Every figure below names its run, and the run
 table is `runs/runs.csv`.
@@ -33,9 +33,9 @@ table is `runs/runs.csv`.
 | Partition IR, full load | 0.5% a rail | VDD 0.39%, VSS 0.45% | part-signoff-8 |
 | Partition IR in shift mode | 0.5% a rail | VDD 0.16%, VSS 0.19% | part-shift-8 |
 | Partition outline | 52% utilization, at most 27,200 um2 | 190.08 x 140.4 um, 26,687.2 um2, 53.6% | part-signoff-8 |
-| Top setup, routed, SS | slack not negative | -33.4 ps on the AXI staging write (37 endpoints) | top-preview-10 |
-| Top hold, routed | slack not negative | func -14.3 ps at SS, -8.7 ps at FF; shift -243.6 ps at SS (AXI tree against the core tree) | top-preview-10 |
-| Top slew | 320 ps data, 60 ps clock | 394 data pins over (worst 459 ps), 30 clock pins over (worst 153.9 ps) | top-preview-10 |
+| Top setup, routed, SS | slack not negative | -45.0 ps on 77 endpoints (spine into `u_part7`, the AXI staging write) | top-preview-11 |
+| Top hold, routed | slack not negative | func -14.9 ps at SS, -10.4 ps at FF; shift -229.2 ps at SS (AXI tree against the core tree) | top-preview-11 |
+| Top slew | 320 ps data, 60 ps clock | 177 data pins over (worst 477 ps); clock slew 30 pins over (worst 153.9 ps) on build/top10 | top-preview-11; top-preview-10 |
 | Top constraints (sdc, constrained, exceptions) | pass | 31 of 31, 26 of 26, 3 of 3 | top-preview-10 |
 | Top global route on the signed-off partition | no overflow | 0 overflow, setup -5.4 ps on 1 endpoint, hold +7.2 ps (flow SDC) | build/top11, runs/top/top-build-10.rst |
 | Top routing, DRC, LVS | as the limits | build/top11 routed with 0 violations (8,267 s, 40.6 GB peak); DRC and LVS last run on the old top (pass) | build/top11; top-signoff-7 |
