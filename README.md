@@ -74,7 +74,7 @@ Open (each in `signoff/pending` with its figure):
 - The top on the signed-off partition. Its current builds are routed
   (build/top10 on the first round's views, build/top11 on the signed-off
   views) but have had no whole sign-off run. The timing preview fails setup,
-  hold and slew (top-preview-10). The `axi_clk` delay chain that balances
+  hold and slew (top-preview-11, and top-preview-10 on build/top10). The `axi_clk` delay chain that balances
   the AXI tree in func sits after the AXI root multiplexer, so it stays in
   the shift path and leaves the AXI registers 290 ps late at SS. The first
   ECO round moves part of it ahead of the multiplexer and buffers the slow
