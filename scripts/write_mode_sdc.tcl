@@ -3,8 +3,10 @@
 source $::env(RKE_FLOW)/lib/setup.tcl
 
 # Load every corner of the views
-# With all three loaded, at_mean_arrival picks a reference register that is
-# right at each of them, so one SDC serves the SS, TT and FF views.
+# The written SDC names the reference registers that at_mean_arrival picks with
+# all three corners loaded, so that one file serves the SS, TT and FF views.
+# A session with one corner can pick another register: on build/top6 the func
+# hold read back at SS differed by 0.8 ps from the mode file's own.
 define_corners {*}$::env(RKE_CORNERS)
 foreach corner $::env(RKE_CORNERS) {
   set libraries $::env(RKE_LIBS_$corner)

@@ -10,9 +10,9 @@ related_clocks = [["clk", "axi_clk"]]
 
 
 # Build folders, the partition's finished variant (base, or eco and eco2
-# after its timing ECO rounds) and its views, and the top's finished variant (base as the flow
-# leaves it, or eco, eco2 or eco3 of the earlier ECO rounds), which a run can
-# point elsewhere with -D
+# after its timing ECO rounds) and its views, and the top's finished variant
+# (base as the flow leaves it, or eco, eco2 or eco3 of the earlier ECO
+# rounds), which a run can point elsewhere with -D
 [vars]
 part_work = "build/part"
 part_variant = "eco2"

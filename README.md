@@ -18,7 +18,10 @@ run. A timing preview of it (top-preview-11) fails setup by 45.0 ps, hold by
 14.9 ps in func and by 229.2 ps in shift mode, and the slew limit on 177
 pins. The top's first ECO round addresses each of these, and its routed
 result is not yet judged. Every figure below names its run, and the run
-table is `runs/runs.csv`.
+table is `runs/runs.csv`. The partition's figures come from commit 78f7e50,
+the current top's (build/top11, top-route-11 and top-preview-11) from commit
+1890353, and the rows that still name top-signoff-7 or top-shift-7 from the
+old top of commit b44be80.
 
 ![Routed top of build/top11 (commit d682859's flow on the signed-off partition's views, before its ECO round): eight partitions in two rows, the top's logic in the spine between them, the test pins in the west strip and the engine port buffers in the strips along the north and south edges](doc/images/rke_top.png)
 
