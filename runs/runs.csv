@@ -99,6 +99,6 @@ part-signoff-8,rke_part,signoff,7.8,0.0,9.9,0,0,7344.4,,whole signoff run on bui
 part-shift-8,rke_part,signoff,,,,,,,,signoff run signoff/rke_part_shift.toml --only power,ir on build/part7 (eco2) at commit 9581c52: shift power 15.53 mW; IR VDD 0.16% and VSS 0.19% against 0.5%; pass; the top's shift run now counts each partition at 15.53 mW
 top-preview-10,rke_top,signoff,-33.4,-498.5,-243.6,,,,,signoff run signoff/rke_top.toml --only slack,electrical,clocks,sdc,constrained,exceptions on build/top10 (routed base on the eco views; 1 routing violation left) with build/part7 eco2 views at commit 78f7e50: setup -33.4 ps at SS in func and capture (u_axi_slave.w_held into u_install_stage.beat, 37 endpoints); hold -14.3 ps SS (u_install_stage.beat into u_axi_slave.s_axi_rdata) and -8.7 ps FF (u_part3 reg_rdata into the spine) in func and capture; shift hold -243.6 ps SS (the AXI tree against the core tree); 394 slew pins over 320 ps (worst 459 ps into the spine's part_inst_data); clock slew 153.9 ps on 30 spine clock pins; sdc, constrained and exceptions pass
 top-route-11,rke_top,route,,,,,0,,,make top-final on build/top11 (the top from synthesis on build/part7 eco2 views at commit 78f7e50's flow): global route 0 overflow, setup -5.4 ps, hold +7.2 ps FF on the flow SDC; detailed route 8267 s, 0 violations, 40.6 GB peak; chains 8 of 676 to 677 flops (make doc-chains)
-top-preview-11,rke_top,signoff,-45.0,-856.3,-229.2,,0,,,signoff run signoff/rke_top.toml --only slack,electrical,sdc,constrained,exceptions on build/top11 (routed base on the signed-off partition's views) at commit 1890353: setup -45.0 ps at SS in func and capture (spine part_reg_valid into u_part7/reg_valid, 77 endpoints); hold -14.9 ps SS (u_install_stage.beat into u_axi_slave.s_axi_rdata) and -10.4 ps FF (s_axi_araddr into u_axi_slave) in func and capture; shift hold -229.2 ps SS, -147.7 ps FF (core registers into the AXI slave); 177 slew pins over 320 ps at SS (worst 477 ps); clocks not run
+top-preview-11,rke_top,signoff,-45.0,-856.3,-229.2,,0,,,signoff run signoff/rke_top.toml --only slack,electrical,sdc,constrained,exceptions on build/top11 (routed base on the signed-off partition's views) at commit 1890353: setup -45.0 ps at SS in func and capture (spine part_reg_valid into u_part7/reg_valid, 77 endpoints); hold -14.9 ps SS (u_install_stage.beat into u_axi_slave.s_axi_rdata) and -10.4 ps FF (s_axi_araddr into u_axi_slave) in func and capture; shift hold -229.2 ps SS, -147.7 ps FF (core registers into the AXI slave); 177 slew pins over 320 ps at SS (worst 477 ps); sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3 pass; clocks not run
 top-route-10,rke_top,route,,,,,1,,,make top-final on build/top10 (commit d682859 on build/part7's eco views): detailed route 7323 s, 31.2 GB peak, 1 violation left (metal spacing of net13960 to VSS on M3); final 351 s; runs/top/top-build-10.rst
 top-eco-10,rke_top,eco,17.1,0.0,5.0,,,,,make top-eco on build/top10 (first ECO round on a fresh top, eco views): in-session setup +17.1 ps, hold +5.0 ps, 3 slew pins, shift-mode AXI gap 290.1 to 23.2 ps at SS; 1745 cells added or resized; the route of 2330 nets restarted twice on pins without access points and was stopped for memory beside build/top11's route; no routed result; runs/top/top-build-10.rst

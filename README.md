@@ -39,7 +39,7 @@ old top of commit b44be80.
 | Top setup, routed, SS | slack not negative | -45.0 ps on 77 endpoints (spine into `u_part7`, the AXI staging write) | top-preview-11 |
 | Top hold, routed | slack not negative | func -14.9 ps at SS, -10.4 ps at FF; shift -229.2 ps at SS (AXI tree against the core tree) | top-preview-11 |
 | Top slew | 320 ps data, 60 ps clock | 177 data pins over (worst 477 ps); clock slew 30 pins over (worst 153.9 ps) on build/top10 | top-preview-11; top-preview-10 |
-| Top constraints (sdc, constrained, exceptions) | pass | 31 of 31, 26 of 26, 3 of 3 | top-preview-10 |
+| Top constraints (sdc, constrained, exceptions) | pass | 31 of 31, 26 of 26, 3 of 3 | top-preview-11 |
 | Top global route on the signed-off partition | no overflow | 0 overflow, setup -5.4 ps on 1 endpoint, hold +7.2 ps (flow SDC) | build/top11, runs/top/top-build-10.rst |
 | Top routing, DRC, LVS | as the limits | build/top11 routed with 0 violations (8,267 s, 40.6 GB peak); DRC and LVS last run on the old top (pass) | build/top11; top-signoff-7 |
 | Top static IR drop | 1.9% a rail | full load VDD 1.59%, VSS 1.64%; shift 0.63% and 0.65% | top-signoff-7, top-shift-7 |
@@ -67,7 +67,7 @@ Closed:
   ECO rounds (`make part-eco2`, part-signoff-8, runs/part/part-signoff-8.rst),
   and its shift-mode power and IR (part-shift-8).
 - The top's constraints in every mode pass sign-off's sdc, constrained and
-  exceptions checks (top-preview-10).
+  exceptions checks (top-preview-11).
 - The hand-off views of both levels (`make views`) and the integration notes.
 - The project's own checks, each seen to fail on its bad input
   (`make checks-bad`, `make part-check-bad`, `make top-check-bad`,
