@@ -22,9 +22,8 @@ TOP_BUILD ?= $(CURDIR)/build/top
 # eco after the first, or base as the flow left it
 PART_VARIANT ?= eco2
 
-# Finished variant of the top: base as the flow leaves it, or eco3, eco2 or
-# eco after the three, two or one rounds of the placement and routing ECO
-# that finished the top with the channel-mouth scan pins
-TOP_VARIANT ?= base
+# Finished variant of the top: eco after the scripted ECO stage on the routed
+# database (make top-eco), or base as the flow leaves it
+TOP_VARIANT ?= eco
 
 include $(sort $(wildcard mk/*.mk))

@@ -11,14 +11,14 @@ related_clocks = [["clk", "axi_clk"]]
 
 # Build folders, the partition's finished variant (base, or eco and eco2
 # after its timing ECO rounds) and its views, and the top's finished variant
-# (base as the flow leaves it, or eco, eco2 or eco3 of the earlier ECO
-# rounds), which a run can point elsewhere with -D
+# (eco after the scripted ECO stage on the routed database, or base as the
+# flow leaves it), which a run can point elsewhere with -D
 [vars]
 part_work = "build/part"
 part_variant = "eco2"
 part_views = "build/part/results/asap7/rke_part/eco2/views"
 top_work = "build/top"
-top_variant = "base"
+top_variant = "eco"
 
 [files]
 synth = "$top_work/results/asap7/rke_top/base/1_2_yosys.v"
