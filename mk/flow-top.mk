@@ -5,8 +5,8 @@
 override TOP_BUILD := $(abspath $(TOP_BUILD))
 
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/rke_top/base
-ifeq ($(filter base eco eco2 eco3,$(TOP_VARIANT)),)
-$(error TOP_VARIANT is base, eco, eco2 or eco3, not $(TOP_VARIANT))
+ifeq ($(filter base eco,$(TOP_VARIANT)),)
+$(error TOP_VARIANT is base or eco, not $(TOP_VARIANT))
 endif
 TOP_FINISHED := $(TOP_BUILD)/results/asap7/rke_top/$(TOP_VARIANT)
 TOP_PART_RESULTS := $(PART_FINISHED)
@@ -36,7 +36,7 @@ $(call flow-stage,$(1),$(2),$(3),$(4),$(TOP_KEYS),$(TOP_LOGS),$(TOP_SETTINGS))
 endef
 
 .PHONY: top-part-views top-part-views-placed top-synth top-floorplan top-check top-check-bad top-place top-early
-.PHONY: top-cts top-grt top-route top-final top-eco top-eco2 top-eco3 top-image
+.PHONY: top-cts top-grt top-route top-final top-eco top-image
 
 # Views of the placed partition
 # The database is copied first, because the partition's flow may rewrite it
@@ -99,10 +99,6 @@ TOP_GRT_INPUTS = flow/top/grt_post.tcl flow/lib/report.tcl
 TOP_FINAL_INPUTS = flow/top/final.tcl
 TOP_ECO_PROCS = flow/top/eco_procs.tcl flow/lib/wires.tcl flow/lib/timing_eco.tcl flow/lib/route_eco.tcl flow/lib/clock.tcl flow/lib/report.tcl flow/lib/setup.tcl
 TOP_ECO_INPUTS = flow/top/eco.tcl $(TOP_ECO_PROCS) $(TOP_KEYS)/final
-TOP_ECO2_INPUTS = flow/top/eco2.tcl flow/top/shift_hold.tcl $(TOP_ECO_PROCS) constraints/rke_top.shift.sdc constraints/rke_top.procs.tcl \
-	$(TOP_BUILD)/results/asap7/rke_top/eco/keys/eco
-TOP_ECO3_INPUTS = flow/top/eco3.tcl flow/top/channel_procs.tcl flow/lib/eco.tcl flow/top/grid_eco.tcl flow/top/grid_procs.tcl $(TOP_ECO_PROCS) \
-	$(TOP_BUILD)/results/asap7/rke_top/eco2/keys/eco2
 
 # Synthesis with the partition as a black box
 top-synth:
@@ -189,19 +185,6 @@ TOP_ECO_SESSION = openroad -exit -no_init -no_splash -threads 4 $(CURDIR)/flow/t
 top-eco: top-final
 	$(call top-eco-round,eco,$(TOP_ECO_INPUTS),$(TOP_RESULTS),$(TOP_ECO_SESSION)/eco.tcl)
 
-# Second ECO round on the first round's routed database, written as variant
-# eco2: flow/top/shift_hold.tcl lists the shift-mode hold misses at the fast
-# corner in a session of its own, then flow/top/eco2.tcl places repeaters
-# along the routed paths of the nets over the slew target, mends the func
-# hold endpoints and the listed shift-mode ones, and routes the changes.
-TOP_ECO2_RESULTS := $(TOP_BUILD)/results/asap7/rke_top/eco2
-
-top-eco2: top-eco
-	$(call top-eco-round,eco2,$(TOP_ECO2_INPUTS),$(TOP_ECO_RESULTS), \
-	  $(TOP_ECO_SESSION)/shift_hold.tcl && $(TOP_ECO_SESSION)/eco2.tcl, \
-	  RKE_SHIFT_SDC=$(CURDIR)/constraints/rke_top.shift.sdc \
-	  RKE_SHIFT_HOLD=$(TOP_BUILD)/reports/asap7/rke_top/eco2/shift_hold.txt)
-
 # Early sign-off on the placed database
 top-early: top-place
 	@echo "Early sign-off of rke_top"
@@ -227,14 +210,3 @@ top-image: flow/top/image.py flow/top/image_def.tcl
 	  -rd lyt=$(TOP_KLAYOUT)/asap7.lyt -rd "lefs=$$lefs" -rd png=$(TOP_IMAGE) -rd width=1600 -rd height=680
 	@size=$$(stat -c %s $(TOP_IMAGE)); echo "$(TOP_IMAGE): $$size bytes"; \
 	  test $$size -lt 307200 || { echo "$(TOP_IMAGE) is over 300 kB"; exit 1; }
-
-# Third ECO round on the second round's routed database, written as variant
-# eco3: flow/top/eco3.tcl rebuilds the buffer chains that cross a channel
-# between partitions and miss the setup margin or the slew target, routes
-# each chain's channel net on the clock nets' layers and the rest as before;
-# flow/top/grid_eco.tcl then adds the supply straps over the partitions'
-# centre lines that the floorplan's grid of earlier builds lacks.
-top-eco3: top-eco2
-	$(call top-eco-round,eco3,$(TOP_ECO3_INPUTS),$(TOP_ECO2_RESULTS), \
-	  $(TOP_ECO_SESSION)/eco3.tcl && \
-	  RKE_GRID_ODB=$(TOP_BUILD)/results/asap7/rke_top/eco3/6_1_fill.odb $(TOP_ECO_SESSION)/grid_eco.tcl)

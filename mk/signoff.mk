@@ -24,7 +24,7 @@ signoff-part: part-views part-image
 
 # Top on the routed partition's views
 signoff-top: signoff-part
-	$(MAKE) --no-print-directory top-$(if $(filter eco eco2 eco3,$(TOP_VARIANT)),$(TOP_VARIANT),final) top-image TOP_PART_VIEWS=$(TOP_ROUTED_VIEWS)
+	$(MAKE) --no-print-directory top-$(if $(filter eco,$(TOP_VARIANT)),eco,final) top-image TOP_PART_VIEWS=$(TOP_ROUTED_VIEWS)
 	$(MAKE) --no-print-directory bumps TOP_PART_VIEWS=$(TOP_ROUTED_VIEWS)
 	signoff run signoff/rke_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_VARS)
 	signoff run signoff/rke_top_shift.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_VARS) --only power,ir \
