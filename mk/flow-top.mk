@@ -98,7 +98,7 @@ TOP_CTS_INPUTS = flow/top/cts_pre.tcl flow/top/cts_post.tcl flow/lib/scan.tcl
 TOP_GRT_INPUTS = flow/top/grt_post.tcl flow/lib/report.tcl
 TOP_FINAL_INPUTS = flow/top/final.tcl
 TOP_ECO_PROCS = flow/top/eco_procs.tcl flow/lib/wires.tcl flow/lib/timing_eco.tcl flow/lib/route_eco.tcl flow/lib/clock.tcl flow/lib/report.tcl flow/lib/setup.tcl
-TOP_ECO_INPUTS = flow/top/eco.tcl $(TOP_ECO_PROCS) $(TOP_KEYS)/final
+TOP_ECO_INPUTS = flow/top/eco.tcl flow/top/reroute.tcl $(TOP_ECO_PROCS) $(TOP_KEYS)/final
 
 # Synthesis with the partition as a black box
 top-synth:
@@ -182,8 +182,15 @@ endef
 
 TOP_ECO_SESSION = openroad -exit -no_init -no_splash -threads 4 $(CURDIR)/flow/top
 
+# A route that leaves markers is finished by flow/top/reroute.tcl in a session
+# of its own, on the database that the round kept.
 top-eco: top-final
-	$(call top-eco-round,eco,$(TOP_ECO_INPUTS),$(TOP_RESULTS),$(TOP_ECO_SESSION)/eco.tcl)
+	$(call top-eco-round,eco,$(TOP_ECO_INPUTS),$(TOP_RESULTS), \
+	  rm -f $(TOP_ECO_RESULTS)/6_1_fill-failed.odb && { $(TOP_ECO_SESSION)/eco.tcl || \
+	    { test -f $(TOP_ECO_RESULTS)/6_1_fill-failed.odb && \
+	      RKE_ODB=$(TOP_ECO_RESULTS)/6_1_fill-failed.odb \
+	      RKE_MARKERS=$(TOP_BUILD)/reports/asap7/rke_top/eco/eco_route_drc.rpt \
+	      $(TOP_ECO_SESSION)/reroute.tcl; }; })
 
 # Early sign-off on the placed database
 top-early: top-place
