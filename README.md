@@ -12,16 +12,21 @@ counters and the shift-clock generator for staggered-clock scan.
 
 The design is **not signed off**. The partition gives `SIGNOFF PASS` on its
 current RTL (part-signoff-8, build/part7 after its second timing ECO round,
-commit 78f7e50). The top is not signed off. Its current build, on the new
-pins, constraints and partition, is routed but has not had a whole sign-off
-run. A timing preview of it (top-preview-11) fails setup by 45.0 ps, hold by
+commit 78f7e50). The top is not signed off. Its current build (build/top11,
+on the new pins, constraints and signed-off partition) is routed, and a
+timing preview of it (top-preview-11) fails setup by 45.0 ps, hold by
 14.9 ps in func and by 229.2 ps in shift mode, and the slew limit on 177
-pins. The top's first ECO round addresses each of these, and its routed
-result is not yet judged. Every figure below names its run, and the run
-table is `runs/runs.csv`. The partition's figures come from commit 78f7e50,
-the current top's (build/top11, top-route-11 and top-preview-11) from commit
-1890353, and the rows that still name top-signoff-7 or top-shift-7 from the
-old top of commit b44be80.
+pins. The top's scripted ECO stage (`make top-eco`, variant `eco`, now the
+default finished top) repaired these in its session to setup +14.4 ps,
+hold +6.1 ps at SS and +5.0 ps at FF and 3 slew pins (top-eco-11,
+runs/top/top-eco-11.rst), but its route kept 2,903 markers; the stage's new
+second route, in a session of its own, was still running at commit 173ae11,
+so there is no routed ECO result and no whole sign-off run of the top.
+Every figure below names its run, and the run table is `runs/runs.csv`. The
+partition's figures come from commit 78f7e50, the current top's
+(build/top11: top-route-11, top-preview-11, top-eco-11) from commits 1890353
+and 173ae11, and the rows that still name top-signoff-7 or top-shift-7 from
+the old top of commit b44be80.
 
 ![Routed top of build/top11 (commit d682859's flow on the signed-off partition's views, before its ECO round): eight partitions in two rows, the top's logic in the spine between them, the test pins in the west strip and the engine port buffers in the strips along the north and south edges](doc/images/rke_top.png)
 
@@ -74,15 +79,18 @@ Closed:
   `make flat-timing-bad`).
 
 Open (each in `signoff/pending` with its figure):
-- The top on the signed-off partition. Its current builds are routed
-  (build/top10 on the first round's views, build/top11 on the signed-off
-  views) but have had no whole sign-off run. The timing preview fails setup,
-  hold and slew (top-preview-11, and top-preview-10 on build/top10). The `axi_clk` delay chain that balances
-  the AXI tree in func sits after the AXI root multiplexer, so it stays in
-  the shift path and leaves the AXI registers 290 ps late at SS. The first
-  ECO round moves part of it ahead of the multiplexer and buffers the slow
-  spine nets. It is being routed on build/top10, and the lasting fix belongs
-  in the tree stage (runs/top/top-build-10.rst).
+- The top on the signed-off partition. build/top11 is routed with no
+  violation; its timing preview fails setup, hold and slew (top-preview-11).
+  The `axi_clk` delay chain that balances the AXI tree in func sits after
+  the AXI root multiplexer, so it stays in the shift path and leaves the AXI
+  registers 290 ps late at SS (runs/top/top-build-10.rst). The ECO stage
+  moves 11 of its 29 buffers ahead of the multiplexer, buffers the slow
+  spine nets and repairs setup and hold (top-eco-11), but its route stopped
+  on a pin without access point and kept 2,903 markers along the spine and
+  in the west pin strip. The stage now routes the marked nets again in a
+  session of its own; that route on build/top11 had not finished at commit
+  173ae11. The lasting fix of the chain belongs in the tree stage
+  (`flow/top/cts_post.tcl`) and is not made.
 - Flat timing of the hierarchy on the current databases (last run flat-8 on
   the old ones), the hold-buffer share on a routed current top, and DRC of
   the routed top (one routing violation known).
@@ -93,8 +101,12 @@ Open (each in `signoff/pending` with its figure):
   gates, and each assertion fails on its mutant when run on the RTL, but
   sign-off's mutant runs flatten the design and keep only the SRAM
   instances, so no probe can see a clock gate there.
-- `make signoff` has not run from a clean checkout, and release 1.0 is not
-  made.
+- `make signoff` from a clean checkout was started at commit 585dd5c with
+  build/ linked under /var/cache. Its partition stages through the first
+  timing ECO round repeat build/part7's figures line for line (synthesis
+  86 s, floorplan 63 s, global placement 458 s, placement 95 s, clock tree
+  724 s, global route 1,099 s, route 2,744 s, final 481 s, ECO 7,049 s);
+  the rest had not run at commit 173ae11. Release 1.0 is not made.
 
 ## Use
 
