@@ -102,4 +102,4 @@ top-route-11,rke_top,route,,,,,0,,,make top-final on build/top11 (the top from s
 top-preview-11,rke_top,signoff,-45.0,-856.3,-229.2,,0,,,signoff run signoff/rke_top.toml --only slack,electrical,sdc,constrained,exceptions on build/top11 (routed base on the signed-off partition's views) at commit 1890353: setup -45.0 ps at SS in func and capture (spine part_reg_valid into u_part7/reg_valid, 77 endpoints); hold -14.9 ps SS (u_install_stage.beat into u_axi_slave.s_axi_rdata) and -10.4 ps FF (s_axi_araddr into u_axi_slave) in func and capture; shift hold -229.2 ps SS, -147.7 ps FF (core registers into the AXI slave); 177 slew pins over 320 ps at SS (worst 477 ps); sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3 pass; clocks not run
 top-route-10,rke_top,route,,,,,1,,,make top-final on build/top10 (commit d682859 on build/part7's eco views): detailed route 7323 s, 31.2 GB peak, 1 violation left (metal spacing of net13960 to VSS on M3); final 351 s; runs/top/top-build-10.rst
 top-eco-10,rke_top,eco,17.1,0.0,5.0,,,,,make top-eco on build/top10 (first ECO round on a fresh top, eco views): in-session setup +17.1 ps, hold +5.0 ps, 3 slew pins, shift-mode AXI gap 290.1 to 23.2 ps at SS; 1745 cells added or resized; the route of 2330 nets restarted twice on pins without access points and was stopped for memory beside build/top11's route; no routed result; runs/top/top-build-10.rst
-top-eco-11,rke_top,eco,,,,,2903,,,"make top-eco on build/top11 (top-route-11) at commit 585dd5c's flow: in the session setup -45.0 -> +14.4 ps at slow, hold -33.7/-22.8 -> +6.1/+5.0 ps, 179 -> 3 slew pins, shift gap 282.6 -> 14.8 ps (estimated wires on changed nets); route of 2526 nets stopped on DRT-1231, the same-session retry kept 2903 markers (58 min 44 s, 12.6 GB); second route in a session of its own (flow/top/reroute.tcl) still running at the commit of runs/top/top-eco-11.rst"
+top-eco-11,rke_top,eco,,,,,0,,,"make top-eco on build/top11 (top-route-11) at commit 585dd5c's flow: in the session setup -45.0 -> +14.4 ps at slow, hold -33.7/-22.8 -> +6.1/+5.0 ps, 179 -> 3 slew pins, shift gap 282.6 -> 14.8 ps (estimated wires on changed nets); route of 2526 nets stopped on DRT-1231, the same-session retry kept 2903 markers (58 min 44 s, 12.6 GB); second route in a session of its own (flow/top/reroute.tcl, by hand with the rule's commands): 1208 nets, 0 violations in 4006 s, 17.9 GB; final report and GDS 322 s; stage key written by hand"

@@ -94,15 +94,32 @@ the repair had already run:
    rke: 1208 nets to route
    [INFO DRT-0199]   Number of violations = 7142.      (first iteration, 22 min)
 
-It was still routing when this record was written. Its result, the
-flow's final report and GDS of the variant, and the top's sign-off run on
-it are not in this record.
+The second route cleared every marker: 1,208 nets, 7,142 markers after
+its first iteration, 0 after its stubborn-tile passes, 4,006 s with the
+filled database written, 17.9 GB peak. The flow's final report and GDS of
+the variant then took 322 s.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   rke: detailed routing left 0 violations
+   rke: wrote .../build/top11/results/asap7/rke_top/eco/6_1_fill.odb
+   reroute done in 4006 s
+   tail done in 4328 s
+
+The flow's final report of the variant carries no timing figure. The top's
+whole sign-off run on variant ``eco`` was started after this and is not in
+this record, so no timing, DRC, LVS or IR figure of the ECO'd top is
+claimed here.
 
 Stage key
 ---------
 
 The rule's inputs now include ``flow/top/reroute.tcl``, so the stage's key
-differs from the one that the repair ran under. If the tail finishes with
-no marker, the key of the new inputs is written by hand, as was done for
-the partition's eco2 tail (runs/part/part-signoff-8.rst), and the record
-says so; a clean ``make`` runs the whole stage.
+differs from the one that the repair ran under. The tail (reroute session,
+``do-6_report``, ``do-gds``) ran by hand with the rule's environment and
+commands, and the key of the new inputs (``95298fff1a3ffb5c``) was then
+written by hand, as for the partition's eco2 tail
+(runs/part/part-signoff-8.rst); ``make top-eco`` on build/top11 now
+reports the stage as unchanged. A clean ``make`` runs the whole stage,
+repair and both routes, which no run has yet done in one go.

@@ -19,13 +19,15 @@ timing preview of it (top-preview-11) fails setup by 45.0 ps, hold by
 pins. The top's scripted ECO stage (`make top-eco`, variant `eco`, now the
 default finished top) repaired these in its session to setup +14.4 ps,
 hold +6.1 ps at SS and +5.0 ps at FF and 3 slew pins (top-eco-11,
-runs/top/top-eco-11.rst), but its route kept 2,903 markers; the stage's new
-second route, in a session of its own, was still running at commit 173ae11,
-so there is no routed ECO result and no whole sign-off run of the top.
+runs/top/top-eco-11.rst). Its route kept 2,903 markers after a stop on a
+pin without access point; the stage's new second route, in a session of its
+own, left 0, so variant `eco` of build/top11 is routed with no violation.
+No sign-off run has judged it yet, so the top's timing rows below are still
+those of the routed top before the ECO.
 Every figure below names its run, and the run table is `runs/runs.csv`. The
 partition's figures come from commit 78f7e50, the current top's
 (build/top11: top-route-11, top-preview-11, top-eco-11) from commits 1890353
-and 173ae11, and the rows that still name top-signoff-7 or top-shift-7 from
+and 173ae11 (the ECO's flow), and the rows that still name top-signoff-7 or top-shift-7 from
 the old top of commit b44be80.
 
 ![Routed top of build/top11 (commit d682859's flow on the signed-off partition's views, before its ECO round): eight partitions in two rows, the top's logic in the spine between them, the test pins in the west strip and the engine port buffers in the strips along the north and south edges](doc/images/rke_top.png)
@@ -85,11 +87,12 @@ Open (each in `signoff/pending` with its figure):
   the AXI root multiplexer, so it stays in the shift path and leaves the AXI
   registers 290 ps late at SS (runs/top/top-build-10.rst). The ECO stage
   moves 11 of its 29 buffers ahead of the multiplexer, buffers the slow
-  spine nets and repairs setup and hold (top-eco-11), but its route stopped
-  on a pin without access point and kept 2,903 markers along the spine and
-  in the west pin strip. The stage now routes the marked nets again in a
-  session of its own; that route on build/top11 had not finished at commit
-  173ae11. The lasting fix of the chain belongs in the tree stage
+  spine nets and repairs setup and hold (top-eco-11). Its route stopped on
+  a pin without access point and kept 2,903 markers; the stage now routes
+  the marked nets again in a session of its own, which left 0 on
+  build/top11 (run by hand with the rule's commands, stage key written by
+  hand). The whole sign-off run of that variant has not finished. The
+  lasting fix of the chain belongs in the tree stage
   (`flow/top/cts_post.tcl`) and is not made.
 - Flat timing of the hierarchy on the current databases (last run flat-8 on
   the old ones), the hold-buffer share on a routed current top, and DRC of
