@@ -112,6 +112,13 @@ whole sign-off run on variant ``eco`` was started after this and is not in
 this record, so no timing, DRC, LVS or IR figure of the ECO'd top is
 claimed here.
 
+Hold buffers
+------------
+
+``make check-hold-buffers-top`` on the variant: 3,532 hold buffers, 257.5 of
+5,572.2 um2 of cell area, 4.62% against the limit of under 8%, pass (4.34%
+on build/top10's routed base before any ECO).
+
 Stage key
 ---------
 

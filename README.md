@@ -53,7 +53,7 @@ the old top of commit b44be80.
 | Top outline | about 2.5:1, at most 276,500 um2 | 800.5 x 339.1 um, 271,464.2 um2 | top-signoff-7 |
 | Power | as measured | partition 39.4 mW, top 323.8 mW at full load; 15.5 and 130.1 mW in shift | part-signoff-8, top-signoff-7, part-shift-8, top-shift-7 |
 | Idle standard-cell power | at most 15% of full load | 6.4% | `make check-idle-power` on part-signoff-3's database |
-| Hold buffers | under 8% of cell area | partition 4.50%; top 4.34% on the routed top before its ECO round | `make check-hold-buffers-part` on part-signoff-8's database, `make check-hold-buffers-top` on build/top10 |
+| Hold buffers | under 8% of cell area | partition 4.50%; top 4.62% (3,532 buffers, 257.5 of 5,572.2 um2) after its ECO stage | `make check-hold-buffers-part` on part-signoff-8's database, `make check-hold-buffers-top` on build/top11's eco variant (top-eco-11) |
 | SLVT share | at most 28% of cells | partition 9.1%, top 7.4% | `make check-slvt` on part-signoff-8's database and build/top10 |
 | Scan chains | 16 a partition, 8 at the top, within 5% | partition 16 of 562 to 563 flops, top 8 of 676 to 677 (0.15% within each level); across the levels the top's are 20.5% longer, which the check reports and does not limit | `make doc-chains` on part-signoff-8's database and build/top11 |
 | Scan flush, four-state outputs | every chain, no unknown control output | pass | `make checks` |
