@@ -103,3 +103,5 @@ top-preview-11,rke_top,signoff,-45.0,-856.3,-229.2,,0,,,signoff run signoff/rke_
 top-route-10,rke_top,route,,,,,1,,,make top-final on build/top10 (commit d682859 on build/part7's eco views): detailed route 7323 s, 31.2 GB peak, 1 violation left (metal spacing of net13960 to VSS on M3); final 351 s; runs/top/top-build-10.rst
 top-eco-10,rke_top,eco,17.1,0.0,5.0,,,,,make top-eco on build/top10 (first ECO round on a fresh top, eco views): in-session setup +17.1 ps, hold +5.0 ps, 3 slew pins, shift-mode AXI gap 290.1 to 23.2 ps at SS; 1745 cells added or resized; the route of 2330 nets restarted twice on pins without access points and was stopped for memory beside build/top11's route; no routed result; runs/top/top-build-10.rst
 top-eco-11,rke_top,eco,,,,,0,,,"make top-eco on build/top11 (top-route-11) at commit 585dd5c's flow: in the session setup -45.0 -> +14.4 ps at slow, hold -33.7/-22.8 -> +6.1/+5.0 ps, 179 -> 3 slew pins, shift gap 282.6 -> 14.8 ps (estimated wires on changed nets); route of 2526 nets stopped on DRT-1231, the same-session retry kept 2903 markers (58 min 44 s, 12.6 GB); second route in a session of its own (flow/top/reroute.tcl, by hand with the rule's commands): 1208 nets, 0 violations in 4006 s, 17.9 GB; final report and GDS 322 s; stage key written by hand"
+top-signoff-8,rke_top,signoff,2.6,0.0,-75.1,,0,5572.2,,"whole signoff run on build/top11 variant eco (top-eco-11) with build/part7 eco2 views at commit 986e084: SIGNOFF FAIL, 25 passed; setup +2.6 ps; func hold -11.6 ps SS (11 endpoints), shift hold -75.1 ps SS (u_part6 phase 0 branch delayed instead of the top's); 24 slew pins (repeaters legalized out of row-less channels, worst 1085 ps); 28 clock slew pins (128.3 ps TT); crossings 128 unlisted scan inputs in func/capture; DRC, LVS, routing, IR (1.6163/1.6601%), power 330.48 mW pass; runs/top/top-eco-11.rst"
+top-crossings-8,rke_top,signoff,,,,,,,,"signoff run --only crossings on build/top11 variant eco after the scan-input crossing entry (p*_scan_in to u_part*.scan_in, func and capture, scheme other): PASS 10 of 10; runs/top/top-eco-11.rst"

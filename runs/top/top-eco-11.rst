@@ -107,10 +107,98 @@ the variant then took 322 s.
    reroute done in 4006 s
    tail done in 4328 s
 
-The flow's final report of the variant carries no timing figure. The top's
-whole sign-off run on variant ``eco`` was started after this and is not in
-this record, so no timing, DRC, LVS or IR figure of the ECO'd top is
-claimed here.
+The flow's final report of the variant carries no timing figure.
+
+Sign-off run on the variant (top-signoff-8)
+-------------------------------------------
+
+.. code-block:: text
+
+   signoff run signoff/rke_top.toml -j 8 -D part_work=<build/part7> -D part_variant=eco2 \
+     -D part_views=<build/part7 eco2 views> -D top_work=<build/top11> -D top_variant=eco \
+     --out build/signoff-only/top11-eco-signoff
+
+   OPEN  electrical   10 of 19 items passed
+   OPEN  slack        49 of 54 items passed
+   FAIL  crossings    7 of 9 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   OPEN  clocks       27 of 30 items passed
+   PASS  drc          3 of 3 items passed, 4048 s
+   FAIL  record       10 of 18 items passed
+   SIGNOFF FAIL rke_top (not signed off): 25 passed; failed: crossings, record; open: slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Item
+     - top-preview-11 (base)
+     - top-signoff-8 (eco)
+     - Limit
+   * - Setup, SS, every mode
+     - -45.0 ps
+     - +2.6 ps
+     - 0
+   * - Hold, func and capture, SS
+     - -14.9 ps
+     - -11.6 ps, 11 endpoints (``u_install_stage.beat`` into ``u_axi_slave.s_axi_rdata``)
+     - 0
+   * - Hold, shift, SS / TT / FF
+     - -229.2 ps at SS
+     - -75.1 / -76.6 / -74.8 ps, about 105 endpoints (spine ``part_inst_*`` into ``u_part6``)
+     - 0
+   * - Data slew pins over, SS
+     - 177 (worst 477 ps)
+     - 24 (worst 1,085 ps, inputs of the round's repeaters)
+     - 320 ps
+   * - Clock slew pins over, TT
+     - 30 on build/top10 (153.9 ps)
+     - 28 (128.3 ps, ``slice[7].u_spine.top_drop_pulse[5]``)
+     - 60 ps
+   * - IR drop VDD / VSS
+     - not run
+     - 1.6163% / 1.6601%
+     - 1.9%
+   * - Power
+     - not run
+     - 330.48 mW
+     - as measured
+
+Causes, from the round's log and a read of the database:
+
+- Shift hold into ``u_part6``: the phase 0 step put 3 delay buffers ahead
+  of ``clone_1__25608_``, which moved ``u_part6``'s registers from -12.9 to
+  +72.8 ps at slow (43.9 to 96.7 ps at fast) after the top's registers. It
+  delayed the partition's branch where the top's branch needed the delay.
+- Slew: each failing repeater input is driven by a repeater about 150 um
+  away across a channel between partitions, for example
+  ``slew_repeater_81119406`` at (115.5, 184.1) um driven by
+  ``slew_repeater_81219407`` at (87.4, 337.0) um on the north edge strip.
+  The repeaters were spaced along routed paths that cross the channels,
+  which have no rows, and legalization moved them to the nearest rows. The
+  session counted 3 pins before legalization.
+- Crossings: 128 crossings from ``p*_scan_in`` into ``u_part*.scan_in`` in
+  func and capture, read as asynchronous because those SDCs take the scan
+  ports' setup out (design review C2). This is the first run of the
+  crossings check since that change; the previews did not run it.
+  The top's sign-off configuration now lists them as a crossing of scheme
+  ``other`` in func and capture, with that reason and the benches' assertion
+  that ``scan_en`` stays low. The crossings check alone on the same
+  variant then passes (top-crossings-8):
+
+  .. code-block:: text
+
+     signoff run signoff/rke_top.toml -j 4 ... -D top_variant=eco --only crossings \
+       --out build/signoff-only/top11-eco-crossings
+     PASS  crossings    10 of 10 items passed, 52 s
+
+- Record: the run was not a ``--record`` run, and the recorded figures are
+  the old top's.
+
+DRC, LVS (metal traced to pins), routing, IR, power, sdc (31/31),
+constrained (26/26) and exceptions (3/3) pass on the variant.
 
 Hold buffers
 ------------

@@ -12,25 +12,24 @@ counters and the shift-clock generator for staggered-clock scan.
 
 The design is **not signed off**. The partition gives `SIGNOFF PASS` on its
 current RTL (part-signoff-8, build/part7 after its second timing ECO round,
-commit 78f7e50). The top is not signed off. Its current build (build/top11,
-on the new pins, constraints and signed-off partition) is routed, and a
-timing preview of it (top-preview-11) fails setup by 45.0 ps, hold by
-14.9 ps in func and by 229.2 ps in shift mode, and the slew limit on 177
-pins. The top's scripted ECO stage (`make top-eco`, variant `eco`, now the
-default finished top) repaired these in its session to setup +14.4 ps,
-hold +6.1 ps at SS and +5.0 ps at FF and 3 slew pins (top-eco-11,
-runs/top/top-eco-11.rst). Its route kept 2,903 markers after a stop on a
-pin without access point; the stage's new second route, in a session of its
-own, left 0, so variant `eco` of build/top11 is routed with no violation.
-No sign-off run has judged it yet, so the top's timing rows below are still
-those of the routed top before the ECO.
+commit 78f7e50). The top does not. Its current build (build/top11, on the
+new pins, constraints and signed-off partition) was finished by the scripted
+ECO stage (`make top-eco`, variant `eco`, now the default finished top;
+top-eco-11, runs/top/top-eco-11.rst), whose route needed the stage's new
+second route in a session of its own to reach 0 violations. The whole
+sign-off run on it (top-signoff-8) gives `SIGNOFF FAIL rke_top: 25 passed`:
+setup +2.6 ps, routing, DRC, LVS and IR pass, but func hold misses by
+11.6 ps, shift hold by 75.1 ps, 24 data pins and 28 clock pins are over
+their slew limits, and the crossings check found the scan inputs unlisted
+(now listed with their reason; crossings pass alone in top-crossings-8).
 Every figure below names its run, and the run table is `runs/runs.csv`. The
 partition's figures come from commit 78f7e50, the current top's
-(build/top11: top-route-11, top-preview-11, top-eco-11) from commits 1890353
-and 173ae11 (the ECO's flow), and the rows that still name top-signoff-7 or top-shift-7 from
-the old top of commit b44be80.
+(build/top11: top-route-11, top-preview-11, top-eco-11, top-signoff-8) from
+commits 1890353, 173ae11 (the ECO's flow) and 986e084 (the sign-off run),
+and the rows that still name top-shift-7 from the old top of commit
+b44be80.
 
-![Routed top of build/top11 (commit d682859's flow on the signed-off partition's views, before its ECO round): eight partitions in two rows, the top's logic in the spine between them, the test pins in the west strip and the engine port buffers in the strips along the north and south edges](doc/images/rke_top.png)
+![Routed top of build/top11 after its ECO stage (variant eco, the run of top-signoff-8): eight partitions in two rows, the top's logic in the spine between them, the test pins in the west strip and the engine port buffers in the strips along the north and south edges](doc/images/rke_top.png)
 
 ## Targets and measured figures
 
@@ -43,15 +42,15 @@ the old top of commit b44be80.
 | Partition IR, full load | 0.5% a rail | VDD 0.39%, VSS 0.45% | part-signoff-8 |
 | Partition IR in shift mode | 0.5% a rail | VDD 0.16%, VSS 0.19% | part-shift-8 |
 | Partition outline | 52% utilization, at most 27,200 um2 | 190.08 x 140.4 um, 26,687.2 um2, 53.6% | part-signoff-8 |
-| Top setup, routed, SS | slack not negative | -45.0 ps on 77 endpoints (spine into `u_part7`, the AXI staging write) | top-preview-11 |
-| Top hold, routed | slack not negative | func -14.9 ps at SS, -10.4 ps at FF; shift -229.2 ps at SS (AXI tree against the core tree) | top-preview-11 |
-| Top slew | 320 ps data, 60 ps clock | 177 data pins over (worst 477 ps); clock slew 30 pins over (worst 153.9 ps) on build/top10 | top-preview-11; top-preview-10 |
-| Top constraints (sdc, constrained, exceptions) | pass | 31 of 31, 26 of 26, 3 of 3 | top-preview-11 |
+| Top setup, routed, SS | slack not negative | +2.6 ps after the ECO stage (-45.0 ps before it, top-preview-11) | top-signoff-8 |
+| Top hold, routed | slack not negative | func -11.6 ps at SS on 11 endpoints (AXI read path); shift -75.1 ps at SS on about 105 endpoints into `u_part6` (its phase 0 branch delayed instead of the top's) | top-signoff-8 |
+| Top slew | 320 ps data, 60 ps clock | 24 data pins over (worst 1,085 ps, ECO repeaters legalized out of the row-less channels); clock slew 28 pins over (worst 128.3 ps at TT) | top-signoff-8 |
+| Top constraints (sdc, constrained, exceptions) | pass | 31 of 31, 26 of 26, 3 of 3 | top-signoff-8 |
 | Top global route on the signed-off partition | no overflow | 0 overflow, setup -5.4 ps on 1 endpoint, hold +7.2 ps (flow SDC) | build/top11, runs/top/top-build-10.rst |
-| Top routing, DRC, LVS | as the limits | build/top11 routed with 0 violations (8,267 s, 40.6 GB peak); DRC and LVS last run on the old top (pass) | build/top11; top-signoff-7 |
-| Top static IR drop | 1.9% a rail | full load VDD 1.59%, VSS 1.64%; shift 0.63% and 0.65% | top-signoff-7, top-shift-7 |
-| Top outline | about 2.5:1, at most 276,500 um2 | 800.5 x 339.1 um, 271,464.2 um2 | top-signoff-7 |
-| Power | as measured | partition 39.4 mW, top 323.8 mW at full load; 15.5 and 130.1 mW in shift | part-signoff-8, top-signoff-7, part-shift-8, top-shift-7 |
+| Top routing, DRC, LVS | as the limits | 0 routing violations, DRC and LVS pass on build/top11's ECO variant | top-signoff-8 |
+| Top static IR drop | 1.9% a rail | full load VDD 1.62%, VSS 1.66%; shift 0.63% and 0.65% on the old top | top-signoff-8; top-shift-7 |
+| Top outline | about 2.5:1, at most 276,500 um2 | 800.5 x 339.1 um, 271,464.2 um2 | top-signoff-8 |
+| Power | as measured | partition 39.4 mW, top 330.5 mW at full load; 15.5 and 130.1 mW (old top) in shift | part-signoff-8, top-signoff-8, part-shift-8, top-shift-7 |
 | Idle standard-cell power | at most 15% of full load | 6.4% | `make check-idle-power` on part-signoff-3's database |
 | Hold buffers | under 8% of cell area | partition 4.50%; top 4.62% (3,532 buffers, 257.5 of 5,572.2 um2) after its ECO stage | `make check-hold-buffers-part` on part-signoff-8's database, `make check-hold-buffers-top` on build/top11's eco variant (top-eco-11) |
 | SLVT share | at most 28% of cells | partition 9.1%, top 7.4% | `make check-slvt` on part-signoff-8's database and build/top10 |
@@ -81,19 +80,14 @@ Closed:
   `make flat-timing-bad`).
 
 Open (each in `signoff/pending` with its figure):
-- The top on the signed-off partition. build/top11 is routed with no
-  violation; its timing preview fails setup, hold and slew (top-preview-11).
-  The `axi_clk` delay chain that balances the AXI tree in func sits after
-  the AXI root multiplexer, so it stays in the shift path and leaves the AXI
-  registers 290 ps late at SS (runs/top/top-build-10.rst). The ECO stage
-  moves 11 of its 29 buffers ahead of the multiplexer, buffers the slow
-  spine nets and repairs setup and hold (top-eco-11). Its route stopped on
-  a pin without access point and kept 2,903 markers; the stage now routes
-  the marked nets again in a session of its own, which left 0 on
-  build/top11 (run by hand with the rule's commands, stage key written by
-  hand). The whole sign-off run of that variant has not finished. The
-  lasting fix of the chain belongs in the tree stage
-  (`flow/top/cts_post.tcl`) and is not made.
+- The top on the signed-off partition (top-signoff-8 on build/top11's ECO
+  variant). Three causes are known (runs/top/top-eco-11.rst): the ECO's
+  phase 0 step delays `u_part6`'s branch where the top's needed the delay
+  (shift hold -75.1 ps); its repeaters on paths across the row-less
+  channels between partitions were legalized up to 150 um away (24 slew
+  pins); and the spine clock leaves still exceed 60 ps at TT (28 pins). Func
+  hold misses by 11.6 ps on the AXI read path. The `axi_clk` chain's lasting
+  fix belongs in the tree stage (`flow/top/cts_post.tcl`) and is not made.
 - Flat timing of the hierarchy on the current databases (last run flat-8 on
   the old ones), the hold-buffer share on a routed current top, and DRC of
   the routed top (one routing violation known).
@@ -108,8 +102,11 @@ Open (each in `signoff/pending` with its figure):
   build/ linked under /var/cache. Its partition stages through the first
   timing ECO round repeat build/part7's figures line for line (synthesis
   86 s, floorplan 63 s, global placement 458 s, placement 95 s, clock tree
-  724 s, global route 1,099 s, route 2,744 s, final 481 s, ECO 7,049 s);
-  the rest had not run at commit 173ae11. Release 1.0 is not made.
+  724 s, global route 1,099 s, route 2,744 s, final 481 s, ECO 7,049 s),
+  and after the second round (4,847 s) and views (458 s) it gave
+  `SIGNOFF PASS rke_part: 29 passed` with setup +7.8 ps, hold +9.9 ps and
+  39.44 mW, as part-signoff-8. The session's end stopped it before the top.
+  Release 1.0 is not made.
 
 ## Use
 
