@@ -185,6 +185,14 @@ to = ["slice[*].u_spine.top_*"]
 modes = ["func", "capture"]
 reason = "The partition's clock root selects clk while scan_en is 0, so its pin registers run on clk in func and capture. The view's shift_clk arcs apply in shift mode only."
 
+# Scan inputs into the partitions outside shift mode
+[[crossing]]
+scheme = "other"
+from = ["p*_scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func", "capture"]
+reason = "scan_en is 0 by case analysis in func and capture, so no flop of the partition selects its scan input; the func and capture SDCs keep these ports' delays and hold checks and take their setup out (design review C2), and the testbenches assert that scan_en stays low in every func and capture run."
+
 # Constant context bits
 [[crossing]]
 scheme = "static"
