@@ -21,14 +21,14 @@
 #      net whose pins changed or moved.
 # Every step times the nets that it changes on their placement estimate and
 # every other net on its extracted parasitics. With RKE_ECO_DRY set to 1 the
-# run stops before legalization and writes nothing, to judge the edits.
+# run stops after legalization and its figures and writes nothing, to judge
+# the edits.
 
 source $::env(RKE_FLOW)/top/eco_procs.tcl
 
 set setup_margin 10
 set hold_guard 15
 set passes 10
-set dry [expr {[info exists ::env(RKE_ECO_DRY)] && $::env(RKE_ECO_DRY) eq "1"}]
 
 rke::require_inputs {RKE_ODB RKE_SPEF TOP_FLOW_SDC}
 # As in top-eco-3, the SDC is read before the parasitics (see
@@ -84,36 +84,43 @@ rke::step [format "gaps after the change: shift %.1f ps at slow, %.1f ps at fast
 rke::eco_figures "after the AXI chain change"
 
 # Phase 0 in shift mode
-# Phase 0 clocks the top and two partitions, whose ports count from the
-# top's registers. One partition's shift_clk pin hangs on a repeater chain of
-# its own from the generator, which clocks its registers 120 ps after the
-# top's at slow and 140 ps at fast (its pin plus its view's insertion against
-# the top's mean), and its inputs missed hold by 125 ps at SS and 77 ps at
-# FF in top-timing-5. The other phase 0 drivers take delay buffers, counted
-# so that their sum over both corners comes nearest that of the gaps.
-lassign [rke::latest_phase0_partition] latest phase_gaps
-set phase_delay [rke::best_count $phase_gaps $per_buffer 20]
-lappend rewired {*}[rke::delay_phase_roots $latest $phase_delay]
+# Phase 0 clocks the top and two partitions. One partition's shift_clk pin
+# hangs on a repeater chain of its own from the generator, whose wires make
+# it late at the fast corner and early at the slow one against the top's
+# registers: from the spine into it, hold missed by about 23 ps at FF and
+# passed by 12 ps at SS, with its other paths at +57 ps (FF) out of it and
+# the other partition's at +28 ps in and +45 ps out (top-signoff-8, less the
+# three delay buffers that the earlier step had put ahead of that partition's
+# pin, 52 ps at FF and 87 ps at SS). Two delay buffers ahead of the top's own
+# branch (the root multiplexers' phase inputs), about 33 ps at FF, leave each
+# of these four at about +10 ps or more at FF; the partitions' pins stay.
+rke::latest_phase0_partition
+lappend rewired {*}[rke::delay_top_phase 0 2]
 # Measured again for the log only
 rke::latest_phase0_partition
 rke::eco_figures "after the phase 0 delays"
 
 # 3. Repeaters on long nets
 # Global route put some long nets on M2 and M3, where their routed slew is
-# about twice their placement estimate (116 input pins over the 320 ps limit
-# in top-signoff-3, at port buffers and the global route's own repeaters).
-# repair_design sees them on the estimate only, and its repeaters, and one
-# halfway to the loads, were routed over M2 and M3 again (33 pins over in
-# top-timing-5). The loads over 85% of the limit on the
-# extracted wires take a chain of repeaters at most 40 um apart.
-lappend rewired {*}[rke::repeat_slow_nets [expr {0.85 * 320.0}] 40.0]
+# about twice their placement estimate, and repair_design sees them on the
+# estimate only. Repeaters on the straight line to the loads, one every
+# 40 um, fell in the row-less channels between the partitions or over the
+# partitions, and legalization moved them up to 150 um to the edge strips
+# and the spine: 24 of their inputs missed the slew limit after routing,
+# the worst at 1,085 ps (top-signoff-8). The repeaters therefore go on the
+# rows along each net's routed path, and the stages that cross a place
+# without rows are driven by a strong repeater and routed on M4 and up.
+lassign [rke::repeat_on_rows [expr {0.85 * 320.0}] 40.0] repeated upper
+lappend rewired {*}$repeated
 rke::eco_figures "after the long-net repeaters"
 
 # 4. Clock leaves
-# A leaf routed over 136 um of M2 gave five registers 204 ps of clock slew at
-# the typical corner against the 60 ps limit (top-signoff-3). The sinks over
-# the target at the slow corner take a buffer of their own at their centre.
-lappend rewired {*}[rke::split_clock_leaves 70.0]
+# The sign-off limit on clock slew is 60 ps at the typical corner, and the
+# slow corner's slew is the larger, so sinks over 55 ps at the slow corner
+# take buffers, one for each group of sinks within 30 um.
+rke::clock_slew_figures "before the clock leaf buffers" 55.0
+lappend rewired {*}[rke::split_clock_leaves_by_place 55.0 30.0]
+rke::clock_slew_figures "after the clock leaf buffers" 55.0
 rke::eco_figures "after the clock leaf buffers"
 
 # 5. Partition clock pins
@@ -136,14 +143,16 @@ if {[catch {repair_timing -hold -hold_margin 5 -setup_margin 3 -max_buffer_perce
 rke::eco_figures "after hold repair"
 set mended [rke::mend_hold 2 2]
 rke::eco_figures "after $mended hold buffers at single endpoints"
+# The AXI registers' clock runs through the moved chain, whose new nets are
+# timed here on their placement estimate. Routed, they clocked the AXI
+# registers later than this session's estimate, and 11 paths from the core
+# into the AXI read data missed hold by up to 11.6 ps at the slow corner
+# after a repair to 5 ps (top-signoff-8), so those endpoints keep 20 ps.
+set mended [rke::mend_hold 20 5 u_axi_slave.*]
+rke::eco_figures "after $mended hold buffers at the AXI registers"
 foreach {side corner} {max slow min slow min fast} {
   rke::report_endpoints $side $corner 8
 }
 
-if {$dry} {
-  rke::step "dry run: nothing routed or written"
-  exit
-}
-
 # 7. Legalize and route the changes
-rke::route_changes $rewired
+rke::route_changes $rewired $upper

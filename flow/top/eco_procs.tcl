@@ -252,74 +252,6 @@ proc rke::slow_loads {target} {
   return $slow
 }
 
-# Drive the slow loads of each net through a chain of repeaters spaced
-# along the line from the driver to the loads' centre
-# The slow loads are found on the extracted wires. A repeater every spacing
-# um keeps each new net short enough for its slew wherever the router puts
-# it, where one repeater halfway, timed on the placement estimate, was routed
-# again over M2 and M3 and missed the limit after routing. Returns the nets
-# whose pins changed.
-proc rke::repeat_slow_nets {target spacing} {
-  set rewired {}
-  set added 0
-  set slow [rke::slow_loads $target]
-  dict for {net_name loads} $slow {
-    set net [get_nets $net_name]
-    set driver [rke::single_driver $net]
-    if {$driver eq ""} {
-      continue
-    }
-    lassign [rke::pin_location $driver] driver_x driver_y
-    lassign [rke::pins_centre $loads] x y
-    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    set count [expr {max(1, int(ceil($distance / $spacing)) - 1)}]
-    lappend rewired [sta::sta_to_db_net $net]
-    # From the loads back to the driver, each repeater driving the last
-    set targets $loads
-    for {set index $count} {$index >= 1} {incr index -1} {
-      set fraction [expr {double($index) / ($count + 1)}]
-      set location [list [expr {$driver_x + $fraction * ($x - $driver_x)}] \
-        [expr {$driver_y + $fraction * ($y - $driver_y)}]]
-      set db_pin [sta::sta_to_db_pin [lindex $targets 0]]
-      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets -of_objects [lindex $targets 0]] \
-        -load_pins $targets -location $location -buffer_name slew_repeater_$added
-      set repeater [[rke::net_driver [$db_pin getNet]] getInst]
-      lappend rewired [[$repeater findITerm Y] getNet]
-      set targets [get_pins [$repeater getName]/A]
-      incr added
-    }
-  }
-  rke::step [format "%d repeaters on %d nets with loads over %.0f ps, one every %.0f um at most" \
-    $added [dict size $slow] $target $spacing]
-  return $rewired
-}
-
-# Give the clock sinks over a slew target at the slow corner a buffer of
-# their own, one for each leaf, at their centre
-# Returns the nets whose pins changed.
-proc rke::split_clock_leaves {target} {
-  set block [ord::get_db_block]
-  set slow [rke::pins_over_slew [all_registers -clock_pins] $target]
-  set rewired {}
-  set added 0
-  dict for {net_name loads} $slow {
-    lassign [rke::pins_centre $loads] x y
-    set net [get_nets $net_name]
-    lappend rewired [sta::sta_to_db_net $net]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net -load_pins $loads -location [list $x $y] \
-      -buffer_name clock_leaf_buffer_$added -net_name clock_leaf_net_$added
-    set new_net [$block findNet clock_leaf_net_$added]
-    if {$new_net ne "NULL"} {
-      $new_net setSigType CLOCK
-      lappend rewired $new_net
-    }
-    rke::step [format "clock leaf %s: %d sinks over %.0f ps take a buffer at (%.1f, %.1f)" \
-      $net_name [llength $loads] $target $x $y]
-    incr added
-  }
-  return $rewired
-}
-
 # Slack of each endpoint among pins at a corner, in ps, by pin name
 proc rke::endpoint_slacks {pins corner side} {
   set slacks [dict create]
@@ -431,14 +363,17 @@ proc rke::report_endpoints {side corner count} {
 # other load, then takes up to three buffers at its pin while they improve,
 # each sized to leave the most of the smaller of its hold slack and its
 # setup slack less the margins. The buffers are named hold_eco_*, so that
-# the hold-buffer check counts them. Returns the count of buffers.
-proc rke::mend_hold {hold_margin setup_margin} {
+# the hold-buffer check counts them. Only endpoints whose names match the
+# pattern are mended. Returns the count of buffers.
+proc rke::mend_hold {hold_margin setup_margin {pattern *}} {
   set ends [dict create]
   foreach corner {slow fast} {
     foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
         -group_path_count 1000 -endpoint_path_count 1] {
       set pin [get_property $path endpoint]
-      dict set ends [get_full_name $pin] $pin
+      if {[string match $pattern [get_full_name $pin]]} {
+        dict set ends [get_full_name $pin] $pin
+      }
     }
   }
   set added 0
@@ -562,38 +497,6 @@ proc rke::phase_gap {partition} {
     dict set gaps $corner [expr {1e12 * [dict get $times shift_clk0 $corner] + $insertion - [dict get $top $corner]}]
   }
   return $gaps
-}
-
-# Delay the phase 0 drivers whose tree does not reach the partition
-# Returns the nets whose pins changed.
-proc rke::delay_phase_roots {partition count} {
-  set rewired {}
-  if {$count == 0} {
-    return $rewired
-  }
-  set target [get_full_name [get_pins $partition/shift_clk]]
-  foreach driver [get_cells -of_objects [phase_drivers 0]] {
-    set output [get_pins -of_objects $driver -filter "direction == output"]
-    set net [get_nets -of_objects $output]
-    set leaves [lmap pin [clock_leaf_loads $net] {get_full_name $pin}]
-    if {$target in $leaves} {
-      continue
-    }
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    set db_driver [sta::sta_to_db_pin $output]
-    lassign [rke::centre [$db_driver getInst]] x y
-    for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net $net -load_pins $loads \
-        -location [list [rke::um $x] [rke::um $y]] -buffer_name phase0_delay_$index
-      set buffer [[rke::net_driver [[sta::sta_to_db_pin [lindex $loads 0]] getNet]] getInst]
-      [[$buffer findITerm Y] getNet] setSigType CLOCK
-      lappend rewired [[$buffer findITerm Y] getNet]
-      set loads [get_pins [$buffer getName]/A]
-    }
-    lappend rewired [$db_driver getNet]
-    rke::step "[get_full_name $driver]: $count delay buffers ahead of its tree"
-  }
-  return $rewired
 }
 
 # The partition on phase 0 whose registers come last after the top's, and
@@ -809,299 +712,25 @@ proc rke::partition_boxes {} {
   return $boxes
 }
 
-# A location for a repeater at a point in um: the point itself off the
-# partitions; within tolerance um inside a partition's edge, the point moved
-# just outside that edge, into the channel or strip beside it; deeper
-# inside, nothing
-proc rke::free_location {boxes x y tolerance} {
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
-      continue
-    }
-    set edges [list [list [expr {$x - $x0}] [expr {$x0 - 0.3}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 0.3}] $y] \
-      [list [expr {$y - $y0}] $x [expr {$y0 - 0.3}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 0.3}]]]
-    lassign [lindex [lsort -real -index 0 $edges] 0] depth edge_x edge_y
-    if {$depth > $tolerance} {
-      return {}
-    }
-    return [list $edge_x $edge_y]
-  }
-  return [list $x $y]
-}
-
-# Location off the partitions along a path nearest to a distance in um on
-# it, searched in steps of 0.5 um both ways, or the point at that distance
-# where the whole path lies deep over them
-proc rke::free_point {path boxes distance} {
-  set length [rke::path_length $path]
-  for {set shift 0.0} {$shift <= $length} {set shift [expr {$shift + 0.5}]} {
-    foreach candidate [list [expr {$distance - $shift}] [expr {$distance + $shift}]] {
-      if {$candidate <= 0.0 || $candidate >= $length} {
-        continue
-      }
-      set location [rke::free_location $boxes {*}[rke::path_point $path $candidate] 2.0]
-      if {$location ne ""} {
-        return $location
-      }
-    }
-  }
-  return [rke::path_point $path $distance]
-}
-
-# Drive the slow loads of each net through repeaters placed along its routed
-# path, at most spacing um of wire apart and off the partitions
-# The loads over the target are found on the extracted wires. The path runs
-# on the routed wire from the driver to the slow load farthest along it, and
-# the last repeater drives every slow load. Where the routed path cannot be
-# traced, the repeaters go on the straight line, as in rke::repeat_slow_nets.
-# Returns the nets whose pins changed.
-proc rke::repeat_along_route {target spacing buffer_cell prefix} {
-  set rewired {}
-  set added 0
-  set traced 0
-  set boxes [rke::partition_boxes]
-  set slow [rke::slow_loads $target]
-  dict for {net_name loads} $slow {
-    set net [get_nets $net_name]
-    set db_net [sta::sta_to_db_net $net]
-    set driver [rke::single_driver $net]
-    if {$driver eq ""} {
-      continue
-    }
-    set from [rke::pin_location $driver]
-    set graph [rke::wire_graph $db_net]
-    set path {}
-    foreach load $loads {
-      set load_path [rke::routed_path $graph $from [rke::pin_location $load]]
-      if {$load_path eq ""} {
-        set path {}
-        break
-      }
-      if {[rke::path_length $load_path] > [rke::path_length $path]} {
-        set path $load_path
-      }
-    }
-    if {$path eq ""} {
-      set path [list $from [rke::pins_centre $loads]]
-      set how "straight line"
-    } else {
-      incr traced
-      set how "routed path"
-    }
-    set length [rke::path_length $path]
-    set count [expr {max(1, int(ceil($length / $spacing)) - 1)}]
-    lappend rewired $db_net
-    set locations {}
-    for {set index 1} {$index <= $count} {incr index} {
-      lappend locations [rke::free_point $path $boxes [expr {$index * $length / ($count + 1)}]]
-    }
-    # From the loads back to the driver, each repeater driving the last
-    set targets $loads
-    foreach location [lreverse $locations] {
-      set db_pin [sta::sta_to_db_pin [lindex $targets 0]]
-      insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [lindex $targets 0]] \
-        -load_pins $targets -location $location -buffer_name ${prefix}_$added
-      set repeater [[rke::net_driver [$db_pin getNet]] getInst]
-      lappend rewired [[$repeater findITerm Y] getNet]
-      set targets [get_pins [$repeater getName]/A]
-      incr added
-    }
-    rke::step [format "  %s: %d loads over %.0f ps, %.1f um along its %s, %d repeaters" \
-      $net_name [llength $loads] $target $length $how $count]
-  }
-  rke::step [format "%d repeaters on %d nets with loads over %.0f ps (%d traced on their routed wire),\
-    one every %.0f um of wire at most" $added [dict size $slow] $target $traced $spacing]
-  return $rewired
-}
-
-# Slack of one endpoint at a corner in this session's mode, in ps, or a
-# large value where no path is timed to it
-proc rke::slack_at {pin side corner} {
-  set slacks [rke::endpoint_slacks $pin $corner $side]
-  if {[dict size $slacks] == 0} {
-    return 1e9
-  }
-  return [lindex [dict values $slacks] 0]
-}
-
-# Delay the endpoints that another mode's hold misses, read from a list of
-# endpoint names and their hold slacks in ps in that mode at the fast corner
-# The delay is judged in this session's mode, by how much it raises the
-# endpoint's hold slack at the fast corner, which the same data path sets
-# in both modes. An output port's buffer, where it drives the port alone,
-# first takes the slowest threshold voltage of its size that keeps the
-# setup margin; where that does not cover the miss and the hold margin, a
-# buffer goes ahead of it (ahead of the endpoint's pin for a register): the
-# first of BUFx2 in RVT, LVT and SLVT, BUFx3 and BUFx4 in RVT that covers
-# them with the setup margin, or else the one that comes nearest. The hold
-# buffers stand at 7.8% of the cell area against the 8% limit
-# (top-checks-5), so the smallest buffer that serves is taken. They are
-# named hold_eco_* like the others, so that the hold-buffer check counts
-# them. Returns the count of buffers.
-proc rke::delay_endpoints {misses hold_margin setup_margin} {
-  set added 0
-  set sized 0
-  foreach {name miss_slack} $misses {
-    set need [expr {$hold_margin - $miss_slack}]
-    if {$need <= 0} {
-      continue
-    }
-    # Pins by exact name, since instance names hold brackets
-    set is_port [expr {[string first / $name] < 0}]
-    set pin [expr {$is_port ? [get_ports -quiet $name] : [sta::find_pin $name]}]
-    if {[llength $pin] != 1 || $pin eq "NULL"} {
-      rke::fail "no endpoint $name in this database"
-    }
-    set base [rke::slack_at $pin min fast]
-    if {$base >= 1e8} {
-      rke::step "  $name: no hold path in this mode, left alone"
-      continue
-    }
-    set score_of {apply {{pin base need setup_margin} {
-      expr {min([rke::slack_at $pin min fast] - $base - $need, [rke::slack_at $pin max slow] - $setup_margin)}
-    }}}
-    set score -1e9
-    set how {}
-    set load_pin $pin
-    if {$is_port} {
-      set net [[sta::sta_to_db_port $pin] getNet]
-      set driver [rke::net_driver $net]
-      if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
-          && [llength [$net getITerms]] == 1} {
-        set cell [get_cells [[$driver getInst] getName]]
-        set original [get_property $cell ref_name]
-        set size [regsub {_ASAP7_75t_[A-Z]+$} $original {}]
-        set chosen $original
-        set score [{*}$score_of $pin $base $need $setup_margin]
-        foreach vt {R L SL} {
-          set master ${size}_ASAP7_75t_$vt
-          if {$master eq $original} {
-            break
-          }
-          replace_cell $cell $master
-          set trial [{*}$score_of $pin $base $need $setup_margin]
-          if {$trial > $score || $trial >= 0} {
-            set score $trial
-            set chosen $master
-            break
-          }
-        }
-        replace_cell $cell $chosen
-        if {$chosen ne $original} {
-          lappend how "port buffer $original to $chosen"
-          incr sized
-        }
-        set load_pin [get_pins [[$driver getInst] getName]/A]
-      }
-    }
-    if {$score < 0} {
-      lassign [rke::pin_location $load_pin] x y
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $load_pin -location [list $x $y] \
-        -buffer_name hold_eco_shift_$added
-      set buffer [get_cells [[[rke::net_driver [[sta::sta_to_db_pin $load_pin] getNet]] getInst] getName]]
-      set best_master ""
-      set best_score -1e9
-      foreach master {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R} {
-        replace_cell $buffer $master
-        set trial [{*}$score_of $pin $base $need $setup_margin]
-        if {$trial >= 0} {
-          set best_master $master
-          break
-        }
-        if {$trial > $best_score} {
-          set best_score $trial
-          set best_master $master
-        }
-      }
-      replace_cell $buffer $best_master
-      lappend how "hold buffer $best_master"
-      incr added
-    }
-    rke::step [format "  %s: miss %.1f ps in the other mode, %s, hold raised %.1f ps with setup %.1f ps" \
-      $name $miss_slack [join $how ", "] [expr {[rke::slack_at $pin min fast] - $base}] [rke::slack_at $pin max slow]]
-  }
-  rke::step "$sized port buffers sized and $added hold buffers for the other mode's hold misses"
-  return $added
-}
-
-# Shorten the M5 port pins whose inner end stands closer than gap (dbu) to
-# an M5 shape of the power grid in the same column
-# The grid's via landings on M5 next to the die edges stood 13 nm from the
-# ends of some scan port pins, against the deck's 40 nm tip-to-tip spacing
-# (M5.S.2 in top-signoff-4); the router's rules let them pass. Each such pin
-# is cut back from its inner end, still on the die edge. Returns the nets of
-# the changed ports, to be routed again.
-proc rke::clear_pins_from_grid {gap} {
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set grid {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      continue
-    }
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M5"} {
-          continue
-        }
-        if {[$box yMin] < [$die yMin] + 2000 || [$box yMax] > [$die yMax] - 2000} {
-          lappend grid [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-    }
-  }
-  set nets {}
-  foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        set layer [$box getTechLayer]
-        if {[$layer getName] ne "M5"} {
-          continue
-        }
-        set x0 [$box xMin]
-        set y0 [$box yMin]
-        set x1 [$box xMax]
-        set y1 [$box yMax]
-        set new_y0 $y0
-        set new_y1 $y1
-        foreach shape $grid {
-          lassign $shape grid_x0 grid_y0 grid_x1 grid_y1
-          if {$grid_x1 <= $x0 || $grid_x0 >= $x1} {
-            continue
-          }
-          if {$y0 == [$die yMin] && $grid_y0 >= $y1 && $grid_y0 - $y1 < $gap} {
-            set new_y1 [expr {min($new_y1, $grid_y0 - $gap)}]
-          } elseif {$y1 == [$die yMax] && $grid_y1 <= $y0 && $y0 - $grid_y1 < $gap} {
-            set new_y0 [expr {max($new_y0, $grid_y1 + $gap)}]
-          }
-        }
-        if {$new_y0 == $y0 && $new_y1 == $y1} {
-          continue
-        }
-        if {$new_y1 - $new_y0 < 200} {
-          rke::fail "[$bterm getName]: the grid leaves its pin [expr {$new_y1 - $new_y0}] dbu long"
-        }
-        odb::dbBox_destroy $box
-        odb::dbBox_create $bpin $layer $x0 $new_y0 $x1 $new_y1
-        lappend nets [$bterm getNet]
-        rke::step [format "  %s: pin cut to %.3f to %.3f um, clear of the grid's M5" [$bterm getName] \
-          [rke::um $new_y0] [rke::um $new_y1]]
-      }
-    }
-  }
-  rke::step "[llength $nets] port pins cut back from the grid's M5 shapes"
-  return $nets
-}
-
-# Legalize the new and resized cells, clear the wires of the nets whose pins
-# changed or moved (rewired, and every net on a changed cell), route them and
-# write the filled database of this variant
+# Legalize the new and resized cells, report the figures, clear the wires of
+# the nets whose pins changed or moved (rewired, and every net on a changed
+# cell), route them and write the filled database of this variant; with
+# RKE_ECO_DRY set to 1, stop after the figures
 # Nets in upper are routed globally as clock nets, on the clock nets' layers
 # (MIN_CLK_ROUTING_LAYER and up), and are signal nets again before the
 # detailed route.
 proc rke::route_changes {rewired {upper {}}} {
   set changed [rke::legalize_changed]
+  # The figures after legalization, which moves the new cells to the rows
+  rke::eco_figures "after legalization"
+  rke::clock_slew_figures "after legalization" 55.0
+  foreach {side corner} {max slow min slow min fast} {
+    rke::report_endpoints $side $corner 4
+  }
+  if {[info exists ::env(RKE_ECO_DRY)] && $::env(RKE_ECO_DRY) eq "1"} {
+    rke::step "dry run: legalized, nothing routed or written"
+    exit
+  }
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
@@ -1135,4 +764,307 @@ proc rke::route_changes {rewired {upper {}}} {
   }
   # No timing here: the final report extracts the routed database again.
   rke::write_filled
+}
+
+# Areas of the standard-cell rows in um, as boxes {x0 y0 x1 y1}: rows of one
+# extent in x that stack without a gap make one box
+# The channels between the partitions and most of the west pin strip have no
+# rows, so a cell placed there is legalized to the nearest row, which can lie
+# 150 um away (top-signoff-8).
+proc rke::row_areas {} {
+  set by_extent [dict create]
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    dict lappend by_extent [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]]
+  }
+  set areas {}
+  dict for {extent spans} $by_extent {
+    lassign $extent x0 x1
+    set spans [lsort -integer -index 0 $spans]
+    lassign [lindex $spans 0] y0 y1
+    foreach span [lrange $spans 1 end] {
+      lassign $span next_y0 next_y1
+      if {$next_y0 <= $y1} {
+        set y1 [expr {max($y1, $next_y1)}]
+        continue
+      }
+      lappend areas [list [rke::um $x0] [rke::um $y0] [rke::um $x1] [rke::um $y1]]
+      set y0 $next_y0
+      set y1 $next_y1
+    }
+    lappend areas [list [rke::um $x0] [rke::um $y0] [rke::um $x1] [rke::um $y1]]
+  }
+  return $areas
+}
+
+# Whether a point in um lies on the rows, at least 0.5 um inside their
+# ends, and off the partitions
+proc rke::on_rows {areas boxes x y} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 0
+    }
+  }
+  foreach area $areas {
+    lassign $area x0 y0 x1 y1
+    if {$x >= $x0 + 0.5 && $x <= $x1 - 0.5 && $y >= $y0 + 0.3 && $y <= $y1 - 0.3} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The routed path of a net from its driver to the farthest of some loads, as
+# points in um, or the straight line to the loads' centre where the wire
+# cannot be traced; and how it was found
+proc rke::driver_path {db_net driver loads} {
+  set from [rke::pin_location $driver]
+  set graph [rke::wire_graph $db_net]
+  set path {}
+  foreach load $loads {
+    set load_path [rke::routed_path $graph $from [rke::pin_location $load]]
+    if {$load_path eq ""} {
+      set path {}
+      break
+    }
+    if {[rke::path_length $load_path] > [rke::path_length $path]} {
+      set path $load_path
+    }
+  }
+  if {$path eq ""} {
+    return [list [list $from [rke::pins_centre $loads]] "straight line"]
+  }
+  return [list $path "routed path"]
+}
+
+# Drive the slow loads of each net through repeaters on the rows along its
+# routed path
+# The loads over the target at the slow corner are found on the extracted
+# wires. Repeaters stand only where the path crosses rows, so that
+# legalization moves them little: from the driver on, each goes at the
+# farthest point on the rows within spacing um of wire of the last, or, where
+# the path has no rows for longer (a channel between partitions, or a
+# partition that the wire passes over), at the first point on the rows after
+# it. Such a long stage is driven by a strong repeater and is routed on the
+# clock nets' layers (M4 and up), whose resistance per um is about half that
+# of M2 and M3. A net that needs no stage for its length takes one repeater
+# on the rows nearest its middle. Returns the nets whose pins changed and
+# the nets of the long stages.
+proc rke::repeat_on_rows {target spacing} {
+  set areas [rke::row_areas]
+  set boxes [rke::partition_boxes]
+  set rewired {}
+  set upper {}
+  set added 0
+  set traced 0
+  set long_stages 0
+  set slow [rke::slow_loads $target]
+  dict for {net_name loads} $slow {
+    set net [get_nets $net_name]
+    set db_net [sta::sta_to_db_net $net]
+    set driver [rke::single_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [rke::driver_path $db_net $driver $loads] path how
+    if {$how eq "routed path"} {
+      incr traced
+    }
+    set length [rke::path_length $path]
+    # Points on the rows along the path, every 0.5 um
+    set free {}
+    for {set distance 0.5} {$distance < $length} {set distance [expr {$distance + 0.5}]} {
+      lassign [rke::path_point $path $distance] x y
+      if {[rke::on_rows $areas $boxes $x $y]} {
+        lappend free [list $distance $x $y]
+      }
+    }
+    if {[llength $free] == 0} {
+      rke::step [format "  %s: no row along its %.1f um %s, left alone" $net_name $length $how]
+      continue
+    }
+    # Stages from the driver
+    set stops {}
+    set last 0.0
+    while {$length - $last > $spacing} {
+      set within ""
+      set beyond ""
+      foreach point $free {
+        set distance [lindex $point 0]
+        if {$distance <= $last + 1.0} {
+          continue
+        }
+        if {$distance <= $last + $spacing} {
+          set within $point
+        } elseif {$beyond eq ""} {
+          set beyond $point
+        }
+      }
+      set stop [expr {$within ne "" ? $within : $beyond}]
+      if {$stop eq ""} {
+        break
+      }
+      lappend stops $stop
+      set last [lindex $stop 0]
+    }
+    if {[llength $stops] == 0} {
+      set best ""
+      foreach point $free {
+        if {$best eq "" || abs([lindex $point 0] - $length / 2) < abs([lindex $best 0] - $length / 2)} {
+          set best $point
+        }
+      }
+      set stops [list $best]
+    }
+    # Each stage's length: from its stop to the next, the last to the loads
+    set lengths {}
+    for {set index 0} {$index < [llength $stops]} {incr index} {
+      set next [expr {$index + 1 < [llength $stops] ? [lindex $stops [expr {$index + 1}] 0] : $length}]
+      lappend lengths [expr {$next - [lindex $stops $index 0]}]
+    }
+    lappend rewired $db_net
+    if {[lindex $stops 0 0] > 1.5 * $spacing} {
+      lappend upper $db_net
+      incr long_stages
+    }
+    # From the loads back to the driver, each repeater driving the last
+    set targets $loads
+    set index [llength $stops]
+    foreach stop [lreverse $stops] stage [lreverse $lengths] {
+      incr index -1
+      set long [expr {$stage > 1.5 * $spacing}]
+      set cell [expr {$long ? "BUFx12f_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}]
+      set db_pin [sta::sta_to_db_pin [lindex $targets 0]]
+      insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $targets 0]] \
+        -load_pins $targets -location [lrange $stop 1 2] -buffer_name slew_repeater_$added
+      set repeater [[rke::net_driver [$db_pin getNet]] getInst]
+      set output_net [[$repeater findITerm Y] getNet]
+      lappend rewired $output_net
+      if {$long} {
+        lappend upper $output_net
+        incr long_stages
+      }
+      set targets [get_pins [$repeater getName]/A]
+      incr added
+    }
+    rke::step [format "  %s: %d loads over %.0f ps, %.1f um along its %s, %d repeaters on the rows, stages %s um" \
+      $net_name [llength $loads] $target $length $how [llength $stops] \
+      [join [lmap stage [linsert $lengths 0 [lindex $stops 0 0]] {format %.0f $stage}] " "]]
+  }
+  rke::step [format "%d repeaters on %d nets with loads over %.0f ps (%d traced on their routed wire),\
+    one every %.0f um of wire at most where rows allow; %d longer stages routed on M4 and up" \
+    $added [dict size $slow] $target $traced $spacing $long_stages]
+  return [list $rewired $upper]
+}
+
+# Give the clock sinks over a slew target at the slow corner buffers of
+# their own: the sinks of each leaf are grouped by place, no group wider or
+# taller than span um, and each group takes a buffer at its centre
+# One buffer for the slow sinks of a leaf that spread over 190 um of the
+# spine left 21 of them at 128 ps at the typical corner, against the 60 ps
+# limit (top-signoff-8). Returns the nets whose pins changed.
+proc rke::split_clock_leaves_by_place {target span} {
+  set block [ord::get_db_block]
+  set slow [rke::pins_over_slew [all_registers -clock_pins] $target]
+  set rewired {}
+  set added 0
+  dict for {net_name loads} $slow {
+    # Groups by x, then by y within each
+    set placed [lsort -real -index 1 [lmap pin $loads {list $pin {*}[rke::pin_location $pin]}]]
+    set groups {}
+    set group {}
+    foreach item $placed {
+      if {[llength $group] > 0 && [lindex $item 1] - [lindex $group 0 1] > $span} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $item
+    }
+    lappend groups $group
+    set net [get_nets $net_name]
+    lappend rewired [sta::sta_to_db_net $net]
+    foreach group $groups {
+      set by_y [lsort -real -index 2 $group]
+      set part {}
+      foreach item $by_y {
+        if {[llength $part] > 0 && [lindex $item 2] - [lindex $part 0 2] > $span} {
+          lappend rewired {*}[rke::clock_group_buffer $net_name $part $target $added]
+          incr added
+          set part {}
+        }
+        lappend part $item
+      }
+      lappend rewired {*}[rke::clock_group_buffer $net_name $part $target $added]
+      incr added
+    }
+  }
+  rke::step "$added clock leaf buffers for sinks over [format %.0f $target] ps, groups at most [format %.0f $span] um across"
+  return $rewired
+}
+
+# One clock leaf buffer for a group of sinks {pin x y} of a net
+proc rke::clock_group_buffer {net_name group target index} {
+  set block [ord::get_db_block]
+  set pins [lmap item $group {lindex $item 0}]
+  lassign [rke::pins_centre $pins] x y
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $net_name] -load_pins $pins -location [list $x $y] \
+    -buffer_name clock_leaf_buffer_$index -net_name clock_leaf_net_$index
+  set new_net [rke::net_of_pin [lindex $pins 0]]
+  $new_net setSigType CLOCK
+  rke::step [format "clock leaf %s: %d sinks over %.0f ps take a buffer at (%.1f, %.1f)" \
+    $net_name [llength $pins] $target $x $y]
+  return [list $new_net]
+}
+
+# Database net of a pin
+proc rke::net_of_pin {pin} {
+  return [[sta::sta_to_db_pin $pin] getNet]
+}
+
+# Count and worst of the clock sink pins over a slew target at the slow
+# corner
+proc rke::clock_slew_figures {label target} {
+  set worst 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      continue
+    }
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $target} {
+      incr count
+    }
+  }
+  rke::step [format "%s: %d clock sink pins over %.0f ps at the slow corner, worst %.1f ps" $label $count $target $worst]
+}
+
+# Delay the top's own branch of a shift phase: count delay buffers ahead of
+# each end of the phase's buffers that is not a partition's shift_clk pin
+# (the root multiplexers' phase inputs), so that every register of the top
+# on the phase moves by the same delay and the partitions stay where they
+# are. Returns the nets whose pins changed.
+proc rke::delay_top_phase {phase count} {
+  set rewired {}
+  if {$count == 0} {
+    return $rewired
+  }
+  foreach pin [clock_leaf_loads [get_nets -of_objects [phase_drivers $phase]]] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {[[[$db_pin getInst] getMaster] isBlock]} {
+      continue
+    }
+    lappend rewired [$db_pin getNet]
+    lassign [rke::pin_location $pin] x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $pin -location [list $x $y] \
+        -buffer_name phase${phase}_top_delay_$index
+      set net [$db_pin getNet]
+      $net setSigType CLOCK
+      lappend rewired $net
+    }
+    rke::step "[get_full_name $pin]: $count delay buffers ahead of it"
+  }
+  return $rewired
 }
