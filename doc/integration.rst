@@ -525,8 +525,8 @@ same, because both have the same outline.
      - The current per rail over its 56 bumps
    * - One partition
      - 39.4 mW (56 mA)
-     - 15.6 mW (22 mA)
-     - part-signoff-7 (build/part7), part-signoff-5 (build/part5, older)
+     - 15.5 mW (22 mA)
+     - part-signoff-8, part-shift-8 (build/part7, variant eco2)
 
 The power is taken at the TT corner. At full load it comes from the
 ``workload`` run, which saturates all ports and draws more than the worst
@@ -560,15 +560,15 @@ Power and IR drop).
    * - Partition
      - func
      - 0.39% (2.71 mV)
-     - 0.44% (3.11 mV)
+     - 0.45% (3.13 mV)
      - 0.5%
-     - part-signoff-7 (build/part7)
+     - part-signoff-8 (build/part7, variant eco2)
    * - Partition
      - shift
-     - 0.15%
-     - 0.16%
+     - 0.16% (1.14 mV)
+     - 0.19% (1.33 mV)
      - 0.5%
-     - part-signoff-5 (build/part5, older)
+     - part-shift-8 (build/part7, variant eco2)
    * - Top
      - func
      - 1.59% (11.1 mV)

@@ -113,6 +113,8 @@ rke::eco_figures "after the phase 0 delays"
 lassign [rke::repeat_on_rows [expr {0.85 * 320.0}] 40.0] repeated upper
 lappend rewired {*}$repeated
 rke::eco_figures "after the long-net repeaters"
+rke::size_slow_drivers [expr {0.85 * 320.0}]
+rke::eco_figures "after the buffers with slow outputs"
 
 # 4. Clock leaves
 # The sign-off limit on clock slew is 60 ps at the typical corner, and the

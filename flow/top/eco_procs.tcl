@@ -757,7 +757,8 @@ proc rke::route_changes {rewired {upper {}}} {
     rke::step "[llength $upper] nets routed globally on the clock nets' layers"
   }
   rke::step "[rke::unrouted_nets] nets to route"
-  set violations [rke::route_detail [rke::route_args $::env(REPORTS_DIR)/eco_route_drc.rpt]]
+  file delete {*}[glob -nocomplain $::env(REPORTS_DIR)/eco_route_drc.rpt*]
+  set violations [rke::route_once [rke::route_args $::env(REPORTS_DIR)/eco_route_drc.rpt] $rewired]
   if {$violations > 0} {
     write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
     rke::fail "$violations routing violations after the ECO, database kept as 6_1_fill-failed.odb"
@@ -1067,4 +1068,80 @@ proc rke::delay_top_phase {phase count} {
     rke::step "[get_full_name $pin]: $count delay buffers ahead of it"
   }
   return $rewired
+}
+
+# Route in detail once and return the router's violation count
+# On build/top11 the ECO's route stopped twice at 30% of its first iteration
+# on a pin without access point (DRT-1231) on a net that the ECO had not
+# touched, and a second call in the same session kept 2,903 markers after 64
+# iterations, where a route in a session of its own cleared them
+# (top-eco-11). So on that error the wires of the changed nets and of the
+# pin's net are cleared, the database is kept as 6_1_fill-failed.odb with no
+# marker report, and the stage's rule routes every net without wires in a
+# session of its own (flow/top/reroute.tcl).
+proc rke::route_once {route_args rewired} {
+  set block [ord::get_db_block]
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    set violations [drt::detailed_route_num_drvs]
+    rke::step "detailed routing left $violations violations"
+    return $violations
+  }
+  if {![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
+    rke::fail "detailed routing stopped: $message"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+    rke::fail "detailed routing stopped at $inst_name/$pin_name, which is not in the database"
+  }
+  lappend rewired [[$inst findITerm $pin_name] getNet]
+  set cleared 0
+  foreach net [lsort -unique $rewired] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  file delete {*}[glob -nocomplain $::env(REPORTS_DIR)/eco_route_drc.rpt*]
+  write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
+  rke::fail "no access point for $inst_name/$pin_name: wires of $cleared nets cleared,\
+    [rke::unrouted_nets] nets to route in a session of their own, database kept as 6_1_fill-failed.odb"
+}
+
+# Size up the buffers whose output slew at the slow corner exceeds a target
+# Two output port buffers drove their ports at 348 and 384 ps at SS before
+# the ECO and five after it (top-preview-11, top-signoff-8); the repeater step
+# looks at input pins only. Each such buffer takes the smallest of BUFx4f,
+# BUFx6f, BUFx8 and BUFx12f in its threshold voltage that meets the target,
+# or the largest. Returns the count of buffers sized.
+proc rke::size_slow_drivers {target} {
+  set sized 0
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $target} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set original [get_property $cell ref_name]
+    if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_([A-Z]+)$} $original -> vt]} {
+      rke::step [format "  %s: %.1f ps from a %s, left alone" [get_full_name $pin] $slew $original]
+      continue
+    }
+    set chosen $original
+    foreach size {BUFx4f BUFx6f BUFx8 BUFx12f} {
+      set master ${size}_ASAP7_75t_$vt
+      replace_cell $cell $master
+      set chosen $master
+      if {[get_property $pin slew_max] <= $target} {
+        break
+      }
+    }
+    rke::step [format "  %s: %.1f ps, %s to %s, now %.1f ps" [get_full_name $pin] $slew $original $chosen \
+      [get_property $pin slew_max]]
+    incr sized
+  }
+  rke::step "$sized buffers sized for output slews over [format %.0f $target] ps"
+  return $sized
 }

@@ -1,18 +1,18 @@
-# rke_top: second route of an ECO round whose detailed route left markers
+# rke_top: second route of an ECO round whose detailed route did not finish
 #
 # The round's route can stop on a pin without access point (DRT-1231) on a
-# net that the round did not touch. rke::route_detail clears that net and
-# routes again in the same session, but on build/top11 the second call ran
-# its 64 iterations in no time and kept all 2,903 markers that the stopped
-# call had left on the round's half-routed nets. A route in a session of its
-# own, of the nets named in the markers without their wires, is what cleared
-# the partition's markers in the same case, so this session reads the
-# database that the round kept (RKE_ODB, 6_1_fill-failed.odb) and its marker
-# report, and writes the filled database of the variant.
+# net that the round did not touch. A second call in the same session kept
+# all 2,903 markers that the stopped call had left on build/top11, where a
+# route in a session of its own cleared them (top-eco-11). The round
+# therefore keeps its database (RKE_ODB, 6_1_fill-failed.odb) with the wires
+# of its changed nets cleared, or, where its route finished with markers,
+# with the marker report (RKE_MARKERS). This session clears the wires of the
+# nets named in the markers, routes every net without wires and writes the
+# filled database of the variant.
 
 source $::env(RKE_FLOW)/top/eco_procs.tcl
 
-rke::require_inputs {RKE_ODB RKE_MARKERS TOP_FLOW_SDC}
+rke::require_inputs {RKE_ODB TOP_FLOW_SDC}
 rke::open_database $::env(RKE_ODB)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -20,18 +20,22 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 
 # Nets named in the markers
-set stream [open $::env(RKE_MARKERS)]
+# A round whose route stopped on a pin without access point leaves no marker
+# report, only nets without wires.
 set names {}
-foreach line [split [read $stream] \n] {
-  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
-      lappend names $name
+if {[file exists $::env(RKE_MARKERS)]} {
+  set stream [open $::env(RKE_MARKERS)]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+        lappend names $name
+      }
     }
   }
+  close $stream
 }
-close $stream
-if {[llength $names] == 0} {
-  rke::fail "no net named in $::env(RKE_MARKERS)"
+if {[llength $names] == 0 && [rke::unrouted_nets] == 0} {
+  rke::fail "no net named in $::env(RKE_MARKERS) and no net without wires"
 }
 
 set cleared 0
