@@ -402,8 +402,9 @@ own figures wrongly.
        holds about 3,500 of the 5,868, and the partitions' ``reg_rdata``
        into the spine registers 1,324. The staging registers now run on
        ``clk``, so only the 38-bit staging write crosses.
-     - 4.34% of the top's cell area at global route on the new partition
-       (top-grt-10), against 8.02% on the last routed top; not yet routed
+     - 4.97% of the top's cell area (3,660 buffers, 271.8 of 5,468.4 um2)
+       on build/top11's routed ECO variant (top-eco-12), against 8.02% on
+       the earlier routed top
      - ``make check-hold-buffers-top``
    * - C7
      - About 0.9 ns of clock path under 5% OCV across the hierarchy: 463 ps
@@ -421,10 +422,13 @@ own figures wrongly.
      - blocks sign-off
      - Lasting fixes in the flow's stages, one scripted ECO stage a level,
        and every figure from a clean ``make signoff``
-     - Open: the flow holds the lasting fixes and the top's finished
-       variant is the flow's own. The partition has two scripted ECO
-       rounds, ``part-eco`` and ``part-eco2``, as stages of its flow.
-       No clean run yet
+     - Open: the flow holds the lasting fixes, and each level's finished
+       database comes from its flow's own stages: the partition's two
+       scripted ECO rounds (``part-eco``, ``part-eco2``) and the top's one
+       scripted ECO stage (``top-eco``). A clean ``make signoff`` from
+       commit 585dd5c repeated the partition's SIGNOFF PASS with
+       part-signoff-8's figures and was stopped before the top; the top's
+       stage has not passed sign-off (top-signoff-9)
      - That run
    * - C9
      - Two mutants survived at each level: the outbound salt read kept for

@@ -6,18 +6,17 @@ eight placed copies of the hardened partition ``rke_part``. Each partition
 serves one 200G port and talks to that port's AES-GCM engine over the
 ``pN_*`` ports on the die edge beside it (N is the partition number, 0 to 7).
 The switch carries four such blocks. The block is 800.496 x 339.12 um
-(top-signoff-7, and the same outline in build/top10). Signals route up to
-M7 inside it, and M7 to M9 carry its power grid. The ports, fields and
-registers are given in *Selfheal-RKE interface*, and the behaviour,
-clocking and port budgets in *Selfheal-RKE specification*.
+(top-signoff-9). Signals route up to M7 inside it, and M7 to M9 carry its
+power grid. The ports, fields and registers are given in *Selfheal-RKE
+interface*, and the behaviour, clocking and port budgets in *Selfheal-RKE
+specification*.
 
-Neither level is signed off yet. Each figure below names the run that
-produced it. The current partition is build/part7 (part-signoff-7). The
-current top is build/top10, which has reached global route (top-grt-10) and
-whose detailed route was started after that run. Figures from the older top
-build/top6 (top-signoff-7, top-shift-7, top-sdc-9) and the older partition
-build/part5 (part-signoff-5, part-signoff-6) say so, and they will change
-with the final databases.
+The partition is signed off (part-signoff-8, build/part7, variant eco2);
+the top is not (top-signoff-9, build/top11, variant eco: setup, hold and
+two slew pins still miss). Each figure below names the run that produced
+it. Figures from the older top build/top6 (top-signoff-7, top-sdc-9) and
+the older partition build/part5 (part-signoff-5, part-signoff-6) say so,
+and they will change with the final databases.
 
 Pins
 ----
@@ -511,17 +510,17 @@ same, because both have the same outline.
      - Shift
      - Run
    * - Block power
-     - 323.8 mW
-     - 130.1 mW
-     - top-signoff-7, top-shift-7 (build/top6 with build/part5, older than
-       the current build)
+     - 330.5 mW
+     - 131.7 mW
+     - top-signoff-9, top-shift-9 (build/top11, variant eco, with
+       build/part7's eco2 views)
    * - Block current per rail
-     - 463 mA
-     - 186 mA
+     - 472 mA
+     - 188 mA
      - The block power at the 0.7 V supply of the TT corner
    * - Mean current per bump
-     - 8.3 mA
-     - 3.3 mA
+     - 8.4 mA
+     - 3.4 mA
      - The current per rail over its 56 bumps
    * - One partition
      - 39.4 mW (56 mA)
@@ -530,16 +529,12 @@ same, because both have the same outline.
 
 The power is taken at the TT corner. At full load it comes from the
 ``workload`` run, which saturates all ports and draws more than the worst
-load (*Selfheal-RKE specification*, Power and IR drop). top-signoff-7 counts
-each partition at 38.89 mW (part-signoff-6, the partition of build/part5),
-while the current partition draws 39.42 mW (part-signoff-7), about 4 mW
-more for all eight. top-shift-7 counts each partition at 15.45 mW, the
-figure that the top's shift-mode sign-off configuration takes from
-part-signoff-2's database, while the partition's shift runs give 15.56 mW
-(part-shift-3) and 15.57 mW (part-signoff-5). The specification's IR limit
-applies at 1.25 times the worst-load power, which at the full-load figure
-above is about 405 mW, or 578 mA a rail. How the current divides among the
-bumps was not read.
+load (*Selfheal-RKE specification*, Power and IR drop). top-signoff-9 counts
+each partition at 39.44 mW, the partition's own full-load figure
+(part-signoff-8), and top-shift-9 at 15.53 mW, its shift figure
+(part-shift-8). The specification's IR limit applies at 1.25 times the
+worst-load power, which at the full-load figure above is about 413 mW, or
+590 mA a rail. How the current divides among the bumps was not read.
 
 The IR analysis holds each bump at the ideal supply and feeds it at 12
 points over its pad. The drop in your package and bump connections adds to
@@ -571,16 +566,21 @@ Power and IR drop).
      - part-shift-8 (build/part7, variant eco2)
    * - Top
      - func
-     - 1.59% (11.1 mV)
-     - 1.64% (11.5 mV)
+     - 1.62% (11.3 mV)
+     - 1.66% (11.6 mV)
      - 1.9%
-     - top-signoff-7 (build/top6, older)
+     - top-signoff-9 (build/top11, variant eco)
    * - Top
      - shift
-     - 0.63% (4.44 mV)
-     - 0.65% (4.55 mV)
+     - 0.64% (4.47 mV)
+     - 0.65% (4.58 mV)
      - 1.9%
-     - top-shift-7 (build/top6, older)
+     - top-shift-9 (build/top11, variant eco)
+
+Summed over the two levels at full load, the drop is 2.01% on VDD and 2.11%
+on VSS. Static drop scales with current, so at 1.25 times this power it
+would be about 2.51% and 2.64%, against 3% for the two levels together.
+That scaling is arithmetic on the runs above, not a run of its own.
 
 The power, current and IR figures in this section are estimates, because
 the kit's fakeram macros have no power model. Each macro is given the

@@ -105,3 +105,7 @@ top-eco-10,rke_top,eco,17.1,0.0,5.0,,,,,make top-eco on build/top10 (first ECO r
 top-eco-11,rke_top,eco,,,,,0,,,"make top-eco on build/top11 (top-route-11) at commit 585dd5c's flow: in the session setup -45.0 -> +14.4 ps at slow, hold -33.7/-22.8 -> +6.1/+5.0 ps, 179 -> 3 slew pins, shift gap 282.6 -> 14.8 ps (estimated wires on changed nets); route of 2526 nets stopped on DRT-1231, the same-session retry kept 2903 markers (58 min 44 s, 12.6 GB); second route in a session of its own (flow/top/reroute.tcl, by hand with the rule's commands): 1208 nets, 0 violations in 4006 s, 17.9 GB; final report and GDS 322 s; stage key written by hand"
 top-signoff-8,rke_top,signoff,2.6,0.0,-75.1,,0,5572.2,,"whole signoff run on build/top11 variant eco (top-eco-11) with build/part7 eco2 views at commit 986e084: SIGNOFF FAIL, 25 passed; setup +2.6 ps; func hold -11.6 ps SS (11 endpoints), shift hold -75.1 ps SS (u_part6 phase 0 branch delayed instead of the top's); 24 slew pins (repeaters legalized out of row-less channels, worst 1085 ps); 28 clock slew pins (128.3 ps TT); crossings 128 unlisted scan inputs in func/capture; DRC, LVS, routing, IR (1.6163/1.6601%), power 330.48 mW pass; runs/top/top-eco-11.rst"
 top-crossings-8,rke_top,signoff,,,,,,,,"signoff run --only crossings on build/top11 variant eco after the scan-input crossing entry (p*_scan_in to u_part*.scan_in, func and capture, scheme other): PASS 10 of 10; runs/top/top-eco-11.rst"
+top-eco-12,rke_top,eco,,,,,0,5468.4,41422,"make top-eco on build/top11 (top-route-11) at commit b166aa3's flow: phase 0 delay on the top's branch (2 buffers), 217 repeaters on the rows along routed paths with 70 row-less stages on M4 and up, 10 output buffers sized, 10 clock leaf buffers (0 sinks over 55 ps at SS), 126 AXI hold buffers; session setup +14.4 ps, hold +11.1/+5.0 ps, 1 slew pin; route stopped on DRT-1231 and the second session routed 1661 nets to 0 violations; 4846 s with report and GDS; hold buffers 4.97%, SLVT 7.3%; runs/top/top-eco-12.rst"
+top-signoff-9,rke_top,signoff,-8.6,-39.3,-10.5,,0,5468.4,41422,"whole signoff run --record on build/top11 variant eco (top-eco-12) with build/part7 eco2 views: SIGNOFF FAIL, 26 passed; failed only the stale rke_top:clocks pending row; setup -8.6 ps SS (6 endpoints), func hold -9.7 ps SS (4) and -0.7 ps FF (1), shift hold -10.5 ps FF (23, u_part6 into the spine); 2 slew pins (worst 1069 ps); clock slew, crossings, DRC, LVS, routing, IR (VDD 1.6163% VSS 1.6601%) pass; power 330.5 mW; 59 min 25 s; runs/top/top-eco-12.rst"
+top-shift-9,rke_top,signoff,,,,,,,,"signoff run signoff/rke_top_shift.toml --only power,ir on build/top11 variant eco (top-eco-12): shift power 131.7 mW; IR VDD 0.638% VSS 0.654%; both pass"
+top-eco-13-trial,rke_top,eco,,,,,,,,"stopped in its route and not in the tree: no phase 0 delay, repeaters on rows within 12 um of the path (1359 repeaters), repair margins setup 25 ps, hold 10 ps, AXI registers 40 ps, which left hold -11.9 ps at fast in its own session; build/top11 keeps top-eco-12's results and key; runs/top/top-eco-12.rst"

@@ -23,16 +23,16 @@ rke_part,wire_length_um,552956
 rke_top,bench_ib_latency_cycles,5
 rke_top,bench_ib_mpps,333.3
 rke_top,bench_ob_mpps,500
-rke_top,cell_area_um2,5344.18
+rke_top,cell_area_um2,5468.45
 rke_top,core_area_um2,271464
 rke_top,die_area_um2,271464
-rke_top,excepted_endpoints,48
-rke_top,exceptions,18
-rke_top,hold_slack_ns,-0.005325
+rke_top,excepted_endpoints,588
+rke_top,exceptions,22
+rke_top,hold_slack_ns,-0.010504
 rke_top,max_delays_ns,1
 rke_top,period_ns,1
-rke_top,power_mw,323.778
-rke_top,setup_slack_ns,-0.000593
-rke_top,synth_cells,24893
-rke_top,timed_endpoints,54933
-rke_top,wire_length_um,438837
+rke_top,power_mw,330.501
+rke_top,setup_slack_ns,-0.008613
+rke_top,synth_cells,26598
+rke_top,timed_endpoints,58887
+rke_top,wire_length_um,492803

@@ -12,24 +12,23 @@ counters and the shift-clock generator for staggered-clock scan.
 
 The design is **not signed off**. The partition gives `SIGNOFF PASS` on its
 current RTL (part-signoff-8, build/part7 after its second timing ECO round,
-commit 78f7e50). The top does not. Its current build (build/top11, on the
-new pins, constraints and signed-off partition) was finished by the scripted
-ECO stage (`make top-eco`, variant `eco`, now the default finished top;
-top-eco-11, runs/top/top-eco-11.rst), whose route needed the stage's new
-second route in a session of its own to reach 0 violations. The whole
-sign-off run on it (top-signoff-8) gives `SIGNOFF FAIL rke_top: 25 passed`:
-setup +2.6 ps, routing, DRC, LVS and IR pass, but func hold misses by
-11.6 ps, shift hold by 75.1 ps, 24 data pins and 28 clock pins are over
-their slew limits, and the crossings check found the scan inputs unlisted
-(now listed with their reason; crossings pass alone in top-crossings-8).
-Every figure below names its run, and the run table is `runs/runs.csv`. The
-partition's figures come from commit 78f7e50, the current top's
-(build/top11: top-route-11, top-preview-11, top-eco-11, top-signoff-8) from
-commits 1890353, 173ae11 (the ECO's flow) and 986e084 (the sign-off run),
-and the rows that still name top-shift-7 from the old top of commit
-b44be80.
+commit 78f7e50), and a clean `make signoff` repeated that result. The top
+does not pass. Its current build (build/top11, on the signed-off
+partition's views) is finished by the scripted ECO stage (`make top-eco`,
+variant `eco`), corrected at commits 040a395 and b166aa3 after the causes
+found in its first run (runs/top/top-eco-12.rst). The whole sign-off run on
+it (top-signoff-9) gives `SIGNOFF FAIL rke_top: 26 passed`: routing, DRC,
+LVS, IR, crossings and clock slew pass; setup misses by 8.6 ps on 6
+endpoints, func hold by 9.7 ps at SS on 4, shift hold by 10.5 ps at FF on
+23, and 2 data pins are over the slew limit. The one failed item is the
+`rke_top:clocks` pending row, which nothing fails under any more and which
+is now removed. Every figure below names its run, and the run table is
+`runs/runs.csv`. The partition's figures come from commit 78f7e50, the
+top's (build/top11: top-route-11, top-preview-11, top-eco-12,
+top-signoff-9, top-shift-9) from commits 1890353 and b166aa3 (the ECO
+stage's flow) and the commit that records top-signoff-9.
 
-![Routed top of build/top11 after its ECO stage (variant eco, the run of top-signoff-8): eight partitions in two rows, the top's logic in the spine between them, the test pins in the west strip and the engine port buffers in the strips along the north and south edges](doc/images/rke_top.png)
+![Routed top of build/top11 after its ECO stage (variant eco, the run of top-signoff-9): eight partitions in two rows, the top's logic in the spine between them, the test pins in the west strip and the engine port buffers in the strips along the north and south edges](doc/images/rke_top.png)
 
 ## Targets and measured figures
 
@@ -42,18 +41,18 @@ b44be80.
 | Partition IR, full load | 0.5% a rail | VDD 0.39%, VSS 0.45% | part-signoff-8 |
 | Partition IR in shift mode | 0.5% a rail | VDD 0.16%, VSS 0.19% | part-shift-8 |
 | Partition outline | 52% utilization, at most 27,200 um2 | 190.08 x 140.4 um, 26,687.2 um2, 53.6% | part-signoff-8 |
-| Top setup, routed, SS | slack not negative | +2.6 ps after the ECO stage (-45.0 ps before it, top-preview-11) | top-signoff-8 |
-| Top hold, routed | slack not negative | func -11.6 ps at SS on 11 endpoints (AXI read path); shift -75.1 ps at SS on about 105 endpoints into `u_part6` (its phase 0 branch delayed instead of the top's) | top-signoff-8 |
-| Top slew | 320 ps data, 60 ps clock | 24 data pins over (worst 1,085 ps, ECO repeaters legalized out of the row-less channels); clock slew 28 pins over (worst 128.3 ps at TT) | top-signoff-8 |
-| Top constraints (sdc, constrained, exceptions) | pass | 31 of 31, 26 of 26, 3 of 3 | top-signoff-8 |
+| Top setup, routed, SS | slack not negative | -8.6 ps on 6 endpoints (`u_axi_slave.state` into `u_install_stage.beat`) after the ECO stage (-45.0 ps before it, top-preview-11) | top-signoff-9 |
+| Top hold, routed | slack not negative | func -9.7 ps at SS on 4 endpoints (AXI read path) and -0.7 ps at FF on 1; shift passes at SS and TT, -10.5 ps at FF on 23 endpoints (`u_part6` outputs into the spine) | top-signoff-9 |
+| Top slew | 320 ps data, 60 ps clock | 2 data pins over at SS (worst 1,069 ps, a 616 um repeater stage in a row-less band); clock slew passes | top-signoff-9 |
+| Top constraints (sdc, constrained, exceptions) | pass | 31 of 31, 26 of 26, 3 of 3 | top-signoff-9 |
 | Top global route on the signed-off partition | no overflow | 0 overflow, setup -5.4 ps on 1 endpoint, hold +7.2 ps (flow SDC) | build/top11, runs/top/top-build-10.rst |
-| Top routing, DRC, LVS | as the limits | 0 routing violations, DRC and LVS pass on build/top11's ECO variant | top-signoff-8 |
-| Top static IR drop | 1.9% a rail | full load VDD 1.62%, VSS 1.66%; shift 0.63% and 0.65% on the old top | top-signoff-8; top-shift-7 |
-| Top outline | about 2.5:1, at most 276,500 um2 | 800.5 x 339.1 um, 271,464.2 um2 | top-signoff-8 |
-| Power | as measured | partition 39.4 mW, top 330.5 mW at full load; 15.5 and 130.1 mW (old top) in shift | part-signoff-8, top-signoff-8, part-shift-8, top-shift-7 |
+| Top routing, DRC, LVS | as the limits | 0 routing violations and 0 opens; DRC and LVS pass on build/top11's ECO variant | top-signoff-9 |
+| Top static IR drop | 1.9% a rail | full load VDD 1.62%, VSS 1.66%; shift VDD 0.64%, VSS 0.65% | top-signoff-9, top-shift-9 |
+| Top outline | about 2.5:1, at most 276,500 um2 | 800.5 x 339.1 um, 271,464.2 um2 | top-signoff-9 |
+| Power | as measured | partition 39.4 mW, top 330.5 mW at full load; 15.5 and 131.7 mW in shift | part-signoff-8, top-signoff-9, part-shift-8, top-shift-9 |
 | Idle standard-cell power | at most 15% of full load | 6.4% | `make check-idle-power` on part-signoff-3's database |
-| Hold buffers | under 8% of cell area | partition 4.50%; top 4.62% (3,532 buffers, 257.5 of 5,572.2 um2) after its ECO stage | `make check-hold-buffers-part` on part-signoff-8's database, `make check-hold-buffers-top` on build/top11's eco variant (top-eco-11) |
-| SLVT share | at most 28% of cells | partition 9.1%, top 7.4% | `make check-slvt` on part-signoff-8's database and build/top10 |
+| Hold buffers | under 8% of cell area | partition 4.50%; top 4.97% (3,660 buffers, 271.8 of 5,468.4 um2) after its ECO stage | `make check-hold-buffers-part` on part-signoff-8's database, `make check-hold-buffers-top` on build/top11's eco variant (top-eco-12) |
+| SLVT share | at most 28% of cells | partition 9.1%, top 7.3% | `make check-slvt` on part-signoff-8's database and build/top11's eco variant (top-eco-12) |
 | Scan chains | 16 a partition, 8 at the top, within 5% | partition 16 of 562 to 563 flops, top 8 of 676 to 677 (0.15% within each level); across the levels the top's are 20.5% longer, which the check reports and does not limit | `make doc-chains` on part-signoff-8's database and build/top11 |
 | Scan flush, four-state outputs | every chain, no unknown control output | pass | `make checks` |
 | Coverage | 90% of lines and branches | partition 99.72% / 99.43%, top 99.45% / 98.48% | CI at commit 0edb2ba |
@@ -73,24 +72,27 @@ Closed:
   ECO rounds (`make part-eco2`, part-signoff-8, runs/part/part-signoff-8.rst),
   and its shift-mode power and IR (part-shift-8).
 - The top's constraints in every mode pass sign-off's sdc, constrained and
-  exceptions checks (top-preview-11).
+  exceptions checks, and its routing, DRC, LVS, IR in both modes, crossings
+  and clock slew pass (top-signoff-9, top-shift-9).
 - The hand-off views of both levels (`make views`) and the integration notes.
 - The project's own checks, each seen to fail on its bad input
   (`make checks-bad`, `make part-check-bad`, `make top-check-bad`,
   `make flat-timing-bad`).
 
 Open (each in `signoff/pending` with its figure):
-- The top on the signed-off partition (top-signoff-8 on build/top11's ECO
-  variant). Three causes are known (runs/top/top-eco-11.rst): the ECO's
-  phase 0 step delays `u_part6`'s branch where the top's needed the delay
-  (shift hold -75.1 ps); its repeaters on paths across the row-less
-  channels between partitions were legalized up to 150 um away (24 slew
-  pins); and the spine clock leaves still exceed 60 ps at TT (28 pins). Func
-  hold misses by 11.6 ps on the AXI read path. The `axi_clk` chain's lasting
-  fix belongs in the tree stage (`flow/top/cts_post.tcl`) and is not made.
-- Flat timing of the hierarchy on the current databases (last run flat-8 on
-  the old ones), the hold-buffer share on a routed current top, and DRC of
-  the routed top (one routing violation known).
+- The top on the signed-off partition (top-signoff-9 on build/top11's ECO
+  variant, runs/top/top-eco-12.rst): setup -8.6 ps at SS through two of the
+  ECO stage's repeaters on a spine net; func hold -9.7 ps at SS at the AXI
+  read registers, which the stage's session read at +21.9 ps; shift hold
+  -10.5 ps at FF from `u_part6` into the spine, where a one-corner session
+  on the same databases shows that the stage's two delay buffers ahead of
+  the top's phase 0 branch are more than the branch needs; and 2 data pins
+  over the slew limit, the worst at the end of a 616 um repeater stage
+  along the row-less band at the spine's edge. The `axi_clk` chain's
+  lasting fix belongs in the tree stage (`flow/top/cts_post.tcl`) and is
+  not made.
+- Flat timing of the hierarchy on the current databases (see the table;
+  the pending row `flat-timing` carries the last full figures).
 - Clock latency (C7): about 880 ps from `clk` to the top's registers and
   463 ps inside each partition at SS (`make report-clock-latency`).
 - Two clock-gate mutants survive (the partition's beat-8 install gate
@@ -99,14 +101,11 @@ Open (each in `signoff/pending` with its figure):
   sign-off's mutant runs flatten the design and keep only the SRAM
   instances, so no probe can see a clock gate there.
 - `make signoff` from a clean checkout was started at commit 585dd5c with
-  build/ linked under /var/cache. Its partition stages through the first
-  timing ECO round repeat build/part7's figures line for line (synthesis
-  86 s, floorplan 63 s, global placement 458 s, placement 95 s, clock tree
-  724 s, global route 1,099 s, route 2,744 s, final 481 s, ECO 7,049 s),
-  and after the second round (4,847 s) and views (458 s) it gave
-  `SIGNOFF PASS rke_part: 29 passed` with setup +7.8 ps, hold +9.9 ps and
-  39.44 mW, as part-signoff-8. The session's end stopped it before the top.
-  Release 1.0 is not made.
+  build/ linked under /var/cache. Its partition stages repeated build/part7's
+  figures line for line and gave `SIGNOFF PASS rke_part: 29 passed` with
+  setup +7.8 ps, hold +9.9 ps and 39.44 mW, as part-signoff-8; it was
+  stopped before the top, and no clean run has reached the top's
+  sign-off. Release 1.0 is not made.
 
 ## Use
 
