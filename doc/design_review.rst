@@ -390,7 +390,11 @@ own figures wrongly.
        (runs/part/views-flat-c5.rst)
      - Hold within 3 ps of flat on build/part5's views; setup up to 15 ps
        worse than flat on ``ib_desc_data[105]``, whose pin wire a Liberty
-       pin cannot carry
+       pin cannot carry. On the current databases (flat-9 beside
+       top-signoff-9) the crossing paths read within 8 ps: shift hold at FF
+       -18.1 ps flat against -10.5 ps on the views, func hold at FF -3.2 ps
+       flat on a partition's output port path that the views read as
+       passing
      - ``make flat-timing`` beside the top's sign-off run on the same
        databases
    * - C6

@@ -109,3 +109,4 @@ top-eco-12,rke_top,eco,,,,,0,5468.4,41422,"make top-eco on build/top11 (top-rout
 top-signoff-9,rke_top,signoff,-8.6,-39.3,-10.5,,0,5468.4,41422,"whole signoff run --record on build/top11 variant eco (top-eco-12) with build/part7 eco2 views: SIGNOFF FAIL, 26 passed; failed only the stale rke_top:clocks pending row; setup -8.6 ps SS (6 endpoints), func hold -9.7 ps SS (4) and -0.7 ps FF (1), shift hold -10.5 ps FF (23, u_part6 into the spine); 2 slew pins (worst 1069 ps); clock slew, crossings, DRC, LVS, routing, IR (VDD 1.6163% VSS 1.6601%) pass; power 330.5 mW; 59 min 25 s; runs/top/top-eco-12.rst"
 top-shift-9,rke_top,signoff,,,,,,,,"signoff run signoff/rke_top_shift.toml --only power,ir on build/top11 variant eco (top-eco-12): shift power 131.7 mW; IR VDD 0.638% VSS 0.654%; both pass"
 top-eco-13-trial,rke_top,eco,,,,,,,,"stopped in its route and not in the tree: no phase 0 delay, repeaters on rows within 12 um of the path (1359 repeaters), repair margins setup 25 ps, hold 10 ps, AXI registers 40 ps, which left hold -11.9 ps at fast in its own session; build/top11 keeps top-eco-12's results and key; runs/top/top-eco-12.rst"
+flat-9,both,flat,-8.6,-39.3,-18.1,,,,,"make flat-timing on build/part7 (eco2) and build/top11 (eco of top-eco-12) with the port references of top-signoff-9: func and capture SS setup -8.6 ps and hold -9.7 ps on the top paths as top-signoff-9, crossing setup +7.7 ps and hold +38.9 ps; FF hold -3.2 ps on crossing paths (u_part3 cm_data into its port, 7 endpoints; the top run on views reads them passing) and -0.7 ps on a top path; shift SS passes (hold +22.7 ps); shift FF crossing hold -18.1 ps on 44 endpoints (u_part6 reg_rdata into the spine; top-signoff-9 reads -10.5 ps); inside paths as part-signoff-8 (setup +7.8 ps, hold +9.9 ps FF); 8 min 47 s with 3 sessions at once"

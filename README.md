@@ -57,7 +57,7 @@ stage's flow) and the commit that records top-signoff-9.
 | Scan flush, four-state outputs | every chain, no unknown control output | pass | `make checks` |
 | Coverage | 90% of lines and branches | partition 99.72% / 99.43%, top 99.45% / 98.48% | CI at commit 0edb2ba |
 | Mutants | 85% of the draw, 70% of control | 29 of 30 and 20 of 20 at each level | part-signoff-8; top at commit fc5cf9f |
-| Flat timing of the hierarchy | as the levels | crossing setup -32.4 ps and hold -35.3 ps at SS in func on the earlier partition's index inputs; shift hold +27.7 ps at SS, -8.4 ps at FF | flat-8 |
+| Flat timing of the hierarchy | as the levels | func and capture: setup -8.6 ps and hold -9.7 ps at SS on top paths (as the top's run), crossing hold -3.2 ps at FF on 7 endpoints; shift: passes at SS, crossing hold -18.1 ps at FF on 44 endpoints (the top's run on the views reads -10.5 ps); inside paths as the partition's run | flat-9 |
 
 ## State
 
@@ -91,8 +91,12 @@ Open (each in `signoff/pending` with its figure):
   along the row-less band at the spine's edge. The `axi_clk` chain's
   lasting fix belongs in the tree stage (`flow/top/cts_post.tcl`) and is
   not made.
-- Flat timing of the hierarchy on the current databases (see the table;
-  the pending row `flat-timing` carries the last full figures).
+- Flat timing of the hierarchy on the current databases (flat-9) fails with
+  the top: the same top paths as top-signoff-9, and crossing hold at FF
+  -3.2 ps in func (a partition's output into its port, which the views
+  read as passing) and -18.1 ps in shift (`u_part6` into the spine, -10.5 ps
+  on the views). The views now read crossing paths within 8 ps of flat
+  timing, against 30 to 45 ps before (C5).
 - Clock latency (C7): about 880 ps from `clk` to the top's registers and
   463 ps inside each partition at SS (`make report-clock-latency`).
 - Two clock-gate mutants survive (the partition's beat-8 install gate
