@@ -291,3 +291,17 @@ Other checks on the variant
    rke: SLVT share 7.3%, limit 28.0%, pass
 
 ``make top-image`` drew the README's picture from this variant.
+
+What is left
+------------
+
+A session on the routed variant with the flow's SDC and the flow's own
+extraction (``6_final.spef``) reads the same figures as sign-off: setup
+-8.6 ps, hold -9.7 ps at slow and -0.7 ps at fast, 2 slew pins. The misses
+therefore come from the stage's estimate of the nets it changes, not from a
+difference between the flow's and sign-off's timing. A repair pass on the
+stage's own routed result, inside the same stage, would see them as
+sign-off does. In a trial session of that kind (not in the tree, nothing
+written), 26 threshold-voltage swaps raised the 6 setup endpoints to
++10.5 ps and more, but the session's worst setup then read -2,095 ps on
+paths that its endpoint report did not show; that was not traced.
