@@ -8,17 +8,18 @@
 #   2. the shift-mode balance of the AXI tree: part of the axi_clk delay chain
 #      moves ahead of the AXI root multiplexer's functional input, and
 #      buffers of that part come out where func leaves the AXI registers
-#      late; delay buffers ahead of the top's phase 0 tree, so that the top
-#      meets the partition whose phase 0 branch is the longest;
-#   3. chains of repeaters on long routed nets whose loads exceed the slew
-#      target;
-#   4. a buffer for the far sinks of clock leaves over the clock slew target;
+#      late; delay buffers ahead of the top's own phase 0 branch;
+#   3. repeaters on the rows along long routed nets whose loads exceed the
+#      slew target, and larger buffers where an output exceeds it;
+#   4. buffers for the clock sinks over the clock slew target, one for each
+#      group of nearby sinks;
 #   5. delay buffers ahead of each partition's clk pin, the smallest delay
 #      that gives its engine inputs the setup margin;
 #   6. setup and hold repair, and hold buffers or a slower driver at the
 #      endpoints that repair_timing leaves;
 #   7. legalization of the new and resized cells, and a new route of every
-#      net whose pins changed or moved.
+#      net whose pins changed or moved, finished in a session of its own
+#      (flow/top/reroute.tcl) where the route stops or leaves markers.
 # Every step times the nets that it changes on their placement estimate and
 # every other net on its extracted parasitics. With RKE_ECO_DRY set to 1 the
 # run stops after legalization and its figures and writes nothing, to judge

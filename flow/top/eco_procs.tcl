@@ -712,6 +712,18 @@ proc rke::partition_boxes {} {
   return $boxes
 }
 
+# Clear the wires of each of some nets once, and return how many had wires
+proc rke::clear_wires {nets} {
+  set cleared 0
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
 # Legalize the new and resized cells, report the figures, clear the wires of
 # the nets whose pins changed or moved (rewired, and every net on a changed
 # cell), route them and write the filled database of this variant; with
@@ -738,14 +750,7 @@ proc rke::route_changes {rewired {upper {}}} {
       }
     }
   }
-  set cleared 0
-  foreach net [lsort -unique $rewired] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  rke::step "wires of $cleared nets cleared"
+  rke::step "wires of [rke::clear_wires $rewired] nets cleared"
   foreach net $upper {
     $net setSigType CLOCK
   }
@@ -966,7 +971,6 @@ proc rke::repeat_on_rows {target spacing} {
 # spine left 21 of them at 128 ps at the typical corner, against the 60 ps
 # limit (top-signoff-8). Returns the nets whose pins changed.
 proc rke::split_clock_leaves_by_place {target span} {
-  set block [ord::get_db_block]
   set slow [rke::pins_over_slew [all_registers -clock_pins] $target]
   set rewired {}
   set added 0
@@ -1006,21 +1010,15 @@ proc rke::split_clock_leaves_by_place {target span} {
 
 # One clock leaf buffer for a group of sinks {pin x y} of a net
 proc rke::clock_group_buffer {net_name group target index} {
-  set block [ord::get_db_block]
   set pins [lmap item $group {lindex $item 0}]
   lassign [rke::pins_centre $pins] x y
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $net_name] -load_pins $pins -location [list $x $y] \
     -buffer_name clock_leaf_buffer_$index -net_name clock_leaf_net_$index
-  set new_net [rke::net_of_pin [lindex $pins 0]]
+  set new_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
   $new_net setSigType CLOCK
   rke::step [format "clock leaf %s: %d sinks over %.0f ps take a buffer at (%.1f, %.1f)" \
     $net_name [llength $pins] $target $x $y]
   return [list $new_net]
-}
-
-# Database net of a pin
-proc rke::net_of_pin {pin} {
-  return [[sta::sta_to_db_pin $pin] getNet]
 }
 
 # Count and worst of the clock sink pins over a slew target at the slow
@@ -1096,14 +1094,7 @@ proc rke::route_once {route_args rewired} {
   if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
     rke::fail "detailed routing stopped at $inst_name/$pin_name, which is not in the database"
   }
-  lappend rewired [[$inst findITerm $pin_name] getNet]
-  set cleared 0
-  foreach net [lsort -unique $rewired] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
+  set cleared [rke::clear_wires [linsert $rewired end [[$inst findITerm $pin_name] getNet]]]
   file delete {*}[glob -nocomplain $::env(REPORTS_DIR)/eco_route_drc.rpt*]
   write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
   rke::fail "no access point for $inst_name/$pin_name: wires of $cleared nets cleared,\

@@ -305,3 +305,15 @@ sign-off does. In a trial session of that kind (not in the tree, nothing
 written), 26 threshold-voltage swaps raised the 6 setup endpoints to
 +10.5 ps and more, but the session's worst setup then read -2,095 ps on
 paths that its endpoint report did not show; that was not traced.
+
+Stage key
+---------
+
+A later commit tidies the stage's scripts without changing what they do:
+the header of ``flow/top/eco.tcl`` now lists the steps as they run, the two
+places in ``flow/top/eco_procs.tcl`` that cleared a list of nets' wires share
+``rke::clear_wires``, and two unused variables and a one-line wrapper are
+gone. Those files are the stage's inputs, so its key changed from
+``5991656cdd91bd6e`` to ``f2901b70f99cb743``; the new key was written into
+build/top11 by hand over this record's results, as in top-eco-11, and no
+run has yet made them under it.
