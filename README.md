@@ -26,7 +26,8 @@ is now removed. Every figure below names its run, and the run table is
 `runs/runs.csv`. The partition's figures come from commit 78f7e50, the
 top's (build/top11: top-route-11, top-preview-11, top-eco-12,
 top-signoff-9, top-shift-9, flat-9) from commits 1890353 and b166aa3 (the
-ECO stage's flow), recorded at 302827b and 68003d8.
+ECO stage's flow), recorded at 302827b and 68003d8; commit 9aad313 tidies
+the stage's scripts without changing what they do.
 
 ![Routed top of build/top11 after its ECO stage (variant eco, the run of top-signoff-9): eight partitions in two rows, the top's logic in the spine between them, the test pins in the west strip and the engine port buffers in the strips along the north and south edges](doc/images/rke_top.png)
 
