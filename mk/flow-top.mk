@@ -36,7 +36,7 @@ $(call flow-stage,$(1),$(2),$(3),$(4),$(TOP_KEYS),$(TOP_LOGS),$(TOP_SETTINGS))
 endef
 
 .PHONY: top-part-views top-part-views-placed top-synth top-floorplan top-check top-check-bad top-place top-early
-.PHONY: top-cts top-grt top-route top-final top-eco top-image
+.PHONY: top-cts top-grt top-route top-final top-eco-route top-eco top-image
 
 # Views of the placed partition
 # The database is copied first, because the partition's flow may rewrite it
@@ -98,7 +98,9 @@ TOP_CTS_INPUTS = flow/top/cts_pre.tcl flow/top/cts_post.tcl flow/lib/scan.tcl
 TOP_GRT_INPUTS = flow/top/grt_post.tcl flow/lib/report.tcl
 TOP_FINAL_INPUTS = flow/top/final.tcl
 TOP_ECO_PROCS = flow/top/eco_procs.tcl flow/lib/wires.tcl flow/lib/timing_eco.tcl flow/lib/route_eco.tcl flow/lib/clock.tcl flow/lib/report.tcl flow/lib/setup.tcl
-TOP_ECO_INPUTS = flow/top/eco.tcl flow/top/reroute.tcl $(TOP_ECO_PROCS) $(TOP_KEYS)/final
+TOP_ECO_ROUTE_INPUTS = flow/top/eco.tcl flow/top/reroute.tcl $(TOP_ECO_PROCS) $(TOP_KEYS)/final
+TOP_ECO_INPUTS = flow/top/eco_repair.tcl flow/top/repair_procs.tcl flow/top/reroute.tcl $(TOP_ECO_PROCS) \
+	$(TOP_BUILD)/results/asap7/rke_top/eco_route/keys/eco_route
 
 # Synthesis with the partition as a black box
 top-synth:
@@ -151,12 +153,16 @@ top-final: top-route
 	$(call top-stage,final,$(TOP_FINAL_INPUTS),route, \
 	  $(TOP_ORFS) do-finish && $(TOP_ORFS) do-gds)
 
-# Placement and routing ECO on the finished top, written as variant eco
+# Placement and routing ECO on the finished top, in two steps
 # flow/top/eco.tcl swaps threshold voltages on the routed top's failing setup
 # paths, balances the AXI tree in shift mode, adds repeaters and clock leaf
-# buffers, delays the partition clock pins, repairs hold, routes the changed
-# nets and writes the filled database of the variant; the flow's own steps
-# then write its final report, netlist, parasitics and GDS.
+# buffers, delays the partition clock pins, repairs hold on the placement
+# estimate of the nets it changes, routes them and writes variant eco_route.
+# flow/top/eco_repair.tcl then times that routed variant on its own
+# extraction, as sign-off does, mends what is left and writes variant eco.
+# The flow's own steps write each variant's final report, netlist,
+# parasitics and GDS.
+TOP_ECO_ROUTE_RESULTS := $(TOP_BUILD)/results/asap7/rke_top/eco_route
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/rke_top/eco
 
 # One ECO round on a routed variant of the top, written as a new variant
@@ -182,15 +188,24 @@ endef
 
 TOP_ECO_SESSION = openroad -exit -no_init -no_splash -threads 4 $(CURDIR)/flow/top
 
-# A route that leaves markers is finished by flow/top/reroute.tcl in a session
-# of its own, on the database that the round kept.
-top-eco: top-final
-	$(call top-eco-round,eco,$(TOP_ECO_INPUTS),$(TOP_RESULTS), \
-	  rm -f $(TOP_ECO_RESULTS)/6_1_fill-failed.odb && { $(TOP_ECO_SESSION)/eco.tcl || \
-	    { test -f $(TOP_ECO_RESULTS)/6_1_fill-failed.odb && \
-	      RKE_ODB=$(TOP_ECO_RESULTS)/6_1_fill-failed.odb \
-	      RKE_MARKERS=$(TOP_BUILD)/reports/asap7/rke_top/eco/eco_route_drc.rpt \
-	      $(TOP_ECO_SESSION)/reroute.tcl; }; })
+# A route that leaves markers or stops is finished by flow/top/reroute.tcl
+# in a session of its own, on the database that the round kept.
+# $(1) variant, $(2) its results folder, $(3) the round's script
+define top-eco-sessions
+rm -f $(2)/6_1_fill-failed.odb && { $(TOP_ECO_SESSION)/$(3) || \
+	    { test -f $(2)/6_1_fill-failed.odb && \
+	      RKE_ODB=$(2)/6_1_fill-failed.odb \
+	      RKE_MARKERS=$(TOP_BUILD)/reports/asap7/rke_top/$(1)/eco_route_drc.rpt \
+	      $(TOP_ECO_SESSION)/reroute.tcl; }; }
+endef
+
+top-eco-route: top-final
+	$(call top-eco-round,eco_route,$(TOP_ECO_ROUTE_INPUTS),$(TOP_RESULTS), \
+	  $(call top-eco-sessions,eco_route,$(TOP_ECO_ROUTE_RESULTS),eco.tcl))
+
+top-eco: top-eco-route
+	$(call top-eco-round,eco,$(TOP_ECO_INPUTS),$(TOP_ECO_ROUTE_RESULTS), \
+	  $(call top-eco-sessions,eco,$(TOP_ECO_RESULTS),eco_repair.tcl))
 
 # Early sign-off on the placed database
 top-early: top-place

@@ -8,7 +8,7 @@
 #   2. the shift-mode balance of the AXI tree: part of the axi_clk delay chain
 #      moves ahead of the AXI root multiplexer's functional input, and
 #      buffers of that part come out where func leaves the AXI registers
-#      late; delay buffers ahead of the top's own phase 0 branch;
+#      late;
 #   3. repeaters on the rows along long routed nets whose loads exceed the
 #      slew target, and larger buffers where an output exceeds it;
 #   4. buffers for the clock sinks over the clock slew target, one for each
@@ -85,21 +85,16 @@ rke::step [format "gaps after the change: shift %.1f ps at slow, %.1f ps at fast
 rke::eco_figures "after the AXI chain change"
 
 # Phase 0 in shift mode
-# Phase 0 clocks the top and two partitions. One partition's shift_clk pin
-# hangs on a repeater chain of its own from the generator, whose wires make
-# it late at the fast corner and early at the slow one against the top's
-# registers: from the spine into it, hold missed by about 23 ps at FF and
-# passed by 12 ps at SS, with its other paths at +57 ps (FF) out of it and
-# the other partition's at +28 ps in and +45 ps out (top-signoff-8, less the
-# three delay buffers that the earlier step had put ahead of that partition's
-# pin, 52 ps at FF and 87 ps at SS). Two delay buffers ahead of the top's own
-# branch (the root multiplexers' phase inputs), about 33 ps at FF, leave each
-# of these four at about +10 ps or more at FF; the partitions' pins stay.
+# Phase 0 clocks the top and two partitions. Measured for the log only: no
+# branch is delayed. With two delay buffers ahead of the top's own branch
+# (top-signoff-9), the paths between the top and the phase 0 partitions
+# held -10.5 to +56.6 ps at FF and +45.7 to +118.2 ps at SS in a session
+# with one corner loaded; those buffers, about 34 ps at FF and 52 ps at SS,
+# leave each of them at +21 ps or more at FF and +30 ps or more at SS once
+# taken out. This session cannot time them at the fast corner itself,
+# because with both corners loaded the generated phase gets the slow
+# corner's latency up to its divider at both.
 rke::latest_phase0_partition
-lappend rewired {*}[rke::delay_top_phase 0 2]
-# Measured again for the log only
-rke::latest_phase0_partition
-rke::eco_figures "after the phase 0 delays"
 
 # 3. Repeaters on long nets
 # Global route put some long nets on M2 and M3, where their routed slew is
@@ -111,7 +106,7 @@ rke::eco_figures "after the phase 0 delays"
 # the worst at 1,085 ps (top-signoff-8). The repeaters therefore go on the
 # rows along each net's routed path, and the stages that cross a place
 # without rows are driven by a strong repeater and routed on M4 and up.
-lassign [rke::repeat_on_rows [expr {0.85 * 320.0}] 40.0] repeated upper
+lassign [rke::repeat_on_rows [expr {0.85 * 320.0}] 40.0 12.0] repeated upper
 lappend rewired {*}$repeated
 rke::eco_figures "after the long-net repeaters"
 rke::size_slow_drivers [expr {0.85 * 320.0}]

@@ -803,6 +803,25 @@ proc rke::row_areas {} {
   return $areas
 }
 
+# The point on the rows nearest to a point in um, searched across at most
+# reach um in x and in y in steps of 0.5 um, or nothing
+# Routed paths run for hundreds of um in the row-less bands between the
+# spine's rows and the partitions' edges (top-signoff-9: a 616 um stage of
+# one net along such a band, with rows under 1 um from it).
+proc rke::near_rows {areas boxes x y reach} {
+  if {[rke::on_rows $areas $boxes $x $y]} {
+    return [list $x $y]
+  }
+  for {set offset 0.5} {$offset <= $reach} {set offset [expr {$offset + 0.5}]} {
+    foreach {dx dy} [list 0 $offset 0 -$offset $offset 0 -$offset 0] {
+      if {[rke::on_rows $areas $boxes [expr {$x + $dx}] [expr {$y + $dy}]]} {
+        return [list [expr {$x + $dx}] [expr {$y + $dy}]]
+      }
+    }
+  }
+  return {}
+}
+
 # Whether a point in um lies on the rows, at least 0.5 um inside their
 # ends, and off the partitions
 proc rke::on_rows {areas boxes x y} {
@@ -849,15 +868,19 @@ proc rke::driver_path {db_net driver loads} {
 # The loads over the target at the slow corner are found on the extracted
 # wires. Repeaters stand only where the path crosses rows, so that
 # legalization moves them little: from the driver on, each goes at the
-# farthest point on the rows within spacing um of wire of the last, or, where
+# farthest point on the rows within spacing um of wire of the last. Where
 # the path has no rows for longer (a channel between partitions, or a
-# partition that the wire passes over), at the first point on the rows after
-# it. Such a long stage is driven by a strong repeater and is routed on the
+# partition that the wire passes over), it goes at the first point on the
+# rows after the gap, unless the gap exceeds twice the spacing and rows lie
+# within reach um beside the path (a row-less band along the spine's edge):
+# then at the farthest point within spacing um whose rows are that near, and
+# beside the path. Such a long stage is driven by a strong repeater and is routed on the
 # clock nets' layers (M4 and up), whose resistance per um is about half that
 # of M2 and M3. A net that needs no stage for its length takes one repeater
 # on the rows nearest its middle. Returns the nets whose pins changed and
 # the nets of the long stages.
-proc rke::repeat_on_rows {target spacing} {
+proc rke::repeat_on_rows {target spacing reach} {
+  set near_stops 0
   set areas [rke::row_areas]
   set boxes [rke::partition_boxes]
   set rewired {}
@@ -908,6 +931,20 @@ proc rke::repeat_on_rows {target spacing} {
         }
       }
       set stop [expr {$within ne "" ? $within : $beyond}]
+      # Where the rows along the path leave a gap of over twice the spacing,
+      # the farthest point within spacing um whose rows lie within reach um
+      # of the path
+      if {$within eq "" && ($beyond eq "" || [lindex $beyond 0] > $last + 2 * $spacing)} {
+        for {set distance [expr {min($last + $spacing, $length - 0.5)}]} {$distance > $last + 1.0} \
+          {set distance [expr {$distance - 0.5}]} {
+          set near [rke::near_rows $areas $boxes {*}[rke::path_point $path $distance] $reach]
+          if {$near ne ""} {
+            set stop [list $distance {*}$near]
+            incr near_stops
+            break
+          }
+        }
+      }
       if {$stop eq ""} {
         break
       }
@@ -959,8 +996,9 @@ proc rke::repeat_on_rows {target spacing} {
       [join [lmap stage [linsert $lengths 0 [lindex $stops 0 0]] {format %.0f $stage}] " "]]
   }
   rke::step [format "%d repeaters on %d nets with loads over %.0f ps (%d traced on their routed wire),\
-    one every %.0f um of wire at most where rows allow; %d longer stages routed on M4 and up" \
-    $added [dict size $slow] $target $traced $spacing $long_stages]
+    one every %.0f um of wire at most where rows allow, %d of them beside the path on rows within %.0f um;\
+    %d longer stages routed on M4 and up" \
+    $added [dict size $slow] $target $traced $spacing $near_stops $reach $long_stages]
   return [list $rewired $upper]
 }
 
@@ -1037,35 +1075,6 @@ proc rke::clock_slew_figures {label target} {
     }
   }
   rke::step [format "%s: %d clock sink pins over %.0f ps at the slow corner, worst %.1f ps" $label $count $target $worst]
-}
-
-# Delay the top's own branch of a shift phase: count delay buffers ahead of
-# each end of the phase's buffers that is not a partition's shift_clk pin
-# (the root multiplexers' phase inputs), so that every register of the top
-# on the phase moves by the same delay and the partitions stay where they
-# are. Returns the nets whose pins changed.
-proc rke::delay_top_phase {phase count} {
-  set rewired {}
-  if {$count == 0} {
-    return $rewired
-  }
-  foreach pin [clock_leaf_loads [get_nets -of_objects [phase_drivers $phase]]] {
-    set db_pin [sta::sta_to_db_pin $pin]
-    if {[[[$db_pin getInst] getMaster] isBlock]} {
-      continue
-    }
-    lappend rewired [$db_pin getNet]
-    lassign [rke::pin_location $pin] x y
-    for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $pin -location [list $x $y] \
-        -buffer_name phase${phase}_top_delay_$index
-      set net [$db_pin getNet]
-      $net setSigType CLOCK
-      lappend rewired $net
-    }
-    rke::step "[get_full_name $pin]: $count delay buffers ahead of it"
-  }
-  return $rewired
 }
 
 # Route in detail once and return the router's violation count
