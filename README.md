@@ -29,6 +29,15 @@ top-signoff-9, top-shift-9, flat-9) from commits 1890353 and b166aa3 (the
 ECO stage's flow), recorded at 302827b and 68003d8; commit 9aad313 tidies
 the stage's scripts without changing what they do.
 
+Since then (commit 92abb42) the top's ECO stage runs in two steps: the
+edits and their route (variant `eco_route`, now without the phase 0 delay),
+then a repair of that routed result on its own extraction (variant `eco`).
+Its first run (top-eco-14, runs/top/top-eco-14.rst) ended with setup
++11.9 ps, hold +1.6 ps at SS and +3.0 ps at FF and no slew pin over the
+target in the repair step's own session, routed to 0 violations. **No
+sign-off run has been made on it**, so the sign-off figures below are still
+top-signoff-9's on top-eco-12's result, which build/top11 no longer holds.
+
 ![Routed top of build/top11 after its ECO stage (variant eco, the run of top-signoff-9): eight partitions in two rows, the top's logic in the spine between them, the test pins in the west strip and the engine port buffers in the strips along the north and south edges](doc/images/rke_top.png)
 
 ## Targets and measured figures
