@@ -124,11 +124,49 @@ The route of the 50 nets read 449 markers after its first iteration and
    rke: detailed routing left 0 violations
    eco: done in 4484 s
 
+Sign-off's timing checks on the result (top-slack-10)
+-----------------------------------------------------
+
+.. code-block:: text
+
+   signoff run signoff/rke_top.toml -j 8 --only slack,electrical --out <own folder> \
+     -D part_work=<build/part7> -D part_variant=eco2 -D part_views=<build/part7 eco2 views> \
+     -D top_work=<build/top11> -D top_variant=eco
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed, 141 s
+           fail pending/*: nothing fails under the pending row rke_top:electrical: remove the row
+   FAIL  slack        54 of 55 items passed, 141 s
+           fail pending/*: nothing fails under the pending row rke_top:slack: remove the row
+   figures: period_ns=1 setup_slack_ns=0.006069 hold_slack_ns=0.000167
+
+Every slack and electrical item passes; the one failed item of each is its
+pending row, which nothing fails under any more, and both rows are removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - top-signoff-9 (top-eco-12)
+     - top-slack-10 (this stage)
+   * - Setup, worst over modes and corners
+     - -8.6 ps at SS, 6 endpoints
+     - +6.1 ps
+   * - Hold, worst over modes and corners
+     - -10.5 ps (shift, FF), -9.7 ps (func, SS)
+     - +0.2 ps
+   * - Data slew pins over 320 ps
+     - 2
+     - 0
+
 What is left
 ------------
 
-No sign-off run has been made on this result, so the figures above are the
-step's own session figures, not sign-off's; the README's sign-off figures
+Only the slack and electrical checks have run on this result; the
+whole sign-off run has not, so the figures above besides those two checks
+are the step's own session figures, not sign-off's; the README's sign-off figures
 still come from top-signoff-9 on top-eco-12's result, which build/top11 no
 longer holds (its variant eco is now this run's). Next: the whole sign-off
 run on build/top11's variant eco, the shift-mode run and flat timing, and

@@ -34,9 +34,13 @@ edits and their route (variant `eco_route`, now without the phase 0 delay),
 then a repair of that routed result on its own extraction (variant `eco`).
 Its first run (top-eco-14, runs/top/top-eco-14.rst) ended with setup
 +11.9 ps, hold +1.6 ps at SS and +3.0 ps at FF and no slew pin over the
-target in the repair step's own session, routed to 0 violations. **No
-sign-off run has been made on it**, so the sign-off figures below are still
-top-signoff-9's on top-eco-12's result, which build/top11 no longer holds.
+target in the repair step's own session, routed to 0 violations. Sign-off's
+slack and electrical checks alone on it (top-slack-10, `--only
+slack,electrical`) pass every item but their now stale pending rows, which
+are removed: setup +6.1 ps, hold +0.2 ps over func, capture and shift at
+every corner, and no slew pin over the limit. **No whole sign-off run has
+been made on it**, so the other figures below are still top-signoff-9's on
+top-eco-12's result, which build/top11 no longer holds.
 
 ![Routed top of build/top11 after its ECO stage (variant eco, the run of top-signoff-9): eight partitions in two rows, the top's logic in the spine between them, the test pins in the west strip and the engine port buffers in the strips along the north and south edges](doc/images/rke_top.png)
 
@@ -51,9 +55,9 @@ top-signoff-9's on top-eco-12's result, which build/top11 no longer holds.
 | Partition IR, full load | 0.5% a rail | VDD 0.39%, VSS 0.45% | part-signoff-8 |
 | Partition IR in shift mode | 0.5% a rail | VDD 0.16%, VSS 0.19% | part-shift-8 |
 | Partition outline | 52% utilization, at most 27,200 um2 | 190.08 x 140.4 um, 26,687.2 um2, 53.6% | part-signoff-8 |
-| Top setup, routed, SS | slack not negative | -8.6 ps on 6 endpoints (`u_axi_slave.state` into `u_install_stage.beat`) after the ECO stage (-45.0 ps before it, top-preview-11) | top-signoff-9 |
-| Top hold, routed | slack not negative | func -9.7 ps at SS on 4 endpoints (AXI read path) and -0.7 ps at FF on 1; shift passes at SS and TT, -10.5 ps at FF on 23 endpoints (`u_part6` outputs into the spine) | top-signoff-9 |
-| Top slew | 320 ps data, 60 ps clock | 2 data pins over at SS (worst 1,069 ps, a 616 um repeater stage in a row-less band); clock slew passes | top-signoff-9 |
+| Top setup, routed, SS | slack not negative | +6.1 ps worst over every mode and corner after the two-step ECO stage (top-eco-14) | top-slack-10 |
+| Top hold, routed | slack not negative | +0.2 ps worst over func, capture and shift at every corner (top-eco-14) | top-slack-10 |
+| Top slew | 320 ps data, 60 ps clock | no data pin over (top-eco-14); clock slew passed in top-signoff-9 | top-slack-10, top-signoff-9 |
 | Top constraints (sdc, constrained, exceptions) | pass | 31 of 31, 26 of 26, 3 of 3 | top-signoff-9 |
 | Top global route on the signed-off partition | no overflow | 0 overflow, setup -5.4 ps on 1 endpoint, hold +7.2 ps (flow SDC) | build/top11, runs/top/top-build-10.rst |
 | Top routing, DRC, LVS | as the limits | 0 routing violations and 0 opens; DRC and LVS pass on build/top11's ECO variant | top-signoff-9 |
