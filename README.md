@@ -94,17 +94,9 @@ Closed:
   `make flat-timing-bad`).
 
 Open (each in `signoff/pending` with its figure):
-- The top on the signed-off partition (top-signoff-9 on build/top11's ECO
-  variant, runs/top/top-eco-12.rst): setup -8.6 ps at SS through two of the
-  ECO stage's repeaters on a spine net; func hold -9.7 ps at SS at the AXI
-  read registers, which the stage's session read at +21.9 ps; shift hold
-  -10.5 ps at FF from `u_part6` into the spine, where a one-corner session
-  on the same databases shows that the stage's two delay buffers ahead of
-  the top's phase 0 branch are more than the branch needs; and 2 data pins
-  over the slew limit, the worst at the end of a 616 um repeater stage
-  along the row-less band at the spine's edge. The `axi_clk` chain's
-  lasting fix belongs in the tree stage (`flow/top/cts_post.tcl`) and is
-  not made.
+- The top's whole sign-off run on its two-step ECO stage (top-eco-14,
+  runs/top/top-eco-14.rst). Its slack and electrical checks pass
+  (top-slack-10); the other checks have not run on it.
 - Flat timing of the hierarchy on the current databases (flat-9) fails with
   the top: the same top paths as top-signoff-9, and crossing hold at FF
   -3.2 ps in func (a partition's output into its port, which the views
