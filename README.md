@@ -125,7 +125,7 @@ Open (each in `signoff/pending` with its figure):
 | `make signoff` | Both levels from a clean checkout to GDS, every `signoff` run (with the shift-mode power and IR runs) and the project's own checks |
 | `make sim-part`, `make sim-top` | The testbenches in Verilator |
 | `make model`, `make model-cex` | The Murphi models, and their counterexamples shown again (outside CI) |
-| `make part-place` ... `part-eco`, `part-eco2`, `part-views`, `top-place` ... `top-final`, `top-eco` | The flows stage by stage, each stage redone only when the content of its inputs, its settings or an earlier stage changes; `PART_WORK` and `TOP_BUILD` choose the build folders, `PART_VARIANT` (`eco2` by default, or `eco` and `base`) the partition that later stages take, and `TOP_VARIANT` (`eco` by default, the scripted ECO stage on the routed top, or `base`) the finished top |
+| `make part-place` ... `part-eco`, `part-eco2`, `part-views`, `top-place` ... `top-final`, `top-eco-route`, `top-eco` | The flows stage by stage, each stage redone only when the content of its inputs, its settings or an earlier stage changes; `PART_WORK` and `TOP_BUILD` choose the build folders, `PART_VARIANT` (`eco2` by default, or `eco` and `base`) the partition that later stages take, and `TOP_VARIANT` (`eco` by default, the scripted ECO stage on the routed top after its repair step, or `base`) the finished top |
 | `make checks`, `make checks-bad` | The project's own checks, and each one shown failing on its bad input |
 | `make flat-timing` | Flat timing of the whole hierarchy in every mode at SS and FF |
 | `make doc-chains` | The chain and phase description, `doc/scan_chains.csv` |
