@@ -329,8 +329,19 @@ package rke_model_pkg;
       return 0;
     endfunction
 
-    function void write_control(int sa);
-      control[sa].corrupt = take_injection(WORD_CONTROL);
+    // Stored bits 48:0 of the control word
+    function bit [48:0] control_data(int sa);
+      control_t word = control[sa];
+      return {word.tx_slot, word.old_slot, word.ipsec, word.exhausted_sent[1], word.exhausted_sent[0],
+              word.rekey_sent[1], word.rekey_sent[0], word.generation[1], word.generation[0], word.tag[1],
+              word.tag[0], word.live[1], word.live[0]};
+    endfunction
+
+    // Take an armed injection only when the write changes the stored word.
+    // A write that leaves it as it was stores it back as read, code included.
+    function void write_control(int sa, bit [48:0] previous);
+      if (control_data(sa) != previous)
+        control[sa].corrupt = take_injection(WORD_CONTROL);
     endfunction
 
     function void post_event(logic [2:0] kind, int sa);
@@ -358,6 +369,7 @@ package rke_model_pkg;
     function void install_key(int sa, bit slot, bit [15:0] tag, bit ipsec, bit [255:0] new_key,
                               bit [95:0] new_salt, bit [31:0] new_ssci, bit [55:0] lowest,
                               bit [55:0] first_pn);
+      bit [48:0] previous = control_data(sa);
       key[sa][slot] = new_key;
       salt[sa][slot] = new_salt;
       ssci[sa][slot] = new_ssci;
@@ -366,6 +378,13 @@ package rke_model_pkg;
       rx[sa][slot].corrupt = take_injection(WORD_RX_STATE);
       tx[sa][slot].next_pn = first_pn;
       tx[sa][slot].corrupt = take_injection(WORD_TX_PN);
+
+      // Rebuild a failed word from its two generations alone
+      if (control[sa].corrupt) begin
+        bit [3:0] generation[2] = control[sa].generation;
+        control[sa] = '{default: '0};
+        control[sa].generation = generation;
+      end
 
       control[sa].live[slot] = 1;
       control[sa].tag[slot] = tag;
@@ -379,36 +398,42 @@ package rke_model_pkg;
         control[sa].old_slot = slot;
         control[sa].tx_slot = slot;
       end
-      write_control(sa);
+      write_control(sa, previous);
       closed[sa] = 0;
       post_event(EVT_INSTALLED, sa);
     endfunction
 
+    // Retire and switch change nothing on a failed word
     function void retire_key(int sa, bit slot);
+      bit [48:0] previous = control_data(sa);
+      if (control[sa].corrupt)
+        return;
       control[sa].live[slot] = 0;
       if (control[sa].old_slot == slot && control[sa].live[!slot]) begin
         control[sa].old_slot = !slot;
         if (control[sa].tx_slot == slot)
           control[sa].tx_slot = !slot;
       end
-      write_control(sa);
+      write_control(sa, previous);
     endfunction
 
+    // Send switched also when transmit is already on the new slot
     function void switch_transmit(int sa);
+      bit [48:0] previous = control_data(sa);
       bit new_slot = !control[sa].old_slot;
-      if (!control[sa].live[new_slot])
+      if (control[sa].corrupt || !control[sa].live[new_slot])
         return;
       control[sa].tx_slot = new_slot;
-      write_control(sa);
+      write_control(sa, previous);
       post_event(EVT_SWITCHED, sa);
     endfunction
 
     // Take a key slot out of use at the install's header beat, as a retire
     // would, before any of its rows is written. Verdicts still in flight on
     // the slot's previous key are then retired, and transmit leaves the slot
-    // while it is rewritten. The final control-word write of the install is
-    // the one that takes an armed ERROR_INJECT, and the bench arms no
-    // control-word injection ahead of an install into a live slot.
+    // while it is rewritten. This retire never takes an armed ERROR_INJECT,
+    // which is left to the final control-word write of the install, and on a
+    // failed word it writes nothing.
     function void install_header(logic [63:0] beat);
       inst_header_t header;
       int sa;
@@ -418,7 +443,7 @@ package rke_model_pkg;
         return;
       sa = header.sa;
       slot = header.key_slot;
-      if (!control[sa].live[slot])
+      if (control[sa].corrupt || !control[sa].live[slot])
         return;
       control[sa].live[slot] = 0;
       if (control[sa].old_slot == slot && control[sa].live[!slot]) begin
@@ -742,8 +767,9 @@ package rke_model_pkg;
         ctx.drop = 1;
         ctx.reason = DROP_PN_EXHAUSTED;
         if (!control[sa].exhausted_sent[slot]) begin
+          bit [48:0] previous = control_data(sa);
           control[sa].exhausted_sent[slot] = 1;
-          write_control(sa);
+          write_control(sa, previous);
           post_event(EVT_PN_EXHAUSTED, sa);
         end
       end else begin
@@ -759,14 +785,15 @@ package rke_model_pkg;
       // Threshold rule, also for a descriptor dropped at the last PN
       new_slot = !control[sa].old_slot;
       if (!stale_read && pn >= threshold() && control[sa].tx_slot == control[sa].old_slot) begin
+        bit [48:0] previous = control_data(sa);
         if (control[sa].live[new_slot]) begin
           control[sa].tx_slot = new_slot;
-          write_control(sa);
+          write_control(sa, previous);
           post_event(EVT_SWITCHED, sa);
           ob_history[sa].switched = 1;
         end else if (!control[sa].rekey_sent[slot]) begin
           control[sa].rekey_sent[slot] = 1;
-          write_control(sa);
+          write_control(sa, previous);
           post_event(EVT_REKEY_NEEDED, sa);
         end
       end

@@ -3,6 +3,7 @@
 module rke_commit (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         pin_reset_n,
   input  logic         slot_b,
 
   // Verdict and commit result
@@ -95,7 +96,7 @@ module rke_commit (
       vd_ready <= 1'b0;
       s1_valid <= 1'b0;
     end else begin
-      vd_ready <= slot_b & ~install_grant;
+      vd_ready <= pin_reset_n & slot_b & ~install_grant;
       s1_valid <= verdict_accepted | pseudo_valid;
     end
   end

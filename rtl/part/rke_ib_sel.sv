@@ -3,6 +3,7 @@
 module rke_ib_sel (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         pin_reset_n,
   input  logic         slot_b,
 
   // Descriptor and context
@@ -145,7 +146,7 @@ module rke_ib_sel (
     if (!reset_n) begin
       ib_desc_ready <= 1'b0;
     end else begin
-      ib_desc_ready <= slot_b & ~install_grant & ~hold & ~ambiguous_issue;
+      ib_desc_ready <= pin_reset_n & slot_b & ~install_grant & ~hold & ~ambiguous_issue;
     end
   end
 

@@ -3,6 +3,7 @@
 module rke_ob (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         pin_reset_n,
   input  logic         slot_b,
 
   // Descriptor and context
@@ -79,7 +80,7 @@ module rke_ob (
     if (!reset_n) begin
       ob_desc_ready <= 1'b0;
     end else begin
-      ob_desc_ready <= slot_b & ~install_grant;
+      ob_desc_ready <= pin_reset_n & slot_b & ~install_grant;
     end
   end
 

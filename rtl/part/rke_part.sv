@@ -99,7 +99,8 @@ module rke_part #(
     .free_clk(free_clk)
   );
 
-  // Register the reset at the pin, the copy that resets every unit
+  // Register the reset at the pin, the copy that resets every unit. The unit readies also fall from the pin
+  // value, so that no ready is high in the first cycle of the units' reset.
   always_ff @(posedge root_clk) begin
     reset_n <= rst_n;
   end
@@ -357,6 +358,7 @@ module rke_part #(
   rke_ib_sel u_ib_sel (
     .clk(root_clk),
     .reset_n(reset_n),
+    .pin_reset_n(rst_n),
     .slot_b(slot_b),
     .ib_desc_valid(ib_desc_valid),
     .ib_desc_ready(ib_desc_ready),
@@ -442,6 +444,7 @@ module rke_part #(
   rke_commit u_commit (
     .clk(root_clk),
     .reset_n(reset_n),
+    .pin_reset_n(rst_n),
     .slot_b(slot_b),
     .vd_valid(vd_valid),
     .vd_ready(vd_ready),
@@ -488,6 +491,7 @@ module rke_part #(
   rke_ob u_ob (
     .clk(root_clk),
     .reset_n(reset_n),
+    .pin_reset_n(rst_n),
     .slot_b(slot_b),
     .ob_desc_valid(ob_desc_valid),
     .ob_desc_ready(ob_desc_ready),

@@ -327,6 +327,7 @@ module rke_sa_table (
   logic       install_event;
   logic [1:0] slot_mask;
   logic       other_live;
+  logic       retire_live;
   logic       new_live;
 
   // A failed word is rebuilt from its generations alone, so that no corrupted field is written back with a valid code.
@@ -341,6 +342,7 @@ module rke_sa_table (
 
   assign slot_mask = {install_slot, ~install_slot};
   assign other_live = install_slot ? install_base.live[0] : install_base.live[1];
+  assign retire_live = install_slot ? base_fields.live[1] : base_fields.live[0];
   assign new_live = base_fields.old_slot ? base_fields.live[0] : base_fields.live[1];
 
   always_comb begin
@@ -370,7 +372,7 @@ module rke_sa_table (
           end
         end
         COMMAND_RETIRE: begin
-          install_write = ~base_error;
+          install_write = ~base_error & (retire_live | (base_fields.old_slot == install_slot && other_live));
           install_word.live = base_fields.live & ~slot_mask;
           if (base_fields.old_slot == install_slot && other_live) begin
             install_word.old_slot = ~install_slot;
@@ -381,7 +383,7 @@ module rke_sa_table (
         end
         COMMAND_SWITCH: begin
           if (!base_error && new_live) begin
-            install_write = 1'b1;
+            install_write = base_fields.tx_slot == base_fields.old_slot;
             install_event = 1'b1;
             install_word.tx_slot = ~base_fields.old_slot;
           end
@@ -411,9 +413,10 @@ module rke_sa_table (
     .code(write_code)
   );
 
-  // An update that changes nothing writes the word back as read, code included, so the row clock enable
-  // comes from registers alone and a failed word keeps its failing code. The retire at an install header
-  // leaves an armed injection to the install's own write, which would otherwise rebuild the word clean.
+  // A command that leaves the word as it was, like an update that changes nothing, writes it back as read, code
+  // included. The row clock enable then comes from registers alone, a failed word keeps its failing code, and
+  // only a write that changes the word takes an armed injection. The retire at an install header leaves an
+  // armed injection to the install's own write, which would otherwise rebuild the word clean.
   assign inject_hit = change & inject_armed & ~(install_valid & install_clear);
   assign write_word = change ? ({write_code, write_fields} ^ (WORD_BITS'(inject_hit) << inject_bit)) : base_word;
   assign inject_done = inject_hit;
@@ -443,20 +446,57 @@ module rke_sa_table (
 
   // Close on a mismatch, and queue one event for each association that closes
 
+  // The commit unit and the transmit PN check close two cycles after their read, the control word checks of the
+  // descriptors one cycle after it. A close found by a read before an install's control-word write can so land
+  // after the reopen. It is ordered by its read: it leaves the association open and sends code_error only if the
+  // association was open before the install.
+  localparam logic [3:0] CLOSE_LATE = 4'b1100;
+
   logic [63:0] close_set;
+  logic [63:0] stale_set;
   logic [63:0] close_ack_mask;
   logic [63:0] reopen;
+  logic        reopen_valid;
+  logic [1:0]  reopen_valid_q;
+  logic [5:0]  reopen_sa_q [2];
+  logic [1:0]  reopen_closed_q;
+  logic [3:0]  stale_near;
+  logic [3:0]  stale_far;
+
+  assign reopen_valid = install_valid && install_command == COMMAND_INSTALL;
+  assign reopen = reopen_valid ? second_select : 64'd0;
+
+  for (genvar port = 0; port < 4; port++) begin : g_stale
+    assign stale_near[port] = reopen_valid_q[0] && close_sa[port*6 +: 6] == reopen_sa_q[0];
+    assign stale_far[port] = CLOSE_LATE[port] && reopen_valid_q[1] && close_sa[port*6 +: 6] == reopen_sa_q[1];
+  end
 
   always_comb begin
     close_set = '0;
+    stale_set = '0;
     for (int port = 0; port < 4; port++) begin
-      if (close_valid[port]) begin
+      if (close_valid[port] && !stale_near[port] && !stale_far[port]) begin
         close_set[close_sa[port*6 +: 6]] = 1'b1;
+      end
+      if (close_valid[port] && ((stale_near[port] && !reopen_closed_q[0])
+                                || (stale_far[port] && !reopen_closed_q[1]))) begin
+        stale_set[close_sa[port*6 +: 6]] = 1'b1;
       end
     end
   end
 
-  assign reopen = (install_valid && install_command == COMMAND_INSTALL) ? second_select : 64'd0;
+  // Track each reopen for the two cycles in which closes found before it can land
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reopen_valid_q <= '0;
+    end else begin
+      reopen_valid_q <= {reopen_valid_q[0], reopen_valid};
+    end
+    reopen_sa_q[0] <= second_row;
+    reopen_sa_q[1] <= reopen_sa_q[0];
+    reopen_closed_q[0] <= |((closed | close_set) & second_select);
+    reopen_closed_q[1] <= reopen_closed_q[0] | (|(close_valid & stale_near));
+  end
 
   always_comb begin
     close_event_valid = 1'b0;
@@ -481,8 +521,8 @@ module rke_sa_table (
       close_pending <= '0;
     end else begin
       written <= written_next;
-      closed <= (closed & ~reopen) | (close_set & ~reopen);
-      close_pending <= (close_pending & ~close_ack_mask) | (close_set & ~closed);
+      closed <= (closed | close_set) & ~reopen;
+      close_pending <= (close_pending & ~close_ack_mask) | (close_set & ~closed) | stale_set;
     end
   end
 

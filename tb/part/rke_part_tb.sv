@@ -94,6 +94,9 @@ module rke_part_tb;
   // Judge outputs from the third cycle of rst_n low, because the reset
   // passes the pin register and the fan-out register first.
   localparam int RESET_REACH = 3;
+  // Judge the readies from the cycle after rst_n falls at the pin, the first
+  // cycle in which the units are in reset
+  localparam int READY_REACH = 1;
   localparam int INSTALL_TAIL = 26;
   localparam int MAX_ERRORS = 30;
 
@@ -385,6 +388,8 @@ module rke_part_tb;
   bit sent_live[ASSOCIATIONS][2];
   bit sa_locked[ASSOCIATIONS];
   longint sa_unlock_at[ASSOCIATIONS];
+  // Keep the valids high through a core reset
+  bit offer_in_reset = 0;
 
   ib_item_t ib_queue[$];
   ib_item_t ib_current;
@@ -423,6 +428,15 @@ module rke_part_tb;
   longint inst_allowed_from = 0;
   longint slot_installs[ASSOCIATIONS * 2][$];
 
+  // Command slots at the pins. With command_at_write set, the model takes a
+  // command at its control-word write, X + 2 of the command's own slot,
+  // instead of when inst_busy falls.
+  bit command_at_write = 0;
+  longint vd_ready_seen = -1;
+  int command_slots = 0;
+  longint command_slot = -1;
+  bit command_applied = 0;
+
   // Register driver
   reg_request_t reg_queue[$];
   longint reg_next_allowed = 0;
@@ -456,6 +470,7 @@ module rke_part_tb;
   bit alarm_ring[16];
   bit busy_ring[16];
   int in_use_ring[16];
+  int code_error_events[ASSOCIATIONS];
   bit checking = 0;
   bit settling = 0;
   bit verbose = 0;
@@ -524,9 +539,12 @@ module rke_part_tb;
     ib_block_cycle = -1;
   endtask
 
-  task automatic check_quiet_in_reset();
+  task automatic check_quiet_in_reset(longint t);
     if (ib_desc_ready || ob_desc_ready || vd_ready)
-      fail($sformatf("ready high in reset (ib %0b ob %0b vd %0b)", ib_desc_ready, ob_desc_ready, vd_ready));
+      fail($sformatf("ready high in reset in cycle r + %0d, rst_n low at the pin from cycle r (ib %0b ob %0b vd %0b)",
+                     t - reset_start, ib_desc_ready, ob_desc_ready, vd_ready));
+    if (t < reset_start + RESET_REACH)
+      return;
     if (ib_ctx_valid || ob_ctx_valid || cm_valid || reg_rvalid || evt_valid || drop_pulse != 0)
       fail("output valid in reset");
     if (inst_busy)
@@ -661,6 +679,8 @@ module rke_part_tb;
 
     // Events, in any order within their window
     if (evt_valid) begin
+      if (evt_data[8:6] == EVT_CODE_ERROR)
+        code_error_events[evt_data[5:0]]++;
       found = 0;
       foreach (event_expect[i])
         if (!found && event_expect[i].data == evt_data) begin
@@ -767,6 +787,9 @@ module rke_part_tb;
         inst_first_cycle = t;
         inst_seen.delete();
         inst_last_seen = 0;
+        command_slots = 0;
+        command_slot = -1;
+        command_applied = 0;
         check_install_rate(inst_data, t);
         model.install_header(inst_data);
       end else if (inst_last_seen) begin
@@ -803,7 +826,7 @@ module rke_part_tb;
             fail($sformatf("inst_busy still high %0d cycles after the last beat", t - inst_last_cycle));
           else if (!inst_last_seen)
             fail("inst_busy fell before the last beat");
-          if (inst_last_seen)
+          if (inst_last_seen && !command_applied)
             model.install_command(inst_seen);
           inst_state = 0;
           inst_allowed_from = t + 4;
@@ -813,6 +836,32 @@ module rke_part_tb;
         end
       end
     endcase
+  endtask
+
+  // Find the command's own slot at the pins, the A cycle X - 2 with vd_ready
+  // low, which is the second such slot of an install because its header
+  // runs a retire first. A cycle is an A cycle when vd_ready was high an
+  // even number of cycles before, and the gate stays open while a command
+  // runs. Apply the command to the model in X + 2, before the transfers of
+  // that cycle: a verdict from X + 2 on reads the new control word, and a
+  // descriptor from X + 2 on is decided from it.
+  task automatic find_command_write(longint t);
+    inst_header_t header;
+    longint since = t - vd_ready_seen;
+    if (vd_ready)
+      vd_ready_seen = t;
+    if (!command_at_write || inst_state == 0 || command_applied)
+      return;
+    header = inst_seen[0];
+    if (!vd_ready && vd_ready_seen >= 0 && since <= 4 && since % 2 == 0 && t > inst_first_cycle) begin
+      command_slots++;
+      if (command_slots == ((header.command == CMD_INSTALL) ? 2 : 1))
+        command_slot = t;
+    end
+    if (command_slot >= 0 && t == command_slot + 4 && inst_last_seen) begin
+      model.install_command(inst_seen);
+      command_applied = 1;
+    end
   endtask
 
   // Hold the bench to the software rule on installs into one slot. After
@@ -1026,8 +1075,8 @@ module rke_part_tb;
     end
     if (reset_active && t == reset_start + RESET_REACH)
       clear_for_reset();
-    if (reset_active && t >= reset_start + RESET_REACH) begin
-      check_quiet_in_reset();
+    if (reset_active && t >= reset_start + (settling ? RESET_REACH : READY_REACH)) begin
+      check_quiet_in_reset(t);
       if (ib_fire || ob_fire || vd_fire)
         fail("transfer accepted in reset");
     end
@@ -1044,6 +1093,7 @@ module rke_part_tb;
     check_probes(t);
 `endif
     watch_install(t);
+    find_command_write(t);
 
     // Verdicts free entries before descriptors of the same cycle choose
     if (verbose && (ib_fire || ob_fire || vd_fire || reg_valid || inst_valid || inst_busy != busy_ring[(t + 15) % 16]))
@@ -1272,9 +1322,9 @@ module rke_part_tb;
       end
 
     // Inbound descriptors
-    if (ib_fire_seen || in_reset)
+    if (ib_fire_seen || (in_reset && !offer_in_reset))
       ib_presenting = 0;
-    if (!in_reset && !ib_presenting) begin
+    if ((!in_reset || offer_in_reset) && !ib_presenting) begin
       ib_item_t item;
       offered = 0;
       case (ib_mode)
@@ -1302,9 +1352,9 @@ module rke_part_tb;
     ib_desc_data <= ib_presenting ? ib_current.data : {filler64(), filler64()};
 
     // Outbound descriptors
-    if (ob_fire_seen || in_reset)
+    if (ob_fire_seen || (in_reset && !offer_in_reset))
       ob_presenting = 0;
-    if (!in_reset && !ob_presenting) begin
+    if ((!in_reset || offer_in_reset) && !ob_presenting) begin
       ob_item_t item;
       offered = 0;
       case (ob_mode)
@@ -1333,11 +1383,11 @@ module rke_part_tb;
     // Engine verdicts
     if (vd_fire_seen)
       engine_presenting = 0;
-    if (in_reset && engine_presenting) begin
+    if (in_reset && engine_presenting && !offer_in_reset) begin
       withheld.push_back(engine_current);
       engine_presenting = 0;
     end
-    if (!in_reset && !engine_presenting && !engine_hold) begin
+    if ((!in_reset || offer_in_reset) && !engine_presenting && !engine_hold) begin
       for (int i = 0; i < engine_queue.size(); i++) begin
         if (engine_queue[i].due > c)
           break;
@@ -1734,6 +1784,22 @@ module rke_part_tb;
     engine_queue.push_back('{due: now, data: vd, sa: -1, allocated: -1});
   endtask
 
+  // Return a held verdict in a chosen cycle, keeping the engine queue in time order
+  task automatic return_verdict(verdict_item_t item, longint due);
+    int position = engine_queue.size();
+    item.due = due;
+    while (position > 0 && engine_queue[position - 1].due > due)
+      position--;
+    engine_queue.insert(position, item);
+  endtask
+
+  // Wait for the verdicts in the engine queue and everything they send
+  task automatic wait_verdicts();
+    while (engine_queue.size() > 0 || engine_presenting || cm_expect.size() > 0 || drop_expect.size() > 0 ||
+           event_expect.size() > 0)
+      @(negedge clk);
+  endtask
+
   task automatic queue_inbound(ib_item_t item);
     ib_queue.push_back(item);
   endtask
@@ -2102,6 +2168,143 @@ module rke_part_tb;
 
     note("fifteen installs into one slot with a packet in flight (model_cex_3)");
     install_burst_against_verdict(7);
+
+    closes_around_install();
+  endtask
+
+  localparam int CLOSE_BY_CONTROL = 0;
+  localparam int CLOSE_BY_ENTRY = 1;
+  localparam int CLOSE_BY_TX_PN = 2;
+  localparam int CLOSE_FIRST_OFFSET = 9;
+  localparam int CLOSE_ROUNDS = 10;
+
+  // Sweep the transfer that finds a failed word across an install into the
+  // same association, one round per cycle from the install's header beat.
+  // Each kind takes fresh associations from 24 on.
+  task automatic closes_around_install();
+    string names[3] = '{"verdict on a failed control word", "verdict on a failed tracker entry",
+                        "outbound descriptor on a failed transmit-PN word"};
+    command_at_write = 1;
+    for (int kind = CLOSE_BY_CONTROL; kind <= CLOSE_BY_TX_PN; kind++) begin
+      note($sformatf("%s around an install into its association", names[kind]));
+      for (int round = 0; round < CLOSE_ROUNDS; round++)
+        close_around_install(kind, 24 + CLOSE_ROUNDS * kind + round, CLOSE_FIRST_OFFSET + round);
+    end
+    command_at_write = 0;
+  endtask
+
+  // Present a transfer that finds a failed word of association sa a given
+  // number of cycles after the header beat of an install into slot 0 of sa.
+  // A close found by a read up to the install's control-word write, at the
+  // end of X + 2, is ordered before the install, so the association is open
+  // under the new key afterwards. A close found by a later read stands.
+  // Either sends code_error only if the association was open at the read.
+  // A control-word failure closes the association before the install, and
+  // the swept verdict finds it again.
+  task automatic close_around_install(int kind, int sa, int offset);
+    verdict_item_t held[$];
+    ib_item_t item;
+    logic [31:0] word;
+    longint header_cycle;
+    longint found;
+    longint accepted;
+    longint write_cycle;
+    int relative;
+    string order;
+    int code_errors;
+    bit read_after;
+    bit closed_after;
+
+    install_key(sa, 0, 1, 1);
+    install_key(sa, 1, 1, 1);
+
+    // Hold packets in flight, which also keeps the gate open
+    case (kind)
+      CLOSE_BY_CONTROL:
+        for (int i = 0; i < 6; i++) begin
+          item = inbound_item(sa, i % 2, next_pn(sa, i % 2));
+          item.meta.withhold = 1;
+          queue_inbound(item);
+        end
+      CLOSE_BY_ENTRY: begin
+        inject(WORD_TRACKER, 30);
+        item = inbound_item(sa, 1, next_pn(sa, 1));
+        item.meta.withhold = 1;
+        queue_inbound(item);
+      end
+      default: begin
+        switch_transmit(sa);
+        inject(WORD_TX_PN, 3);
+        queue_outbound(sa);
+        item = inbound_item(sa, 1, next_pn(sa, 1));
+        item.meta.withhold = 1;
+        queue_inbound(item);
+      end
+    endcase
+    wait_contexts();
+    held = withheld;
+    withheld.delete();
+    code_errors = code_error_events[sa];
+
+    // Corrupt the control word and close the association on it
+    if (kind == CLOSE_BY_CONTROL) begin
+      inject(WORD_CONTROL, 20);
+      switch_transmit(sa);
+      for (int i = 0; i < 3; i++)
+        return_verdict(held.pop_front(), now);
+      wait_verdicts();
+    end
+
+    // Time the transfer from the install's header beat
+    install_key(sa, 0, 1, 1, 0);
+    while (inst_state == 0)
+      @(negedge clk);
+    header_cycle = inst_first_cycle;
+    if (kind == CLOSE_BY_TX_PN) begin
+      accepted = ob_accepted;
+      queue_outbound(sa, header_cycle + offset);
+      while (ob_accepted == accepted)
+        @(negedge clk);
+      found = now - 1;
+    end else begin
+      accepted = vd_accepted;
+      return_verdict(held.pop_front(), header_cycle + offset);
+      while (vd_accepted == accepted)
+        @(negedge clk);
+      found = vd_last_cycle;
+    end
+    while (inst_state != 0 || inst_sending)
+      @(negedge clk);
+    if (command_slot < 0) begin
+      fail("the install's command slot was not found at the pins");
+      return;
+    end
+
+    // Compare the transfer's read in its cycle 2 (control word and entry, or transmit-PN word) with the write
+    write_cycle = command_slot + 4;
+    read_after = (found + 2 > write_cycle);
+    closed_after = read_after && kind != CLOSE_BY_CONTROL;
+    relative = int'(found - command_slot - 2);
+    order = read_after ? "after" : "before";
+    note($sformatf("SA %0d: transfer in X %s %0d, X %0d cycles after the header, read %s the control-word write", sa,
+                   (relative < 0) ? "-" : "+", (relative < 0) ? -relative : relative, command_slot + 2 - header_cycle,
+                   order));
+
+    foreach (held[i])
+      return_verdict(held[i], now);
+    drain();
+    write_register(REG_SA_SELECT, sa);
+    read_register(REG_SA_CONTROL, word);
+    if (word[5] != closed_after)
+      fail($sformatf("SA %0d SA_CONTROL %h after the install, closed %0b expected", sa, word, closed_after));
+    if (code_error_events[sa] != code_errors + 1)
+      fail($sformatf("SA %0d sent %0d code_error events, one expected", sa, code_error_events[sa] - code_errors));
+
+    // Send traffic under the new key, or into the closed association
+    queue_inbound(inbound_item(sa, 0, next_pn(sa, 0)));
+    if (kind != CLOSE_BY_TX_PN)
+      queue_outbound(sa);
+    drain();
   endtask
 
   // Hold one packet's verdict, reinstall its live slot with the same tag,
@@ -2267,6 +2470,8 @@ module rke_part_tb;
     queue_outbound(a);
     drain();
 
+    unchanged_control_writes();
+
     // Flip bit 30, which lies in the PN field whether the entry's other
     // fields sit above or below it, so the reuse bit and SA stay intact.
     note("tracker entry corrupted");
@@ -2301,6 +2506,39 @@ module rke_part_tb;
 
     close_every_association();
     collide_events();
+  endtask
+
+  // Keep an armed control-word injection through a switch to the slot that
+  // already transmits and a retire that changes nothing, neither of which
+  // changes the stored word. The next write that changes it takes the
+  // injection. Bit 36 is bit 2 of gen0.
+  task automatic unchanged_control_writes();
+    logic [31:0] armed = {21'b0, 7'd36, 1'b0, 1'b1, WORD_CONTROL};
+    logic [31:0] word;
+
+    note("control-word writes that leave the word as it was, with an injection armed");
+    switch_transmit(7);
+    write_register(REG_SA_SELECT, 7);
+    read_register(REG_SA_CONTROL, word);
+    inject(WORD_CONTROL, 36);
+    switch_transmit(7);
+    check_register(REG_SA_CONTROL, word, "after a switch to the slot that already transmits");
+    check_register(REG_ERROR_INJECT, armed, "after a switch to the slot that already transmits");
+    queue_inbound(inbound_item(7, 0, next_pn(7, 0)));
+    queue_inbound(inbound_item(7, 1, next_pn(7, 1)));
+    queue_outbound(7);
+    drain();
+
+    write_register(REG_SA_SELECT, 60);
+    retire_key(60, 0);
+    check_register(REG_SA_CONTROL, 0, "after a retire in an association never installed");
+    check_register(REG_ERROR_INJECT, armed, "after a retire in an association never installed");
+
+    note("the next control-word write that changes the word takes the injection");
+    retire_key(0, 1);
+    check_register(REG_ERROR_INJECT, armed & ~32'h4, "after a retire of a live slot");
+    queue_inbound(inbound_item(0, 0, next_pn(0, 0)));
+    drain();
   endtask
 
   // Offsets from the lowest acceptable PN: late, accepted, replayed, a jump
@@ -2656,6 +2894,47 @@ module rke_part_tb;
       drain();
       check_reset_state($sformatf("after reset from random state %0d", round));
     end
+
+    // The units' reset follows rst_n at the pin by one cycle. From a B cycle
+    // r, the next cycle is an A cycle, in which the readies must already be
+    // low. Association 40 has no key, so every descriptor is dropped, and
+    // every verdict names a free entry.
+    note("core reset from a B cycle and from an A cycle with every valid held high");
+    stop_traffic();
+    drain();
+    ib_mode = MODE_DIRECTED;
+    ob_mode = MODE_DIRECTED;
+    for (int round = 0; round < 2; round++) begin
+      longint fall;
+      for (int i = 0; i < 24; i++) begin
+        queue_inbound(inbound_item(40, -1, 1 + i));
+        queue_outbound(40);
+        push_verdict({1'b1, 5'd31}, 1, 0);
+      end
+      offer_in_reset = 1;
+      wait_cycles(6);
+      while (!vd_ready)
+        @(negedge clk);
+      if (round == 1)
+        @(negedge clk);
+      reset_left = 8;
+      @(negedge clk);
+      fall = now;
+      @(negedge clk);
+      if (!(ib_desc_valid && ob_desc_valid && vd_valid))
+        fail($sformatf("valids ib %0b ob %0b vd %0b, not all high in the cycle after rst_n fell", ib_desc_valid,
+                       ob_desc_valid, vd_valid));
+      note($sformatf("rst_n low from %s cycle %0d, readies in the next cycle: ib %0b ob %0b vd %0b",
+                     (round == 0) ? "B" : "A", fall, ib_desc_ready, ob_desc_ready, vd_ready));
+      while (reset_left > 0)
+        @(negedge clk);
+      wait_cycles(4);
+      offer_in_reset = 0;
+      release_withheld();
+      drain();
+      check_reset_state($sformatf("after reset %0d with the valids held high", round));
+    end
+    stop_traffic();
   endtask
 
   task automatic test_shift();

@@ -1010,7 +1010,9 @@ module rke_top_tb;
     top.core_reset();
   endfunction
 
-  task automatic core_reset(int length = 8);
+  // With hold_valids set, every port keeps a verdict on a free entry through the reset, so that vd_valid stays
+  // high with the descriptor valids of a running workload
+  task automatic core_reset(int length = 8, bit hold_valids = 0);
     @(posedge clk);
     #(skew_ns);
     rst_n = 0;
@@ -1019,6 +1021,9 @@ module rke_top_tb;
     core_fall_time = $realtime;
     irq_known = 0;
     flush_engine();
+    if (hold_valids)
+      for (int p = 0; p < PORTS; p++)
+        plan_verdict(p, '{cycle: cycle, data: verdict_word(6'h3f, 1, 0)});
     repeat (length) @(posedge clk);
     #(skew_ns);
     rst_n = 1;

@@ -546,6 +546,48 @@
                      address, int'((u_axi.ar_time - core_rise_time) / period_ns)));
   endtask
 
+  // Assert rst_n in an A cycle of the partitions with every engine valid held high. The partitions see it at
+  // their pins in the B cycle after, and their units are in reset from the A cycle after that, so every engine
+  // ready must be low from the second rising edge of clk after the assertion for as long as the reset lasts.
+  task automatic reset_with_valids_held();
+    int checked = 0;
+
+    note("core reset in an A cycle with every engine valid held high");
+    for (int p = 0; p < PORTS; p++)
+      workload_port[p] = 1;
+    wait_clk(100);
+
+    // Find an A cycle by its ready, then start the reset from the next one
+    while (vd_ready[0] !== 1'b1)
+      wait_clk(1);
+    wait_clk(1);
+    fork
+      core_reset(8, 1);
+      begin
+        wait (core_reset_on);
+        repeat (2) @(posedge clk);
+        forever begin
+          @(negedge clk);
+          if (!core_reset_on)
+            break;
+          checked++;
+          for (int p = 0; p < PORTS; p++) begin
+            if (checked == 1 && !(ib_desc_valid[p] && ob_desc_valid[p] && vd_valid[p]))
+              fail($sformatf("p%0d valids %b%b%b, not all held high in core reset", p, ib_desc_valid[p],
+                             ob_desc_valid[p], vd_valid[p]));
+            if (ib_desc_ready[p] !== 1'b0 || ob_desc_ready[p] !== 1'b0 || vd_ready[p] !== 1'b0)
+              fail($sformatf("p%0d ready ib ob vd %b%b%b in cycle %0d of core reset from the second rising edge",
+                             p, ib_desc_ready[p], ob_desc_ready[p], vd_ready[p], checked));
+          end
+        end
+      end
+    join
+    note($sformatf("engine readies checked in %0d cycles of core reset from the second rising edge of clk", checked));
+    wait_clk(100);
+    stop_workload();
+    check_registers();
+  endtask
+
   // Resets alone, together, in mid-traffic and across a partition access
   task automatic run_reset();
     logic [31:0] data;
@@ -570,6 +612,7 @@
     stop_workload();
     check_registers();
     read_check(ADDR_INSTALL_DATA + 16'h8);
+    reset_with_valids_held();
 
     note("AXI reset alone in mid-traffic");
     install_pairs(8'hff, 0, 4);
