@@ -350,7 +350,10 @@ the spine registers, the idle gates and the partitions' pin registers
 (*Selfheal-RKE specification*, Resets).
 
 A port takes transfers from the first cycle in which its ready output is
-high. The engine port readies stay low while the core domain is in reset.
+high. The engine port readies are low from the second rising edge of
+``clk`` after ``rst_n`` is asserted until the core reset ends. A descriptor
+or verdict taken before they fall is lost with the rest of the partition's
+work, as every packet in flight is.
 The AXI ready outputs stay low while either domain is in reset, and for at
 least 8 cycles of ``clk`` after the core reset leaves its synchronizer.
 

@@ -129,7 +129,8 @@ input is registered at the partition pin, and every output leaves a register.
    * - ``rst_n``
      - in
      - 1
-     - Core reset, active low, synchronous to ``clk``
+     - Core reset, active low, synchronous to ``clk``, low for at least 2
+       cycles
    * - ``test_mode``
      - in
      - 1
@@ -305,8 +306,9 @@ Inbound context
 
 The *tag* of a packet is ``{tag_phase, tag_index}`` (6 bits). An ambiguous
 packet's two contexts carry the same tag, the old key's first. In a drop
-context ``tag_index``, ``tag_phase`` and ``key_slot`` carry no meaning, and
-the engine must ignore them.
+context ``ambiguous`` and ``second`` are 0, and ``tag_index``,
+``tag_phase`` and ``key_slot`` carry no meaning, and the engine must ignore
+them.
 
 Verdict
 ~~~~~~~
@@ -742,7 +744,8 @@ new value has bit ``[10:4]`` of the stored word inverted after its code is
 computed, and ``armed`` then clears. A bit number past the end of the word
 inverts nothing but still clears ``armed``. A control word write that leaves
 the word as it was, for example at a threshold already reported, does not
-count as a write here.
+count as a write here. The retire that an install runs at its header does
+not take an armed control-word injection. The install's own write does.
 
 .. list-table::
    :header-rows: 1

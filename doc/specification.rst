@@ -275,7 +275,10 @@ cycle 2 and freed in the cycle after its verdict is transferred, where it can
 be chosen again. A drop context takes no entry. The reuse bit toggles at each
 allocation and is part of the 6-bit tag in the context, the verdict and the
 commit result, so that an engine that still holds a packet under a tag can
-tell it from the next packet that takes the same entry.
+tell it from the next packet that takes the same entry. The verdict's reuse
+bit is compared with a copy kept outside the coded entry, so an entry whose
+stored bit 72 was inverted matches the verdict and fails its check
+(``code``), and is not ``stale``.
 
 .. list-table:: Tracker entry
    :header-rows: 1
@@ -459,7 +462,14 @@ is live, and ``switched`` is sent. Without a live new key, transmit stays on
 the old key and ``rekey_needed`` is sent once per key. A descriptor of the
 same association accepted in the very next slot still uses the slot it read
 in its cycle 1, so the switch applies from the second slot after the packet
-that reached the threshold. A dropped descriptor, including one at the last
+that reached the threshold. The transmit slot, key and PN come from the word
+read in cycle 1, but the threshold rule is applied to the control word as
+written by the end of cycle 2, which holds the previous slot's update and
+any command that writes the word in that cycle. The descriptor of the very
+next slot therefore sends no second ``switched``, ``rekey_needed`` or
+``pn_exhausted``. Where a command in cycle 2 moved transmit, the threshold
+rule and its ``rekey_sent`` flag apply to the new transmit slot, while the
+``pn_exhausted`` flag stays with the slot that the descriptor used. A dropped descriptor, including one at the last
 PN, does not evaluate the threshold. You must program the threshold below
 the PN limit, with room for the rekey to complete.
 
@@ -477,8 +487,11 @@ association keeps the other half of a row that was never written, and that
 half is never used.
 
 When the header beat of an install is taken, the partition first runs a
-retire of slot *s* in a command slot of its own, 6 to 8 cycles after the
-header reaches the pins and always before the key row is written. It clears
+retire of slot *s* in a command slot of its own, always before the key row
+is written. The retire's command slot has its readies low 3 or 4 cycles
+after the header reaches the pins (its cycle X - 2 in the table below), and
+its control word is written at the end of its cycle X + 2, 7 or 8 cycles
+after the header. It clears
 ``live[s]``, and if *s* was the old slot and the other slot is live, the
 other slot becomes old and transmit moves to it if it was on *s*. From then
 on no descriptor is issued under slot *s*, and a verdict on the slot's
@@ -564,7 +577,17 @@ the XOR of all data and check bits.
 A mismatch drops the packet that read the word (reason ``code``), sets the
 sticky alarm, records the word kind in ``ALARM_CAUSE`` and closes the
 association. A ``code_error`` event is sent once when the association
-closes, and a further mismatch while it stays closed sends none. The failed
+closes, and a further mismatch while it stays closed sends none.
+
+A descriptor that finds a control-word mismatch closes the association from
+its own cycle 3, so descriptors decided (in their cycle 1) in that cycle or
+later see it closed. A verdict that finds a mismatch, and an outbound
+descriptor whose transmit-PN word fails, close it from their cycle 5.
+Descriptors decided earlier are decided as if it were open. A mismatch found by a read in or
+before cycle X + 2 of an install's command slot, before the install's
+control-word write, is ordered before the install even where its close
+lands later. The association is open after the install, and ``code_error``
+is sent only if it was open when the mismatch was found. The failed
 word is never written back, because a write would give the corrupted value
 a valid code.
 The alarm stays set after the corrupted word is gone, and only a core reset
@@ -717,8 +740,13 @@ asserted asynchronously, synchronized in the top, and delivered as a
 synchronous reset, because no ASAP7 scan flop has an asynchronous reset. It
 leaves its synchronizer on the rising edge of its own clock. While a domain
 is in reset, no port behind it accepts a transfer. ``ib_desc_ready``,
-``ob_desc_ready`` and ``vd_ready`` are low while the core domain is in
-reset, and the AXI ready outputs are low while either domain is in reset.
+``ob_desc_ready`` and ``vd_ready`` are low from the cycle after ``rst_n`` is
+first low at the partition pins, which is the first cycle in which the
+partition's units are in reset, until the units leave reset. At the top they
+are low from the second rising edge of ``clk`` after ``rst_n`` is asserted. A
+descriptor or verdict taken before then is lost with the rest of the
+partition's work. The AXI ready outputs are low while either domain is in
+reset.
 The idle gate is open while the partition sees its reset.
 
 .. list-table::
