@@ -15,10 +15,13 @@ PART_OBJECTS := $(PART_WORK)/objects/asap7/rke_part/base
 PART_KEYS := $(PART_RESULTS)/keys
 PART_LOGS := $(PART_WORK)/make
 
+# Every stage runs on a fixed thread count, because the placer and router give other results on another count
+PART_THREADS := 8
+
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
 # DFFHQx4 has no scan twin, and leaving it out maps every flop to DFFHQN.
 PART_SETTINGS := DESIGN_CONFIG=$(CURDIR)/flow/part/config.mk RKE_ROOT=$(CURDIR) \
-  WORK_HOME=$(PART_WORK) FLOW_VARIANT=base NUM_CORES=4 \
+  WORK_HOME=$(PART_WORK) FLOW_VARIANT=base NUM_CORES=$(PART_THREADS) \
   'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*'
 PART_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) $(PART_SETTINGS)
 
@@ -49,7 +52,7 @@ endef
 # $(1) script, $(2) log name, $(3) environment settings
 PART_OPENROAD = $(PART_ORFS) vars >/dev/null && \
   ( source $(PART_OBJECTS)/vars.sh && export RKE_FLOW=$(CURDIR)/flow $(3) && \
-    openroad -exit -no_init -no_splash -threads 4 $(1) ) 2>&1 | tee $(PART_REPORTS)/$(2).log; \
+    openroad -exit -no_init -no_splash -threads $(PART_THREADS) $(1) ) 2>&1 | tee $(PART_REPORTS)/$(2).log; \
   test $${PIPESTATUS[0]} -eq 0
 
 part-synth:
