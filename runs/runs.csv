@@ -112,3 +112,7 @@ top-eco-13-trial,rke_top,eco,,,,,,,,"stopped in its route and not in the tree: n
 flat-9,both,flat,-8.6,-39.3,-18.1,,,,,"make flat-timing on build/part7 (eco2) and build/top11 (eco of top-eco-12) with the port references of top-signoff-9: func and capture SS setup -8.6 ps and hold -9.7 ps on the top paths as top-signoff-9, crossing setup +7.7 ps and hold +38.9 ps; FF hold -3.2 ps on crossing paths (u_part3 cm_data into its port, 7 endpoints; the top run on views reads them passing) and -0.7 ps on a top path; shift SS passes (hold +22.7 ps); shift FF crossing hold -18.1 ps on 44 endpoints (u_part6 reg_rdata into the spine; top-signoff-9 reads -10.5 ps); inside paths as part-signoff-8 (setup +7.8 ps, hold +9.9 ps FF); 8 min 47 s with 3 sessions at once"
 top-eco-14,rke_top,eco,,,,,0,,,"make top-eco on build/top11 at commit 92abb42, in two steps: eco_route (no phase 0 delay; 769 repeaters, 589 beside the path on rows within 12 um; 126 AXI hold buffers; session setup +14.4 ps, hold +11.1/+5.0 ps; route stopped on DRT-1231, second session routed 2210 nets to 0; 5645 s) and eco (repair on its own extraction: before setup -6.8 ps, hold -8.0/-2.3 ps, 3 slew pins; 23 swaps, 20 repeaters, 9 hold buffers; after setup +11.9 ps, hold +1.6/+3.0 ps, 0 slew in its session; 50 nets routed to 0 violations; 4484 s); not signed off; runs/top/top-eco-14.rst"
 top-slack-10,rke_top,signoff,6.1,,0.2,,,,,"signoff run signoff/rke_top.toml --only slack,electrical on build/top11 variant eco (top-eco-14) with build/part7 eco2 views: slack 54 of 55 and electrical 19 of 20, the one failed item of each being its now stale pending row (removed); setup +6.1 ps, hold +0.2 ps over func, capture and shift at every corner; no slew pin over; the other checks not run; runs/top/top-eco-14.rst"
+part-make-9,rke_part,eco2,-29.8,-79.6,8.0,0,0,7665.6,50384,"make part-views on build/part8 from synthesis at commit a575639 (the mended RTL of 5a091b7; every stage at 8 threads): synthesis 41212 cells; global route 0 overflow, setup -53.4 ps; routed base -116.4 ps; eco -51.1 ps; eco2 sizing +19.9 ps estimated and -52.1 ps routed, then 29 swaps -29.8 ps on 5 endpoints (slot_b to u_ob.s2_drop); runs/part/part-build-8.rst"
+part-signoff-9,rke_part,signoff,-29.8,-79.6,8.0,0,0,7665.6,50384,"whole signoff run --record on build/part8 (eco2) at commit a575639: SIGNOFF FAIL, 25 passed (DRC, LVS, equiv, gatesim, bench 16 of 16, coverage, mutants 29 of 30 and 20 of 20, IR VDD 0.39% VSS 0.39%, power 39.9 mW); failed slack (setup -29.8 ps on 5 endpoints), electrical (4 data pins at 321.8 ps over 320 ps) and clocks (4 row-register clock pins at 68.8 ps over 60 ps at TT); runs/part/part-build-8.rst"
+part-checks-9,rke_part,checks,,,,,,7665.6,,"make check-slvt-part check-hold-buffers-part check-chains-part on build/part8 (eco2): SLVT 9.4%; hold buffers 4.17%; 16 chains of 563 to 564 flops (0.18%); all pass"
+part-shift-9,rke_part,signoff,,,,,,,,"signoff run signoff/rke_part_shift.toml --only power,ir on build/part8 (eco2) at commit a575639: shift power 15.87 mW; IR VDD 0.16% and VSS 0.16% against 0.5%; pass"

@@ -1,0 +1,136 @@
+Partition: rebuild on the mended RTL
+====================================
+
+Commit 5a091b7 changed the partition RTL in three places: a control-word
+write that leaves the word as it was no longer takes an armed injection, a
+close found by a read before an install's control-word write is ordered
+before the install, and the engine readies fall from the pin value of
+``rst_n``. The partition was built again from synthesis with
+``make part-views PART_WORK=build/part8`` at commit a575639, which also moved
+every partition stage from four threads to eight. No database of build/part7
+was left to apply the change to as an ECO, so this is a new run.
+
+Synthesis gave 41,212 cells and 12,352.1 um2, against 40,756 cells and
+12,279.7 um2 for build/part7. Most of the 456 further cells are the second
+row decoder of the close queue and the reopen compares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Stage (func, SS unless named)
+     - Setup
+     - Hold SS / FF
+     - Time
+   * - Global placement
+     - -62.1 ps
+     - +6.8 / -8.9 ps
+     - 442 s
+   * - Clock tree, after repair
+     - -6.5 ps
+     - -31.1 / -38.9 ps
+     - 739 s
+   * - Global route (0 overflow)
+     - -53.4 ps
+     - -18.9 / -19.6 ps
+     - 739 s
+   * - Routed base (final)
+     - -116.4 ps, tns -1,043.5 ps
+     - -23.6 / -24.4 ps
+     - 2,087 s route, 607 s final
+   * - ECO round 1 (eco)
+     - -51.1 ps, tns -174.9 ps
+     - +21.5 / +7.5 ps
+     - 6,435 s
+   * - ECO round 2 (eco2)
+     - -29.8 ps, tns -79.6 ps, 5 endpoints
+     - +21.4 / +8.0 ps
+     - 2,830 s
+
+The first round's repair met +30.0 ps on estimated wires (705 cells added
+or resized, 654 swaps) and came back at -74.0 ps once routed. Its finishing
+swaps reached -51.1 ps, and its reroute step cleared the 24 markers that the
+finishing route left. The second round sized the failing paths to +19.9 ps
+on the routed database, and the routed result read -52.1 ps, so the sizing
+gained nothing once its nets were routed. Its 29 threshold-voltage swaps then
+gave -29.8 ps. In build/part7 the same two rounds went from -91.3 ps to
++7.8 ps.
+
+.. code-block:: text
+
+   rke: eco2 size, before: setup -51.1 ps (tns -174.9 ps) at slow, 257.5 ps at fast; hold 21.5 ps at slow, 7.5 ps at fast
+   rke: after sizing: setup 19.9 ps (tns 0.0 ps) at slow, 257.5 ps at fast; hold 21.5 ps at slow, 7.5 ps at fast
+   rke: 787 nets to route
+   rke: detailed routing left 0 violations
+   rke: eco2 swap, before: setup -52.1 ps (tns -188.2 ps) at slow, 257.1 ps at fast; hold 21.4 ps at slow, 8.0 ps at fast; 7 slew and 0 capacitance violations
+   rke: 29 threshold-voltage swaps
+
+The failing paths are the control-word reads of the B cycle, as before:
+``slot_b`` to ``u_ob.s2_drop`` (-29.8 ps), ``u_ob.s2_error`` (-25.4 ps) and
+``u_ob.s2_reason[2]`` (-11.5 ps), and ``u_ib_sel.read_sa[4]`` to
+``u_ib_sel.s2_error`` (-11.6 ps) and ``u_commit.s3_ctrl_error`` (-1.3 ps).
+None passes through logic that the RTL change added. Two causes are read
+from the worst path:
+
+- ``slot_b`` is clocked at 418.3 ps and ``u_ob.s2_drop`` at 369.3 ps, so the
+  path loses 49.0 ps of clock skew, of which pessimism removal returns
+  43.9 ps.
+- Two cells of the read drive more than their size: the row select
+  OA21x2 (24.2 fF, 139.9 ps slew, 75.7 ps) and the read merge AO22x2
+  (21.8 fF, 126.1 ps slew, 62.5 ps), followed by the OA31x2 at 76.3 ps.
+
+Sign-off
+--------
+
+``signoff run signoff/rke_part.toml -j 8 --record -D part_work=build/part8
+-D part_variant=eco2`` (part-signoff-9, 19 minutes) gives
+``SIGNOFF FAIL rke_part (not signed off): 25 passed; failed: slack, clocks,
+electrical``. DRC, LVS, equivalence, gate-level simulation, the bench with
+the new cases (16 of 16), coverage, mutants (29 of 30, control 20 of 20), IR
+and power pass.
+
+.. code-block:: text
+
+   FAIL  slack        52 of 54 items passed
+         fail setup/func/SS: -0.02985 ns (at least 0), slot_b$_SDFF_PN1_/QN to u_ob.s2_drop$_DFF_P_/D; 5 of 19263 endpoints miss, by 0.07958 ns in all
+   FAIL  electrical   13 of 19 items passed
+         fail slew/func/SS: 4 pins over; worst _43569_/B2 0.3218 ns (at most 0.32), _43558_/A2 0.3218 ns (at most 0.32)
+   FAIL  clocks       12 of 15 items passed
+         fail slew/func/TT: 68.755 ps (at most 60), u_sa_table.g_row[14].row_word[27]$_DFF_P_/CLK; 4 of 9019 pins over
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - build/part7 eco2 (part-signoff-8)
+     - build/part8 eco2 (part-signoff-9)
+   * - Setup at SS
+     - +7.8 ps
+     - -29.8 ps, 5 endpoints
+   * - Hold
+     - +9.9 ps
+     - +8.0 ps
+   * - Cells at synthesis (sign-off's count)
+     - 39,435
+     - 41,207
+   * - Cell area
+     - 7,344.4 um2
+     - 7,665.6 um2
+   * - Utilization
+     - 53.6%
+     - 55.1%
+   * - Power at full load
+     - 39.4 mW
+     - 39.9 mW
+   * - IR drop VDD / VSS
+     - 0.39% / 0.45%
+     - 0.39% / 0.39%
+
+The four data pins over the slew limit are 1.8 ps over and were left by the
+second round's swap step, which repairs no slew. The four clock pins over
+60 ps at TT are row-register clock pins behind the control-word row gates.
+
+Not done: the shift-mode power and IR run, and the top. The top has not been
+built on these views, so every top figure still comes from build/top11 on
+build/part7's views of the previous RTL.

@@ -10,37 +10,33 @@ key of a rekey never disturbs the new one. The top (`rke_top`) holds the
 AXI4-Lite slave, the key install broadcast, the rekey event queue, the drop
 counters and the shift-clock generator for staggered-clock scan.
 
-The design is **not signed off**. The partition gives `SIGNOFF PASS` on its
-current RTL (part-signoff-8, build/part7 after its second timing ECO round,
-commit 78f7e50), and a clean `make signoff` repeated that result. The top
-does not pass. Its current build (build/top11, on the signed-off
-partition's views) is finished by the scripted ECO stage (`make top-eco`,
-variant `eco`), corrected at commits 040a395 and b166aa3 after the causes
-found in its first run (runs/top/top-eco-12.rst). The whole sign-off run on
-it (top-signoff-9) gives `SIGNOFF FAIL rke_top: 26 passed`: routing, DRC,
-LVS, IR, crossings and clock slew pass; setup misses by 8.6 ps on 6
-endpoints, func hold by 9.7 ps at SS on 4, shift hold by 10.5 ps at FF on
-23, and 2 data pins are over the slew limit. The one failed item is the
-`rke_top:clocks` pending row, which nothing fails under any more and which
-is now removed. Every figure below names its run, and the run table is
-`runs/runs.csv`. The partition's figures come from commit 78f7e50, the
-top's (build/top11: top-route-11, top-preview-11, top-eco-12,
-top-signoff-9, top-shift-9, flat-9) from commits 1890353 and b166aa3 (the
-ECO stage's flow), recorded at 302827b and 68003d8; commit 9aad313 tidies
-the stage's scripts without changing what they do.
+The design is **not signed off**. Commit 5a091b7 mended three faults of the
+partition RTL (a control-word injection taken by a write that left the word
+unchanged, an install's reopen undone by a close found before it, and engine
+readies high in the first cycle of the units' reset), each with a bench case
+that fails on the RTL before it. The partition was built again from
+synthesis on that RTL (build/part8, commit a575639, runs/part/part-build-8.rst).
+Its whole sign-off run (part-signoff-9) gives `SIGNOFF FAIL rke_part: 25
+passed`: DRC, LVS, equivalence, gate-level simulation, the bench, coverage,
+mutants, IR and power pass, and three checks fail. Setup misses by 29.8 ps at
+SS on 5 endpoints of the B cycle's control-word read, 4 data pins are 1.8 ps
+over the slew limit, and 4 row-register clock pins are at 68.8 ps against
+60 ps at TT. Each is a row in `signoff/pending`. On the previous RTL the
+same flow at four threads gave `SIGNOFF PASS` (part-signoff-8, build/part7,
+commit 78f7e50).
 
-Since then (commit 92abb42) the top's ECO stage runs in two steps: the
-edits and their route (variant `eco_route`, now without the phase 0 delay),
-then a repair of that routed result on its own extraction (variant `eco`).
-Its first run (top-eco-14, runs/top/top-eco-14.rst) ended with setup
-+11.9 ps, hold +1.6 ps at SS and +3.0 ps at FF and no slew pin over the
-target in the repair step's own session, routed to 0 violations. Sign-off's
-slack and electrical checks alone on it (top-slack-10, `--only
-slack,electrical`) pass every item but their now stale pending rows, which
-are removed: setup +6.1 ps, hold +0.2 ps over func, capture and shift at
-every corner, and no slew pin over the limit. **No whole sign-off run has
-been made on it**, so the other figures below are still top-signoff-9's on
-top-eco-12's result, which build/top11 no longer holds.
+**The top has not been built on the mended partition.** Every top figure
+below comes from build/top11, built on build/part7's views of the previous
+RTL, and stands only as the record of that build. Its ECO stage runs in two
+steps since commit 92abb42 (`make top-eco-route`, then `make top-eco`). On
+its first run (top-eco-14, runs/top/top-eco-14.rst) sign-off's slack and
+electrical checks alone (top-slack-10) passed every item, setup +6.1 ps and
+hold +0.2 ps over func, capture and shift at every corner. The last whole
+sign-off run of the top (top-signoff-9, on top-eco-12's result) gave
+`SIGNOFF FAIL rke_top: 26 passed`, with routing, DRC, LVS, IR, crossings and
+clock slew passing. Every figure below names its run, and the run table is
+`runs/runs.csv`. The partition's figures come from commit a575639, and the
+top's from commits 1890353, b166aa3 and 92abb42.
 
 ![Routed top of build/top11 after its ECO stage (variant eco, the run of top-signoff-9): eight partitions in two rows, the top's logic in the spine between them, the test pins in the west strip and the engine port buffers in the strips along the north and south edges](doc/images/rke_top.png)
 
@@ -51,10 +47,10 @@ top-eco-12's result, which build/top11 no longer holds.
 | Inbound throughput, half ambiguous | at least 298 Mpps | 333.2 (partition), 333.3 (worst top port) | `make sim-part`, `make sim-top` at commit 191173b |
 | Outbound throughput | at least 298 Mpps | 500.0 | same |
 | Descriptor to first context, from idle | at most 6 cycles | 5 | same, run `latency` |
-| Partition sign-off | `SIGNOFF PASS` | pass, 28 checks; setup +7.8 ps, hold +9.9 ps | part-signoff-8 (commit 78f7e50) |
-| Partition IR, full load | 0.5% a rail | VDD 0.39%, VSS 0.45% | part-signoff-8 |
-| Partition IR in shift mode | 0.5% a rail | VDD 0.16%, VSS 0.19% | part-shift-8 |
-| Partition outline | 52% utilization, at most 27,200 um2 | 190.08 x 140.4 um, 26,687.2 um2, 53.6% | part-signoff-8 |
+| Partition sign-off | `SIGNOFF PASS` | fail, 25 checks pass; setup -29.8 ps on 5 endpoints, hold +8.0 ps; 4 data pins at 321.8 ps, 4 clock pins at 68.8 ps | part-signoff-9 (commit a575639) |
+| Partition IR, full load | 0.5% a rail | VDD 0.39%, VSS 0.39% | part-signoff-9 |
+| Partition IR in shift mode | 0.5% a rail | VDD 0.16%, VSS 0.16% | part-shift-9 |
+| Partition outline | 52% utilization, at most 27,200 um2 | 190.08 x 140.4 um, 26,687.2 um2, 55.1% | part-signoff-9 |
 | Top setup, routed, SS | slack not negative | +6.1 ps worst over every mode and corner after the two-step ECO stage (top-eco-14) | top-slack-10 |
 | Top hold, routed | slack not negative | +0.2 ps worst over func, capture and shift at every corner (top-eco-14) | top-slack-10 |
 | Top slew | 320 ps data, 60 ps clock | no data pin over (top-eco-14); clock slew passed in top-signoff-9 | top-slack-10, top-signoff-9 |
@@ -63,14 +59,14 @@ top-eco-12's result, which build/top11 no longer holds.
 | Top routing, DRC, LVS | as the limits | 0 routing violations and 0 opens; DRC and LVS pass on build/top11's ECO variant | top-signoff-9 |
 | Top static IR drop | 1.9% a rail | full load VDD 1.62%, VSS 1.66%; shift VDD 0.64%, VSS 0.65% | top-signoff-9, top-shift-9 |
 | Top outline | about 2.5:1, at most 276,500 um2 | 800.5 x 339.1 um, 271,464.2 um2 | top-signoff-9 |
-| Power | as measured | partition 39.4 mW, top 330.5 mW at full load; 15.5 and 131.7 mW in shift | part-signoff-8, top-signoff-9, part-shift-8, top-shift-9 |
+| Power | as measured | partition 39.9 mW, top 330.5 mW at full load; 15.9 and 131.7 mW in shift | part-signoff-9, top-signoff-9, part-shift-9, top-shift-9 |
 | Idle standard-cell power | at most 15% of full load | 6.4% | `make check-idle-power` on part-signoff-3's database |
-| Hold buffers | under 8% of cell area | partition 4.50%; top 4.97% (3,660 buffers, 271.8 of 5,468.4 um2) after its ECO stage | `make check-hold-buffers-part` on part-signoff-8's database, `make check-hold-buffers-top` on build/top11's eco variant (top-eco-12) |
-| SLVT share | at most 28% of cells | partition 9.1%, top 7.3% | `make check-slvt` on part-signoff-8's database and build/top11's eco variant (top-eco-12) |
-| Scan chains | 16 a partition, 8 at the top, within 5% | partition 16 of 562 to 563 flops, top 8 of 676 to 677 (0.15% within each level); across the levels the top's are 20.5% longer, which the check reports and does not limit | `make doc-chains` on part-signoff-8's database and build/top11 |
+| Hold buffers | under 8% of cell area | partition 4.17%; top 4.97% (3,660 buffers, 271.8 of 5,468.4 um2) after its ECO stage | `make check-hold-buffers-part` on build/part8 (part-checks-9), `make check-hold-buffers-top` on build/top11's eco variant (top-eco-12) |
+| SLVT share | at most 28% of cells | partition 9.4%, top 7.3% | `make check-slvt` on build/part8 (part-checks-9) and build/top11's eco variant (top-eco-12) |
+| Scan chains | 16 a partition, 8 at the top, within 5% | partition 16 of 563 to 564 flops (0.18%, part-checks-9), top 8 of 676 to 677 (0.15%, on the previous partition) | `make check-chains-part` on build/part8, `make doc-chains` on build/top11 |
 | Scan flush, four-state outputs | every chain, no unknown control output | pass | `make checks` |
-| Coverage | 90% of lines and branches | partition 99.72% / 99.43%, top 99.45% / 98.48% | CI at commit 0edb2ba |
-| Mutants | 85% of the draw, 70% of control | 29 of 30 and 20 of 20 at each level | part-signoff-8; top at commit fc5cf9f |
+| Coverage | 90% of lines and branches | partition 99.73% / 99.45%, top 99.45% / 98.48% | part-signoff-9; top in CI at commit 0edb2ba |
+| Mutants | 85% of the draw, 70% of control | 29 of 30 and 20 of 20 at each level | part-signoff-9; top at commit fc5cf9f |
 | Flat timing of the hierarchy | as the levels | func and capture: setup -8.6 ps and hold -9.7 ps at SS on top paths (as the top's run), crossing hold -3.2 ps at FF on 7 endpoints; shift: passes at SS, crossing hold -18.1 ps at FF on 44 endpoints (the top's run on the views reads -10.5 ps); inside paths as the partition's run | flat-9 |
 
 ## State
@@ -82,22 +78,27 @@ Closed:
   passes. An extra bench with design probes (`RKE_TB_PROBES`) runs in the
   coverage and mutant checks and asserts the clock gate enables, the SRAM
   reads of dropped descriptors and `scan_en` low outside shift.
-- The partition: `SIGNOFF PASS` on its current RTL after two scripted timing
-  ECO rounds (`make part-eco2`, part-signoff-8, runs/part/part-signoff-8.rst),
-  and its shift-mode power and IR (part-shift-8).
-- The top's constraints in every mode pass sign-off's sdc, constrained and
-  exceptions checks, and its routing, DRC, LVS, IR in both modes, crossings
-  and clock slew pass (top-signoff-9, top-shift-9).
+- The partition on the mended RTL: DRC, LVS, equivalence, gate-level
+  simulation, the bench, coverage, mutants, IR and power pass
+  (part-signoff-9), and its shift-mode power and IR pass (part-shift-9).
+- On the previous RTL, the top's constraints in every mode passed sign-off's
+  sdc, constrained and exceptions checks, and its routing, DRC, LVS, IR in
+  both modes, crossings and clock slew passed (top-signoff-9, top-shift-9).
 - The hand-off views of both levels (`make views`) and the integration notes.
 - The project's own checks, each seen to fail on its bad input
   (`make checks-bad`, `make part-check-bad`, `make top-check-bad`,
   `make flat-timing-bad`).
 
 Open (each in `signoff/pending` with its figure):
-- The top's whole sign-off run on its two-step ECO stage (top-eco-14,
-  runs/top/top-eco-14.rst). Its slack and electrical checks pass
-  (top-slack-10); the other checks have not run on it.
-- Flat timing of the hierarchy on the current databases (flat-9) fails with
+- The partition on the mended RTL (part-signoff-9): setup -29.8 ps on 5
+  endpoints, 4 data pins over the slew limit and 4 clock pins over the clock
+  slew limit. The worst path loses 49 ps to the launch clock of `slot_b` and
+  passes two weak drivers on the control-word read
+  (runs/part/part-build-8.rst).
+- The top on the mended partition: not built. Its whole sign-off run on its
+  two-step ECO stage has never been made (top-eco-14 on the previous
+  partition passed the slack and electrical checks alone, top-slack-10).
+- Flat timing of the hierarchy on the previous databases (flat-9) fails with
   the top: the same top paths as top-signoff-9, and crossing hold at FF
   -3.2 ps in func (a partition's output into its port, which the views
   read as passing) and -18.1 ps in shift (`u_part6` into the spine, -10.5 ps
@@ -110,12 +111,9 @@ Open (each in `signoff/pending` with its figure):
   gates, and each assertion fails on its mutant when run on the RTL, but
   sign-off's mutant runs flatten the design and keep only the SRAM
   instances, so no probe can see a clock gate there.
-- `make signoff` from a clean checkout was started at commit 585dd5c with
-  build/ linked under /var/cache. Its partition stages repeated build/part7's
-  figures line for line and gave `SIGNOFF PASS rke_part: 29 passed` with
-  setup +7.8 ps, hold +9.9 ps and 39.44 mW, as part-signoff-8; it was
-  stopped before the top, and no clean run has reached the top's
-  sign-off. Release 1.0 is not made.
+- No clean `make signoff` has reached the top's sign-off. On the previous
+  RTL, one started at commit 585dd5c repeated part-signoff-8 line for line
+  before it was stopped. Release 1.0 is not made.
 
 ## Use
 
