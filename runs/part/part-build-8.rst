@@ -72,9 +72,11 @@ The failing paths are the control-word reads of the B cycle, as before:
 None passes through logic that the RTL change added. Two causes are read
 from the worst path:
 
-- ``slot_b`` is clocked at 418.3 ps and ``u_ob.s2_drop`` at 369.3 ps, so the
-  path loses 49.0 ps of clock skew, of which pessimism removal returns
-  43.9 ps.
+- The clocks are not the cause. ``slot_b`` is clocked at 418.3 ps (late) and
+  ``u_ob.s2_drop`` at 369.3 ps (early), and pessimism removal returns
+  43.9 ps of the 49.0 ps, so the two clocks differ by 5.1 ps. A session on
+  the written database reads their nominal arrivals 5.4 ps apart, the
+  capture the later one. The miss is in the 970 ps of data path.
 - Two cells of the read drive more than their size: the row select
   OA21x2 (24.2 fF, 139.9 ps slew, 75.7 ps) and the read merge AO22x2
   (21.8 fF, 126.1 ps slew, 62.5 ps), followed by the OA31x2 at 76.3 ps.

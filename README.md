@@ -92,9 +92,9 @@ Closed:
 Open (each in `signoff/pending` with its figure):
 - The partition on the mended RTL (part-signoff-9): setup -29.8 ps on 5
   endpoints, 4 data pins over the slew limit and 4 clock pins over the clock
-  slew limit. The worst path loses 49 ps to the launch clock of `slot_b` and
-  passes two weak drivers on the control-word read
-  (runs/part/part-build-8.rst).
+  slew limit. The worst path's clocks differ by 5.1 ps once pessimism is
+  removed, so the miss is in its 970 ps of data path, which passes two weak
+  drivers on the control-word read (runs/part/part-build-8.rst).
 - The top on the mended partition: not built. Its whole sign-off run on its
   two-step ECO stage has never been made (top-eco-14 on the previous
   partition passed the slack and electrical checks alone, top-slack-10).
