@@ -11,8 +11,8 @@ every partition stage from four threads to eight. No database of build/part7
 was left to apply the change to as an ECO, so this is a new run.
 
 Synthesis gave 41,212 cells and 12,352.1 um2, against 40,756 cells and
-12,279.7 um2 for build/part7. Most of the 456 further cells are the second
-row decoder of the close queue and the reopen compares.
+12,279.7 um2 for build/part7. The 456 further cells were not traced to the
+units that the change touched.
 
 .. list-table::
    :header-rows: 1
@@ -133,6 +133,11 @@ The four data pins over the slew limit are 1.8 ps over and were left by the
 second round's swap step, which repairs no slew. The four clock pins over
 60 ps at TT are row-register clock pins behind the control-word row gates.
 
-Not done: the shift-mode power and IR run, and the top. The top has not been
-built on these views, so every top figure still comes from build/top11 on
-build/part7's views of the previous RTL.
+The picture of the routed partition, ``doc/images/rke_part.png``, was made
+again from this result with ``make part-image PART_WORK=build/part8``.
+
+The shift-mode run (part-shift-9, ``signoff run signoff/rke_part_shift.toml
+--only power,ir``) passes with 15.87 mW and IR drop of 0.16% on each rail.
+
+Not done: the top has not been built on these views, so every top figure
+still comes from build/top11 on build/part7's views of the previous RTL.
