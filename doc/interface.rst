@@ -306,8 +306,8 @@ Inbound context
 
 The *tag* of a packet is ``{tag_phase, tag_index}`` (6 bits). An ambiguous
 packet's two contexts carry the same tag, the old key's first. In a drop
-context ``ambiguous`` and ``second`` are 0, and ``tag_index``,
-``tag_phase`` and ``key_slot`` carry no meaning, and the engine must ignore
+context ``ambiguous`` and ``second`` are 0, while ``tag_index``,
+``tag_phase`` and ``key_slot`` carry no meaning and the engine must ignore
 them.
 
 Verdict

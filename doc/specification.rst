@@ -469,9 +469,10 @@ any command that writes the word in that cycle. The descriptor of the very
 next slot therefore sends no second ``switched``, ``rekey_needed`` or
 ``pn_exhausted``. Where a command in cycle 2 moved transmit, the threshold
 rule and its ``rekey_sent`` flag apply to the new transmit slot, while the
-``pn_exhausted`` flag stays with the slot that the descriptor used. A dropped descriptor, including one at the last
-PN, does not evaluate the threshold. You must program the threshold below
-the PN limit, with room for the rekey to complete.
+``pn_exhausted`` flag stays with the slot that the descriptor used. A
+dropped descriptor, including one at the last PN, does not evaluate the
+threshold. You must program the threshold below the PN limit, with room
+for the rekey to complete.
 
 Install, retire and switch
 --------------------------
@@ -491,9 +492,9 @@ retire of slot *s* in a command slot of its own, always before the key row
 is written. The retire's command slot has its readies low 3 or 4 cycles
 after the header reaches the pins (its cycle X - 2 in the table below), and
 its control word is written at the end of its cycle X + 2, 7 or 8 cycles
-after the header. It clears
-``live[s]``, and if *s* was the old slot and the other slot is live, the
-other slot becomes old and transmit moves to it if it was on *s*. From then
+after the header. It clears ``live[s]``, and if *s* was the old slot and
+the other slot is live, the other slot becomes old and transmit moves to it
+if it was on *s*. From then
 on no descriptor is issued under slot *s*, and a verdict on the slot's
 previous key gets ``retired``. A verdict of the old key therefore never
 commits into the new key's half, as it could if ``live[s]`` stayed set until
@@ -577,19 +578,20 @@ the XOR of all data and check bits.
 A mismatch drops the packet that read the word (reason ``code``), sets the
 sticky alarm, records the word kind in ``ALARM_CAUSE`` and closes the
 association. A ``code_error`` event is sent once when the association
-closes, and a further mismatch while it stays closed sends none.
+closes, and a further mismatch while it stays closed sends none. The failed
+word is never written back, because a write would give the corrupted value
+a valid code.
 
 A descriptor that finds a control-word mismatch closes the association from
 its own cycle 3, so descriptors decided (in their cycle 1) in that cycle or
 later see it closed. A verdict that finds a mismatch, and an outbound
 descriptor whose transmit-PN word fails, close it from their cycle 5.
-Descriptors decided earlier are decided as if it were open. A mismatch found by a read in or
-before cycle X + 2 of an install's command slot, before the install's
-control-word write, is ordered before the install even where its close
-lands later. The association is open after the install, and ``code_error``
-is sent only if it was open when the mismatch was found. The failed
-word is never written back, because a write would give the corrupted value
-a valid code.
+Descriptors decided earlier are decided as if it were open. A mismatch
+found by a read in or before cycle X + 2 of an install's command slot,
+before the install's control-word write, is ordered before the install even
+where its close lands later. The association is open after the install,
+and ``code_error`` is sent only if it was open when the mismatch was found.
+
 The alarm stays set after the corrupted word is gone, and only a core reset
 clears it, as for the alarm cells of Monnet (section 5.3.2). It reaches the
 top's ``ALARM`` register and the ``alarm`` output.
