@@ -19,11 +19,13 @@ TOP_PLACED_VIEWS := $(TOP_BUILD)/part-views-placed
 TOP_PART_VIEWS ?= $(TOP_PLACED_VIEWS)
 TOP_PART_GDS = $(if $(filter $(TOP_ROUTED_VIEWS),$(TOP_PART_VIEWS)),$(TOP_PART_RESULTS)/6_final.gds)
 
-# ORFS on the top, pinned to four threads
+# ORFS on the top, pinned to a fixed thread count, since a run repeats
+# exactly only at the same count
+TOP_THREADS := 8
 # DFFHQx4 has no scan twin, so it is barred here, where the platform's own
 # list cannot overwrite it.
 TOP_SETTINGS = DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
-	WORK_HOME=$(TOP_BUILD) NUM_CORES=4 PART_VIEWS=$(TOP_PART_VIEWS) PART_GDS=$(TOP_PART_GDS) \
+	WORK_HOME=$(TOP_BUILD) NUM_CORES=$(TOP_THREADS) PART_VIEWS=$(TOP_PART_VIEWS) PART_GDS=$(TOP_PART_GDS) \
 	'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) $(TOP_SETTINGS)
 TOP_KEYS := $(TOP_RESULTS)/keys
@@ -186,7 +188,7 @@ define top-eco-round
 	@grep -E "^rke: " $(TOP_BUILD)/reports/asap7/rke_top/$(1)/eco.log
 endef
 
-TOP_ECO_SESSION = openroad -exit -no_init -no_splash -threads 4 $(CURDIR)/flow/top
+TOP_ECO_SESSION = openroad -exit -no_init -no_splash -threads $(TOP_THREADS) $(CURDIR)/flow/top
 
 # A route that leaves markers or stops is finished by flow/top/reroute.tcl
 # in a session of its own, on the database that the round kept.
