@@ -18,9 +18,9 @@ help:
 PART_WORK ?= $(CURDIR)/build/part
 TOP_BUILD ?= $(CURDIR)/build/top
 
-# Finished variant of the partition: eco2 after its two timing ECO rounds, or
-# eco after the first, or base as the flow left it
-PART_VARIANT ?= eco2
+# Finished variant of the partition: eco3 after its three timing ECO rounds,
+# eco2 or eco after the second or first, or base as the flow left it
+PART_VARIANT ?= eco3
 
 # Finished variant of the top: eco after the scripted ECO stage on the routed
 # database (make top-eco), or base as the flow leaves it

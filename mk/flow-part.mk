@@ -1,6 +1,6 @@
 # Partition flow
 
-.PHONY: part-synth part-floorplan part-gpl part-place part-check part-check-bad part-early \
+.PHONY: part-eco3 part-synth part-floorplan part-gpl part-place part-check part-check-bad part-early \
   part-cts part-grt part-route part-final part-eco part-eco2 part-views part-image
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -224,10 +224,52 @@ part-eco2: part-eco
 	  $(PART_REPORTS)/eco2.log $(wildcard $(PART_REPORTS)/eco_reroute.log) $(PART_REPORTS)/eco2_swap.log
 	$(call part-mode-summary,eco2)
 
+# Third timing ECO round on variant eco2's routed database, written as
+# variant eco3: flow/part/eco3.tcl splits the clock leaves and the data net
+# over their slew limits, delays the capture clock of the registers that
+# still miss setup, repairs hold, routes the new cells' nets and writes the
+# filled database. Once the flow has extracted that, its hold step repairs
+# hold on the extracted wires and routes again, and its swap step closes any
+# setup miss left by threshold-voltage swaps. A routing that leaves markers
+# is finished by the first round's reroute step. The flow writes the final
+# report, netlist, parasitics and GDS after each step.
+PART_ECO3_INPUTS = flow/part/eco3.tcl flow/part/eco.tcl flow/lib/setup.tcl flow/lib/report.tcl flow/lib/timing_eco.tcl \
+  flow/lib/route_eco.tcl flow/lib/clock.tcl flow/part/layout.mk flow/part/report_timing.tcl constraints/rke_part.flow.sdc \
+  constraints/rke_part.func.sdc constraints/rke_part.capture.sdc constraints/rke_part.shift.sdc $(PART_ECO2_RESULTS)/keys/eco2
+PART_ECO3_RESULTS := $(PART_WORK)/results/asap7/rke_part/eco3
+
+$(eval $(call part-variant-folders,part-eco3,eco3))
+# One routed step of the round, finished by the reroute step if it leaves markers
+# $(1) step, $(2) database, $(3) parasitics
+part-eco3-step = { $(call PART_OPENROAD,$(CURDIR)/flow/part/eco3.tcl,eco3_$(1), \
+	    RKE_ECO_STEP=$(1) RKE_ODB=$(2) RKE_SPEF=$(3)) || \
+	  { test -f $(PART_ECO3_RESULTS)/6_1_fill-failed.odb && \
+	    $(call PART_OPENROAD,$(CURDIR)/flow/part/eco.tcl,eco3_$(1)_reroute, \
+	      RKE_ECO_STEP=reroute RKE_ODB=$(PART_ECO3_RESULTS)/6_1_fill-failed.odb RKE_SPEF=$(3)); }; }
+
+part-eco3: part-eco2
+	$(call part-stage,eco3,$(PART_ECO3_INPUTS),, \
+	  mkdir -p $(PART_REPORTS) $(PART_ECO3_RESULTS) && \
+	  cp $(PART_ECO2_RESULTS)/6_final.sdc $(PART_ECO3_RESULTS)/6_final.sdc && \
+	  $(call part-eco3-step,mend,$(PART_ECO2_RESULTS)/6_final.odb,$(PART_ECO2_RESULTS)/6_final.spef) && \
+	  $(PART_ORFS) do-6_report && \
+	  cp $(PART_ECO3_RESULTS)/6_final.spef $(PART_ECO3_RESULTS)/6_mend.spef && \
+	  cp $(PART_ECO3_RESULTS)/6_final.odb $(PART_ECO3_RESULTS)/6_mend.odb && \
+	  $(call part-eco3-step,hold,$(PART_ECO3_RESULTS)/6_mend.odb,$(PART_ECO3_RESULTS)/6_mend.spef) && \
+	  $(PART_ORFS) do-6_report && \
+	  $(call PART_OPENROAD,$(CURDIR)/flow/part/eco3.tcl,eco3_swap, \
+	    RKE_ECO_STEP=swap RKE_ODB=$(PART_ECO3_RESULTS)/6_final.odb RKE_SPEF=$(PART_ECO3_RESULTS)/6_final.spef) && \
+	  $(PART_ORFS) do-6_report && \
+	  $(PART_ORFS) do-gds && \
+	  $(call part-mode-timing,$(PART_ECO3_RESULTS),eco3))
+	@grep -E "^rke: (eco3|after|cells|wires|clock leaf|data net|leaf|setup end|[0-9]+ (nets|threshold)|detailed|no access)" \
+	  $(wildcard $(PART_REPORTS)/eco3_*.log)
+	$(call part-mode-summary,eco3)
+
 # Finished variant that later stages take (PART_VARIANT, set in the Makefile)
 # The views of an ECO variant go beside its results, so that the base views stay.
-ifeq ($(filter base eco eco2,$(PART_VARIANT)),)
-$(error PART_VARIANT is base, eco or eco2, not $(PART_VARIANT))
+ifeq ($(filter base eco eco2 eco3,$(PART_VARIANT)),)
+$(error PART_VARIANT is base, eco, eco2 or eco3, not $(PART_VARIANT))
 endif
 PART_FINISHED := $(PART_WORK)/results/asap7/rke_part/$(PART_VARIANT)
 PART_FINISH_STAGE := $(if $(filter base,$(PART_VARIANT)),final,$(PART_VARIANT))

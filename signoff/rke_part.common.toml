@@ -3,12 +3,13 @@ include = "signoff/rke_part.limits.toml"
 design = "designs/rke_part.json"
 
 
-# Build folder and finished variant (base, or eco and eco2 after the first and
-# second timing ECO rounds), which a run can point elsewhere with -D. The ECO
+# Build folder and finished variant (base, or eco, eco2 and eco3 after the
+# first, second and third timing ECO rounds), which a run can point elsewhere
+# with -D. The ECO
 # rounds keep the synthesized netlist.
 [vars]
 part_work = "build/part"
-part_variant = "eco2"
+part_variant = "eco3"
 
 [files]
 synth = "$part_work/results/asap7/rke_part/base/1_2_yosys.v"

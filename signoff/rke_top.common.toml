@@ -9,14 +9,14 @@ patience = 4
 related_clocks = [["clk", "axi_clk"]]
 
 
-# Build folders, the partition's finished variant (base, or eco and eco2
-# after its timing ECO rounds) and its views, and the top's finished variant
+# Build folders, the partition's finished variant (base, or eco, eco2 and
+# eco3 after its timing ECO rounds) and its views, and the top's finished variant
 # (eco after the scripted ECO stage on the routed database, or base as the
 # flow leaves it), which a run can point elsewhere with -D
 [vars]
 part_work = "build/part"
-part_variant = "eco2"
-part_views = "build/part/results/asap7/rke_part/eco2/views"
+part_variant = "eco3"
+part_views = "build/part/results/asap7/rke_part/eco3/views"
 top_work = "build/top"
 top_variant = "eco"
 
