@@ -489,10 +489,13 @@ half is never used.
 
 When the header beat of an install is taken, the partition first runs a
 retire of slot *s* in a command slot of its own, always before the key row
-is written. The retire's command slot has its readies low 3 or 4 cycles
-after the header reaches the pins (its cycle X - 2 in the table below), and
-its control word is written at the end of its cycle X + 2, 7 or 8 cycles
-after the header. It clears ``live[s]``, and if *s* was the old slot and
+is written. The retire's command slot is granted in the first B cycle,
+from the second cycle after the header reaches the pins, in which no
+ambiguous packet issues. Its readies are then low 3 or 4 cycles after the
+header (its cycle X - 2 in the table below), or 2 cycles later when an
+ambiguous packet issues in the first such B cycle, and its control word is
+written at the end of its cycle X + 2, 7 or 8 cycles after the header (9 or
+10 with that delay). It clears ``live[s]``, and if *s* was the old slot and
 the other slot is live, the other slot becomes old and transmit moves to it
 if it was on *s*. From then
 on no descriptor is issued under slot *s*, and a verdict on the slot's
