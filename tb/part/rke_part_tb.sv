@@ -1794,10 +1794,16 @@ module rke_part_tb;
   endtask
 
   // Wait for the verdicts in the engine queue and everything they send
-  task automatic wait_verdicts();
-    while (engine_queue.size() > 0 || engine_presenting || cm_expect.size() > 0 || drop_expect.size() > 0 ||
-           event_expect.size() > 0)
+  task automatic wait_verdicts(int limit = 3000);
+    int waited = 0;
+    while ((engine_queue.size() > 0 || engine_presenting || cm_expect.size() > 0 || drop_expect.size() > 0 ||
+            event_expect.size() > 0) && waited < limit) begin
       @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("verdicts did not settle in %0d cycles (engine queue %0d, commits %0d, drops %0d, events %0d expected)",
+                     limit, engine_queue.size(), cm_expect.size(), drop_expect.size(), event_expect.size()));
   endtask
 
   task automatic queue_inbound(ib_item_t item);
