@@ -116,3 +116,6 @@ part-make-9,rke_part,eco2,-29.8,-79.6,8.0,0,0,7665.6,50384,"make part-views on b
 part-signoff-9,rke_part,signoff,-29.8,-79.6,8.0,0,0,7665.6,50384,"whole signoff run --record on build/part8 (eco2) at commit a575639: SIGNOFF FAIL, 25 passed (DRC, LVS, equiv, gatesim, bench 16 of 16, coverage, mutants 29 of 30 and 20 of 20, IR VDD 0.39% VSS 0.39%, power 39.9 mW); failed slack (setup -29.8 ps on 5 endpoints), electrical (4 data pins at 321.8 ps over 320 ps) and clocks (4 row-register clock pins at 68.8 ps over 60 ps at TT); runs/part/part-build-8.rst"
 part-checks-9,rke_part,checks,,,,,,7665.6,,"make check-slvt-part check-hold-buffers-part check-chains-part on build/part8 (eco2): SLVT 9.4%; hold buffers 4.17%; 16 chains of 563 to 564 flops (0.18%); all pass"
 part-shift-9,rke_part,signoff,,,,,,,,"signoff run signoff/rke_part_shift.toml --only power,ir on build/part8 (eco2) at commit a575639: shift power 15.87 mW; IR VDD 0.16% and VSS 0.16% against 0.5%; pass"
+part-eco3-9,rke_part,eco3,15.6,0.0,8.0,,0,7670.0,50433,"make part-eco3 on build/part8 (eco2 of part-make-9) at commit c1a79ea: mend step split 3 clock leaves over 60 ps at SS (worst 74.5 to 57.5 ps) and the 321.8 ps data net (85.1 ps), delayed 3 capture leaves by 1 to 2 BUFx2 (session setup +17.7 ps), 35 cells, 65 nets routed to 0 violations; extracted setup +15.5 ps, hold -1.6 ps FF behind the cloned leaves; hold step 14 cells, 29 nets to 0; final report setup +15.6 ps SS, hold +26.9 ps SS and +8.0 ps FF, capture hold +14.3 ps FF, shift hold +22.5 ps FF; 3112 s; the sign-off run started on it (part-signoff-10) passed slack 54 of 54 and electrical 19 of 19 when last read, and its verdict was not read before the machine and build/part8 were replaced; runs/part/part-build-8.rst"
+part-make-10,rke_part,final,-116.4,-1043.5,-24.4,0,,7609.0,49789,"make part-views PART_WORK=build/part8 from synthesis at commit 2bb50d8 on a replaced machine (8 threads): synthesis 41212 cells, global placement, global route (-53.4 ps) and the routed base repeat part-make-9 exactly; the eco stage's repair again estimated +30.0 ps with 705 cells and 654 swaps; the tree, global route and detailed route took 1500, 1401 and 3966 s (739, 739 and 2087 s on the previous machine); the ECO rounds were still running at this row; runs/part/part-build-8.rst"
+top-grt-13,rke_top,grt,-0.6,-0.6,9.5,0,,5412.0,41132,"make top-grt on build/top13 at commit 2bb50d8 on the views of build/part8's routed base (part-make-10, the mended RTL before its ECO rounds): 0 overflow; setup -0.6 ps on 1 endpoint (u_axi_slave.aw_addr[8] into u_install_stage.beat[249]); hold +26.5 ps SS and +9.5 ps FF; 439 hold buffers at global route; hold buffers 4.92% of the cell area (make check-hold-buffers-top on 5_1_grt.odb); shift phase pairs within 15.3 ps summed; detailed route started after this row"

@@ -141,3 +141,56 @@ The shift-mode run (part-shift-9, ``signoff run signoff/rke_part_shift.toml
 
 Not done: the top has not been built on these views, so every top figure
 still comes from build/top11 on build/part7's views of the previous RTL.
+
+Third ECO round (eco3)
+----------------------
+
+``make part-eco3 PART_WORK=build/part8`` at commit c1a79ea (flow/part/eco3.tcl,
+8 threads, 3,112 s) works on eco2's routed database in three keyed steps,
+each followed by the flow's report on its own extraction.
+
+- ``mend``: the clock leaves whose sinks read over 60 ps of slew at SS get a
+  clone of their buffer, which takes the far half of the sinks. Three leaves
+  were split: ``u_install.g_beat[0]`` (63.9 to 54.5 ps),
+  ``g_row[14]`` (74.5 to 57.5 ps) and ``g_row[40]`` (60.8 to 57.1 ps). The
+  one data net over 300 ps (``net9768``, a BUFx6f with 28 loads, 321.8 ps)
+  gets a buffer at the centroid of its far half and reads 85.1 ps with 14
+  loads behind it. The capture clocks of the setup endpoints under +12 ps
+  are delayed by BUFx2 chains on their leaf (two buffers for
+  ``u_ob.s2_drop``, ``s2_error`` and ``s2_reason[2]``, two for
+  ``u_ib_sel.s2_error``, one for ``u_commit.s3_ctrl_error``), each kept
+  only where the launches from that leaf keep 25 ps of hold and the
+  captures 20 ps. The session read setup +17.7 ps. 35 cells were added and
+  65 nets routed to 0 violations.
+- ``hold``: on the mend's extraction setup read +15.5 ps and hold -1.6 ps at
+  FF, on captures behind the cloned leaves, which the mend's session timed
+  without parasitics. Hold repair added 14 cells and routed 29 nets to 0
+  violations.
+- ``swap``: threshold-voltage swaps on paths still failing, then the
+  report and GDS. How many swaps it made was not kept in this record.
+
+.. code-block:: text
+
+   eco3 flow report (func, build/part8, commit c1a79ea)
+   setup +15.6 ps at SS; hold +26.9 ps at SS, +8.0 ps at FF
+   capture: setup +126.1 ps, hold +14.3 ps at FF; shift: hold +22.5 ps at FF
+   cells 50,433; cell area 7,670 um2; utilization 54.9%
+
+A whole sign-off run on eco3 (part-signoff-10, ``--record``, with the three
+partition rows taken out of ``signoff/pending``) was started on this result.
+Its slack (54 of 54 items), electrical (19 of 19) and corners checks had
+passed when last read, 718 s into the run, with DRC, LVS, equivalence, the
+bench (16 of 16) and the other checks still running. The machine was
+replaced before its verdict was read, and build/part8 went with it, so no
+verdict of that run is claimed and the pending rows stay.
+
+Rebuild at commit 2bb50d8
+-------------------------
+
+``make part-views PART_WORK=build/part8`` from synthesis on a new machine,
+at the same flow and RTL and at 8 threads. Every stage read so far repeats
+the first build's figures exactly: synthesis 41,212 cells, global placement
+setup -62.1 ps and hold +6.8 / -8.9 ps, global route -53.4 ps, and the routed
+base -116.4 ps (tns -1,043.5 ps) with hold -23.6 / -24.4 ps. The machine's
+cores are slower: the tree took 1,500 s, global route 1,401 s and detailed
+route 3,966 s, against 739, 739 and 2,087 s.

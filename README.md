@@ -16,27 +16,42 @@ unchanged, an install's reopen undone by a close found before it, and engine
 readies high in the first cycle of the units' reset), each with a bench case
 that fails on the RTL before it. The partition was built again from
 synthesis on that RTL (build/part8, commit a575639, runs/part/part-build-8.rst).
-Its whole sign-off run (part-signoff-9) gives `SIGNOFF FAIL rke_part: 25
-passed`: DRC, LVS, equivalence, gate-level simulation, the bench, coverage,
-mutants, IR and power pass, and three checks fail. Setup misses by 29.8 ps at
-SS on 5 endpoints of the B cycle's control-word read, 4 data pins are 1.8 ps
-over the slew limit, and 4 row-register clock pins are at 68.8 ps against
-60 ps at TT. Each is a row in `signoff/pending`. On the previous RTL the
-same flow at four threads gave `SIGNOFF PASS` (part-signoff-8, build/part7,
-commit 78f7e50).
+The last whole sign-off run that was read to its verdict (part-signoff-9, on
+the second ECO round, eco2) gives `SIGNOFF FAIL rke_part: 25 passed`: DRC,
+LVS, equivalence, gate-level simulation, the bench, coverage, mutants, IR and
+power pass, and three checks fail. Setup misses by 29.8 ps at SS on 5
+endpoints of the B cycle's control-word read, 4 data pins are 1.8 ps over
+the slew limit, and 4 row-register clock pins are at 68.8 ps against 60 ps
+at TT. Each is a row in `signoff/pending`.
 
-**The top has not been built on the mended partition.** Every top figure
-below comes from build/top11, built on build/part7's views of the previous
-RTL, and stands only as the record of that build. Its ECO stage runs in two
-steps since commit 92abb42 (`make top-eco-route`, then `make top-eco`). On
-its first run (top-eco-14, runs/top/top-eco-14.rst) sign-off's slack and
-electrical checks alone (top-slack-10) passed every item, setup +6.1 ps and
-hold +0.2 ps over func, capture and shift at every corner. The last whole
-sign-off run of the top (top-signoff-9, on top-eco-12's result) gave
-`SIGNOFF FAIL rke_top: 26 passed`, with routing, DRC, LVS, IR, crossings and
-clock slew passing. Every figure below names its run, and the run table is
-`runs/runs.csv`. The partition's figures come from commit a575639, and the
-top's from commits 1890353, b166aa3 and 92abb42.
+A third ECO round (`make part-eco3`, commit c1a79ea, part-eco3-9) splits the
+clock leaves and the data net over their slew limits and delays the capture
+clocks of the last setup misses. On build/part8 its flow report read setup
++15.6 ps at SS and hold +8.0 ps at FF. A sign-off run on it had passed
+slack and electrical when it was last read, but its verdict was not read
+before the machine and its build folder were replaced, so the pending rows
+stay. The partition is being built again from synthesis at commit 2bb50d8
+(part-make-10): every stage read so far repeats the first build's figures
+exactly, through the routed base. Its ECO rounds had not finished at this
+commit. On the previous RTL the same flow gave `SIGNOFF PASS`
+(part-signoff-8, build/part7, commit 78f7e50).
+
+**The top has not been routed on the mended partition.** build/top13
+(commit 2bb50d8, runs/top/top-build-13.rst) reached global route on the
+views of build/part8's routed base with 0 overflow, setup -0.6 ps on one
+endpoint and hold +9.5 ps at FF (top-grt-13); its detailed route had not
+finished at this commit. Every other top figure below comes from build/top11,
+built on build/part7's views of the previous RTL, and stands only as the
+record of that build. Its ECO stage runs in two steps since commit 92abb42
+(`make top-eco-route`, then `make top-eco`). On its first run (top-eco-14,
+runs/top/top-eco-14.rst) sign-off's slack and electrical checks alone
+(top-slack-10) passed every item, setup +6.1 ps and hold +0.2 ps over func,
+capture and shift at every corner. The last whole sign-off run of the top
+(top-signoff-9, on top-eco-12's result) gave `SIGNOFF FAIL rke_top: 26
+passed`, with routing, DRC, LVS, IR, crossings and clock slew passing. Every
+figure below names its run, and the run table is `runs/runs.csv`. The
+partition's figures come from commits a575639, c1a79ea and 2bb50d8, and the
+top's from commits 1890353, b166aa3, 92abb42 and 2bb50d8.
 
 ![Routed top of build/top11 after its ECO stage (variant eco, the run of top-signoff-9): eight partitions in two rows, the top's logic in the spine between them, the test pins in the west strip and the engine port buffers in the strips along the north and south edges](doc/images/rke_top.png)
 
@@ -47,7 +62,7 @@ top's from commits 1890353, b166aa3 and 92abb42.
 | Inbound throughput, half ambiguous | at least 298 Mpps | 333.2 (partition), 333.3 (worst top port) | `make sim-part`, `make sim-top` at commit 191173b |
 | Outbound throughput | at least 298 Mpps | 500.0 | same |
 | Descriptor to first context, from idle | at most 6 cycles | 5 | same, run `latency` |
-| Partition sign-off | `SIGNOFF PASS` | fail, 25 checks pass; setup -29.8 ps on 5 endpoints, hold +8.0 ps; 4 data pins at 321.8 ps, 4 clock pins at 68.8 ps | part-signoff-9 (commit a575639) |
+| Partition sign-off | `SIGNOFF PASS` | fail, 25 checks pass; setup -29.8 ps on 5 endpoints, hold +8.0 ps; 4 data pins at 321.8 ps, 4 clock pins at 68.8 ps (eco2). The third ECO round's flow report: setup +15.6 ps, hold +8.0 ps; its sign-off verdict was not read | part-signoff-9 (commit a575639); part-eco3-9 (commit c1a79ea) |
 | Partition IR, full load | 0.5% a rail | VDD 0.39%, VSS 0.39% | part-signoff-9 |
 | Partition IR in shift mode | 0.5% a rail | VDD 0.16%, VSS 0.16% | part-shift-9 |
 | Partition outline | 52% utilization, at most 27,200 um2 | 190.08 x 140.4 um, 26,687.2 um2, 55.1% | part-signoff-9 |
@@ -55,7 +70,7 @@ top's from commits 1890353, b166aa3 and 92abb42.
 | Top hold, routed | slack not negative | +0.2 ps worst over func, capture and shift at every corner (top-eco-14) | top-slack-10 |
 | Top slew | 320 ps data, 60 ps clock | no data pin over (top-eco-14); clock slew passed in top-signoff-9 | top-slack-10, top-signoff-9 |
 | Top constraints (sdc, constrained, exceptions) | pass | 31 of 31, 26 of 26, 3 of 3 | top-signoff-9 |
-| Top global route on the signed-off partition | no overflow | 0 overflow, setup -5.4 ps on 1 endpoint, hold +7.2 ps (flow SDC) | build/top11, runs/top/top-build-10.rst |
+| Top global route | no overflow | on the mended partition's routed base views: 0 overflow, setup -0.6 ps on 1 endpoint, hold +26.5 ps SS and +9.5 ps FF (flow SDC) | top-grt-13 (build/top13, commit 2bb50d8) |
 | Top routing, DRC, LVS | as the limits | 0 routing violations and 0 opens; DRC and LVS pass on build/top11's ECO variant | top-signoff-9 |
 | Top static IR drop | 1.9% a rail | full load VDD 1.62%, VSS 1.66%; shift VDD 0.64%, VSS 0.65% | top-signoff-9, top-shift-9 |
 | Top outline | about 2.5:1, at most 276,500 um2 | 800.5 x 339.1 um, 271,464.2 um2 | top-signoff-9 |
@@ -94,10 +109,19 @@ Open (each in `signoff/pending` with its figure):
   endpoints, 4 data pins over the slew limit and 4 clock pins over the clock
   slew limit. The worst path's clocks differ by 5.1 ps once pessimism is
   removed, so the miss is in its 970 ps of data path, which passes two weak
-  drivers on the control-word read (runs/part/part-build-8.rst).
-- The top on the mended partition: not built. Its whole sign-off run on its
-  two-step ECO stage has never been made (top-eco-14 on the previous
+  drivers on the control-word read (runs/part/part-build-8.rst). The third
+  ECO round (part-eco3-9) closed these in the flow's report, but no
+  sign-off verdict on it has been read; the rebuild from synthesis
+  (part-make-10) had not reached it at this commit.
+- The top on the mended partition: global route only (top-grt-13), on the
+  routed base's views, not the finished variant's. No detailed route, ECO
+  stage or sign-off run on the mended partition (top-eco-14 on the previous
   partition passed the slack and electrical checks alone, top-slack-10).
+- A rebuild of both levels from synthesis takes longer than one working
+  session on this machine. The partition's flow and three ECO rounds are
+  estimated at about 9 hours, from part-make-9's stage times scaled by the
+  1.9 to 2.0 times that part-make-10's tree, global route and detailed
+  route took here; the top's route and ECO stage come on top.
 - Flat timing of the hierarchy on the previous databases (flat-9) fails with
   the top: the same top paths as top-signoff-9, and crossing hold at FF
   -3.2 ps in func (a partition's output into its port, which the views
@@ -123,7 +147,7 @@ Open (each in `signoff/pending` with its figure):
 | `make signoff` | Both levels from a clean checkout to GDS, every `signoff` run (with the shift-mode power and IR runs) and the project's own checks |
 | `make sim-part`, `make sim-top` | The testbenches in Verilator |
 | `make model`, `make model-cex` | The Murphi models, and their counterexamples shown again (outside CI) |
-| `make part-place` ... `part-eco`, `part-eco2`, `part-views`, `top-place` ... `top-final`, `top-eco-route`, `top-eco` | The flows stage by stage, each stage redone only when the content of its inputs, its settings or an earlier stage changes; `PART_WORK` and `TOP_BUILD` choose the build folders, `PART_VARIANT` (`eco2` by default, or `eco` and `base`) the partition that later stages take, and `TOP_VARIANT` (`eco` by default, the scripted ECO stage on the routed top after its repair step, or `base`) the finished top |
+| `make part-place` ... `part-eco`, `part-eco2`, `part-eco3`, `part-views`, `top-place` ... `top-final`, `top-eco-route`, `top-eco` | The flows stage by stage, each stage redone only when the content of its inputs, its settings or an earlier stage changes; `PART_WORK` and `TOP_BUILD` choose the build folders, `PART_VARIANT` (`eco3` by default, or `eco2`, `eco` and `base`) the partition that later stages take, and `TOP_VARIANT` (`eco` by default, the scripted ECO stage on the routed top after its repair step, or `base`) the finished top |
 | `make checks`, `make checks-bad` | The project's own checks, and each one shown failing on its bad input |
 | `make flat-timing` | Flat timing of the whole hierarchy in every mode at SS and FF |
 | `make doc-chains` | The chain and phase description, `doc/scan_chains.csv` |
