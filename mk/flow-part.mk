@@ -263,7 +263,7 @@ part-eco3: part-eco2
 	  $(PART_ORFS) do-gds && \
 	  $(call part-mode-timing,$(PART_ECO3_RESULTS),eco3))
 	@grep -E "^rke: (eco3|after|cells|wires|clock leaf|data net|leaf|setup end|[0-9]+ (nets|threshold)|detailed|no access)" \
-	  $(wildcard $(PART_REPORTS)/eco3_*.log)
+	  $(PART_REPORTS)/eco3_*.log
 	$(call part-mode-summary,eco3)
 
 # Finished variant that later stages take (PART_VARIANT, set in the Makefile)
