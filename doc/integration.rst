@@ -11,9 +11,11 @@ power grid. The ports, fields and registers are given in *Selfheal-RKE
 interface*, and the behaviour, clocking and port budgets in *Selfheal-RKE
 specification*.
 
-The partition is signed off (part-signoff-8, build/part7, variant eco2);
-the top is not (top-signoff-9, build/top11, variant eco: setup, hold and
-two slew pins still miss). Each figure below names the run that produced
+The partition on its current RTL is signed off (part-signoff-11,
+build/part8, variant eco3). The top is not: its last sign-off run
+(top-signoff-9, build/top11, variant eco: setup, hold and two slew pins
+still miss) was made on build/part7 (variant eco2), the partition's
+previous RTL, and the top has not yet been routed on the current one. Each figure below names the run that produced
 it. Figures from the older top build/top6 (top-signoff-7, top-sdc-9) and
 the older partition build/part5 (part-signoff-5, part-signoff-6) say so,
 and they will change with the final databases.
@@ -526,16 +528,16 @@ same, because both have the same outline.
      - 3.4 mA
      - The current per rail over its 56 bumps
    * - One partition
-     - 39.4 mW (56 mA)
-     - 15.5 mW (22 mA)
-     - part-signoff-8, part-shift-8 (build/part7, variant eco2)
+     - 39.9 mW (57 mA)
+     - 15.9 mW (23 mA)
+     - part-signoff-11, part-shift-11 (build/part8, variant eco3)
 
 The power is taken at the TT corner. At full load it comes from the
 ``workload`` run, which saturates all ports and draws more than the worst
 load (*Selfheal-RKE specification*, Power and IR drop). top-signoff-9 counts
-each partition at 39.44 mW, the partition's own full-load figure
-(part-signoff-8), and top-shift-9 at 15.53 mW, its shift figure
-(part-shift-8). The specification's IR limit applies at 1.25 times the
+each partition at 39.44 mW, the full-load figure of the partition's
+previous RTL (part-signoff-8, build/part7), and top-shift-9 at 15.53 mW,
+its shift figure (part-shift-8). The specification's IR limit applies at 1.25 times the
 worst-load power, which at the full-load figure above is about 413 mW, or
 590 mA a rail. How the current divides among the bumps was not read.
 
@@ -558,15 +560,15 @@ Power and IR drop).
    * - Partition
      - func
      - 0.39% (2.71 mV)
-     - 0.45% (3.13 mV)
+     - 0.39% (2.75 mV)
      - 0.5%
-     - part-signoff-8 (build/part7, variant eco2)
+     - part-signoff-11 (build/part8, variant eco3)
    * - Partition
      - shift
-     - 0.16% (1.14 mV)
-     - 0.19% (1.33 mV)
+     - 0.16% (1.10 mV)
+     - 0.16% (1.15 mV)
      - 0.5%
-     - part-shift-8 (build/part7, variant eco2)
+     - part-shift-11 (build/part8, variant eco3)
    * - Top
      - func
      - 1.62% (11.3 mV)
@@ -631,9 +633,12 @@ built, so that most shift hops stay within one leaf. The chains of a
 partition shift on its phase (see `Shift mode`_), and all scan ports lie on
 the west edge.
 
-The description was written from the signed-off partition and the routed
-top of build/top11. The partition's chains hold 562 and 563 flops and the
-top's 676 and 677, so a pattern takes 677 shift periods.
+The description was written from build/part7, the signed-off partition of
+the previous RTL, and the routed top of build/top11. There the partition's
+chains hold 562 and 563 flops and the top's 676 and 677, so a pattern takes
+677 shift periods. The current partition's chains (build/part8, variant
+eco3) hold 563 and 564 flops (part-checks-11); the description will be
+written again from the top built on it.
 
 The generator's 10 ns period is fixed by the release of ``rst_n``. Release
 ``rst_n`` more than 0.5 ns after a rising edge of ``test_clk`` and at least

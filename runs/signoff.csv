@@ -8,18 +8,18 @@ rke_part,bench_paced_end_ns,4713
 rke_part,bench_paced_start_ns,2713
 rke_part,bench_shift_end_ns,2630
 rke_part,bench_shift_start_ns,604
-rke_part,cell_area_um2,7665.61
+rke_part,cell_area_um2,7669.74
 rke_part,core_area_um2,25978.1
 rke_part,die_area_um2,26687.2
 rke_part,excepted_endpoints,0
 rke_part,exceptions,6
-rke_part,hold_slack_ns,0.008049
+rke_part,hold_slack_ns,0.008025
 rke_part,period_ns,1
-rke_part,power_mw,39.8653
-rke_part,setup_slack_ns,-0.02985
+rke_part,power_mw,39.8735
+rke_part,setup_slack_ns,0.015582
 rke_part,synth_cells,41207
 rke_part,timed_endpoints,60597
-rke_part,wire_length_um,623325
+rke_part,wire_length_um,623635
 rke_top,bench_ib_latency_cycles,5
 rke_top,bench_ib_mpps,333.3
 rke_top,bench_ob_mpps,500

@@ -134,7 +134,8 @@ second round's swap step, which repairs no slew. The four clock pins over
 60 ps at TT are row-register clock pins behind the control-word row gates.
 
 The picture of the routed partition, ``doc/images/rke_part.png``, was made
-again from this result with ``make part-image PART_WORK=build/part8``.
+from this result with ``make part-image PART_WORK=build/part8`` and later
+drawn again from the third round's result (below).
 
 The shift-mode run (part-shift-9, ``signoff run signoff/rke_part_shift.toml
 --only power,ir``) passes with 15.87 mW and IR drop of 0.16% on each rail.
@@ -167,7 +168,8 @@ each followed by the flow's report on its own extraction.
   without parasitics. Hold repair added 14 cells and routed 29 nets to 0
   violations.
 - ``swap``: threshold-voltage swaps on paths still failing, then the
-  report and GDS. How many swaps it made was not kept in this record.
+  report and GDS. The count of this first run was not kept; in the
+  rebuild below the step made 0 swaps.
 
 .. code-block:: text
 
@@ -184,13 +186,90 @@ bench (16 of 16) and the other checks still running. The machine was
 replaced before its verdict was read, and build/part8 went with it, so no
 verdict of that run is claimed and the pending rows stay.
 
-Rebuild at commit 2bb50d8
--------------------------
+Rebuild at commit 2bb50d8 and its sign-off
+------------------------------------------
 
 ``make part-views PART_WORK=build/part8`` from synthesis on a new machine,
-at the same flow and RTL and at 8 threads. Every stage read so far repeats
-the first build's figures exactly: synthesis 41,212 cells, global placement
-setup -62.1 ps and hold +6.8 / -8.9 ps, global route -53.4 ps, and the routed
-base -116.4 ps (tns -1,043.5 ps) with hold -23.6 / -24.4 ps. The machine's
-cores are slower: the tree took 1,500 s, global route 1,401 s and detailed
-route 3,966 s, against 739, 739 and 2,087 s.
+at the same flow and RTL and at 8 threads (part-make-10, part-eco3-10).
+Every stage repeats the first build's figures: synthesis 41,212 cells,
+global placement setup -62.1 ps and hold +6.8 / -8.9 ps, global route
+-53.4 ps, the routed base -116.4 ps (tns -1,043.5 ps) with hold -23.6 /
+-24.4 ps, the first round's repair +30.0 ps on estimated wires (705 cells,
+654 swaps) and its result -51.1 ps, the second round's -29.8 ps on 5
+endpoints (tns -79.6 ps), and the third round's +15.6 ps at SS and +8.0 ps
+at FF. The third round's swap step made 0 swaps. The second round was
+stopped by the end of a session and ran again whole from its start under
+the same stage key.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - This machine
+     - Previous machine
+   * - Tree, global route, detailed route
+     - 1,500, 1,401, 3,966 s
+     - 739, 739, 2,087 s
+   * - ECO rounds eco, eco2, eco3
+     - 10,894, 4,365, 5,151 s
+     - 6,435, 2,830, 3,112 s
+   * - Views, one corner a session
+     - 609 s
+     - not kept
+   * - Synthesis to views, summed
+     - 29,856 s (8.3 h)
+     -
+
+The make rule of eco3 named its step logs by make's ``$(wildcard)``, which
+make expands before the round has written them. On this fresh build the
+round finished and wrote its key, then ``grep`` got no file, read its empty
+input and stopped make before the views. Commit 4e35507 names the logs by a
+shell pattern. The rule is outside every stage key, so the views ran on the
+keyed eco3 result.
+
+Sign-off on eco3 (part-signoff-11)
+----------------------------------
+
+.. code-block:: text
+
+   signoff run signoff/rke_part.toml -j 8 --record \
+     -D part_work=/work/main/build/part8 -D part_variant=eco3
+   SIGNOFF PASS rke_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run was made at commit 4e35507 with the three partition rows taken out
+of ``signoff/pending`` (a pending row for a passing check fails sign-off);
+that edit and the run's ``runs/signoff.csv`` figures land together after
+it. The run took 1,697 s. Its figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Figure
+   * - slack (54 of 54)
+     - setup +15.6 ps, hold +8.0 ps over func, capture and shift at every corner
+   * - electrical (19 of 19)
+     - worst data slew 259.4 ps (limit 320 ps), worst load 11.65 fF; 0 pins over
+   * - clocks (15 of 15)
+     - clock slew 56.3 ps at TT (limit 60 ps), port skew 38.6 ps at SS
+       (limit 50 ps), latency 406 ps (``clk``) and 445 ps (``shift_clk``) at SS
+   * - routing, drc, lvs, equiv
+     - 0 router violations, 0 opens, 0 shorts; 0 judged DRC markers on the
+       deck's 60 windows; LVS and equivalence pass
+   * - placement
+     - 190.08 x 140.4 um, 26,687.2 um2, 50,433 cells, 55.1%
+   * - ir, power
+     - VDD 0.39%, VSS 0.39% (limit 0.5%); 39.9 mW at TT on the workload
+   * - bench, gatesim, coverage
+     - 16 of 16 tests; 24 of 24 gate-level items; lines 99.73%, branches 99.45%
+   * - mutants
+     - 29 of 30 (96.7%) and control 20 of 20; the survivor is the beat-8
+       install gate enable (``inst_valid`` stuck at 1)
+
+Its shift-mode run (part-shift-11, ``signoff run signoff/rke_part_shift.toml
+--only power,ir``) and the project's checks on eco3 (part-checks-11: SLVT
+9.4%, hold buffers 4.20%, 16 chains of 563 to 564 flops, 0.18%) are in
+``runs/runs.csv``. ``make part-image`` drew ``doc/images/rke_part.png`` from
+this eco3 database.
