@@ -376,7 +376,10 @@ own figures wrongly.
        partition missed setup by 18.4 ps on the new outbound read after
        its first ECO round (part-signoff-7). A second round sizes on the
        routed wires and then swaps threshold voltage, and the partition
-       gives SIGNOFF PASS with +7.8 ps (part-signoff-8)
+       gives SIGNOFF PASS with +7.8 ps (part-signoff-8). On the mended RTL
+       of commit 5a091b7 two rounds left -29.8 ps (part-signoff-9), and a
+       third round (``part-eco3``) gives SIGNOFF PASS with +15.6 ps
+       (part-signoff-11)
      - Partition bench (latency and workload runs); flat timing; the
        top's slack
    * - C5

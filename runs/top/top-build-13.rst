@@ -35,8 +35,42 @@ Against build/top11 on build/part7's views of the previous RTL (setup
 -5.4 ps, hold +7.2 ps at FF at global route, runs/top/top-build-10.rst), the
 top reads as well or better on the mended partition.
 
-Not done at this record: detailed route (``make top-final`` was started on
-the same views after global route), the ECO stage and every sign-off run.
+Detailed route (top-route-13)
+-----------------------------
+
+``make top-final`` on the same views (the command above with ``top-final``)
+ran its detailed route at 8 threads beside the partition's ECO rounds. It
+was stopped by the end of a session in its first start and started again.
+The second start ran 7,097 s and was killed by the kernel for want of
+memory (signal 9, peak 45.4 GB by ``time``; the machine has 47 GB and no
+swap, and the partition's third ECO round held about 13 GB at the time):
+
+.. code-block:: text
+
+   iteration 0 to 4:            971 -> 201 -> 40 violations, 8.7 to 9.8 GB
+   guides tiles iterations 5-7: 30, 28, 28 violations
+   stubborn tiles iteration 8:  28 violations; 12.5 GB at 10%, 19.3 at 20%,
+                                25.4 at 30%, 32.1 at 40%, 40.0 GB at 50%
+
+The router's DRC report of iteration 5 (``5_route_drc.rpt-5.rpt``) lists
+30 markers, all on M3 in the spine (y 155 to 183 um): 17 metal spacing
+and 13 shorts, each between VSS or VDD and a signal net, 21 of them nets
+named by the resizer (``net13229`` to ``net14069``) and 9 synthesis nets.
+The top's grid joins the M2 rails to the M7 straps (``add_pdn_connect
+-layers {M2 M7}``), so each crossing carries a via stack with M3 shapes on
+the rails. An OpenROAD session on build/top13's ``5_1_grt.odb`` (a
+one-off probe, not kept in the tree) compared the markers with the M3
+shapes of the VSS and VDD special wires: each of the 30 markers touches the
+M3 shape of one such via stack, 0.496 by 0.034 um across the vertical M3
+tracks.
+build/top10's route left one
+marker of the same kind (``net13960`` to VSS on M3, runs/top/top-build-10.rst).
+Why the router could not clear them in its guide iterations, and why its
+stubborn-tile iteration grew by about 6.5 GB at each tenth, were not traced.
+Nothing of this route is kept, and build/top13 is left at global route.
+
+Not done at this record: detailed route, the ECO stage and every sign-off
+run.
 The views that the top's sign-off reads are those of the partition's
 finished variant (eco3), and they have not been compared arc by arc with
 the routed base's views that this build was placed and routed on.

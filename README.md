@@ -10,48 +10,44 @@ key of a rekey never disturbs the new one. The top (`rke_top`) holds the
 AXI4-Lite slave, the key install broadcast, the rekey event queue, the drop
 counters and the shift-clock generator for staggered-clock scan.
 
-The design is **not signed off**. Commit 5a091b7 mended three faults of the
-partition RTL (a control-word injection taken by a write that left the word
-unchanged, an install's reopen undone by a close found before it, and engine
-readies high in the first cycle of the units' reset), each with a bench case
-that fails on the RTL before it. The partition was built again from
-synthesis on that RTL (build/part8, commit a575639, runs/part/part-build-8.rst).
-The last whole sign-off run that was read to its verdict (part-signoff-9, on
-the second ECO round, eco2) gives `SIGNOFF FAIL rke_part: 25 passed`: DRC,
-LVS, equivalence, gate-level simulation, the bench, coverage, mutants, IR and
-power pass, and three checks fail. Setup misses by 29.8 ps at SS on 5
-endpoints of the B cycle's control-word read, 4 data pins are 1.8 ps over
-the slew limit, and 4 row-register clock pins are at 68.8 ps against 60 ps
-at TT. Each is a row in `signoff/pending`.
+The design is **not signed off**: the partition is, the top is not.
 
-A third ECO round (`make part-eco3`, commit c1a79ea, part-eco3-9) splits the
-clock leaves and the data net over their slew limits and delays the capture
-clocks of the last setup misses. On build/part8 its flow report read setup
-+15.6 ps at SS and hold +8.0 ps at FF. A sign-off run on it had passed
-slack and electrical when it was last read, but its verdict was not read
-before the machine and its build folder were replaced, so the pending rows
-stay. The partition is being built again from synthesis at commit 2bb50d8
-(part-make-10): every stage read so far repeats the first build's figures
-exactly, through the routed base. Its ECO rounds had not finished at this
-commit. On the previous RTL the same flow gave `SIGNOFF PASS`
-(part-signoff-8, build/part7, commit 78f7e50).
+Commit 5a091b7 mended three faults of the partition RTL (a control-word
+injection taken by a write that left the word unchanged, an install's
+reopen undone by a close found before it, and engine readies high in the
+first cycle of the units' reset), each with a bench case that fails on the
+RTL before it. The partition was built again from synthesis on that RTL
+and finished by three scripted timing ECO rounds (build/part8,
+runs/part/part-build-8.rst). The whole sign-off run on the third round's
+result (part-signoff-11, variant eco3, commit 4e35507) gives
+`SIGNOFF PASS rke_part: 28 passed`, with setup +15.6 ps at SS and hold
++8.0 ps at FF. That result comes from a rebuild at commit 2bb50d8
+(part-make-10, part-eco3-10), which repeated every figure of the first
+build of the same RTL.
 
 **The top has not been routed on the mended partition.** build/top13
-(commit 2bb50d8, runs/top/top-build-13.rst) reached global route on the
-views of build/part8's routed base with 0 overflow, setup -0.6 ps on one
-endpoint and hold +9.5 ps at FF (top-grt-13); its detailed route had not
-finished at this commit. Every other top figure below comes from build/top11,
-built on build/part7's views of the previous RTL, and stands only as the
-record of that build. Its ECO stage runs in two steps since commit 92abb42
-(`make top-eco-route`, then `make top-eco`). On its first run (top-eco-14,
-runs/top/top-eco-14.rst) sign-off's slack and electrical checks alone
-(top-slack-10) passed every item, setup +6.1 ps and hold +0.2 ps over func,
-capture and shift at every corner. The last whole sign-off run of the top
-(top-signoff-9, on top-eco-12's result) gave `SIGNOFF FAIL rke_top: 26
-passed`, with routing, DRC, LVS, IR, crossings and clock slew passing. Every
-figure below names its run, and the run table is `runs/runs.csv`. The
-partition's figures come from commits a575639, c1a79ea and 2bb50d8, and the
-top's from commits 1890353, b166aa3, 92abb42 and 2bb50d8.
+reached global route on the views of build/part8's routed base with 0
+overflow, setup -0.6 ps on one endpoint and hold +9.5 ps at FF
+(top-grt-13). Its detailed route was killed for want of memory in the
+router's stubborn-tile iteration, with 28 markers left, all on M3 shapes of
+the power grid's via stacks in the spine (top-route-13,
+runs/top/top-build-13.rst). The top is being built again on the views of
+the signed-off eco3 variant (build/top14), which are the views that its
+sign-off reads. No figure of that build is given here. Every other top
+figure below comes from build/top11, built on build/part7's views of the
+previous RTL, and stands only as the record of that build. Its ECO stage
+runs in two steps since commit 92abb42 (`make top-eco-route`, then
+`make top-eco`). On its first run (top-eco-14, runs/top/top-eco-14.rst)
+sign-off's slack and electrical checks alone (top-slack-10) passed every
+item, setup +6.1 ps and hold +0.2 ps over func, capture and shift at every
+corner. The last whole sign-off run of the top (top-signoff-9, on
+top-eco-12's result) gave `SIGNOFF FAIL rke_top: 26 passed`, with routing,
+DRC, LVS, IR, crossings and clock slew passing. Every figure below names its
+run, and the run table is `runs/runs.csv`. The partition's figures come
+from commit 4e35507 unless a row names another, and the top's from commits
+1890353, b166aa3, 92abb42 and 2bb50d8.
+
+![Routed partition of build/part8 after its third timing ECO round (variant eco3, the run of part-signoff-11): the two key SRAMs on the west edge, the receive-state and salt SRAMs on the east edge, the transmit packet-number SRAM on the north edge, and the standard cells between them](doc/images/rke_part.png)
 
 ![Routed top of build/top11 after its ECO stage (variant eco, the run of top-signoff-9): eight partitions in two rows, the top's logic in the spine between them, the test pins in the west strip and the engine port buffers in the strips along the north and south edges](doc/images/rke_top.png)
 
@@ -62,10 +58,10 @@ top's from commits 1890353, b166aa3, 92abb42 and 2bb50d8.
 | Inbound throughput, half ambiguous | at least 298 Mpps | 333.2 (partition), 333.3 (worst top port) | `make sim-part`, `make sim-top` at commit 191173b |
 | Outbound throughput | at least 298 Mpps | 500.0 | same |
 | Descriptor to first context, from idle | at most 6 cycles | 5 | same, run `latency` |
-| Partition sign-off | `SIGNOFF PASS` | fail, 25 checks pass; setup -29.8 ps on 5 endpoints, hold +8.0 ps; 4 data pins at 321.8 ps, 4 clock pins at 68.8 ps (eco2). The third ECO round's flow report: setup +15.6 ps, hold +8.0 ps; its sign-off verdict was not read | part-signoff-9 (commit a575639); part-eco3-9 (commit c1a79ea) |
-| Partition IR, full load | 0.5% a rail | VDD 0.39%, VSS 0.39% | part-signoff-9 |
-| Partition IR in shift mode | 0.5% a rail | VDD 0.16%, VSS 0.16% | part-shift-9 |
-| Partition outline | 52% utilization, at most 27,200 um2 | 190.08 x 140.4 um, 26,687.2 um2, 55.1% | part-signoff-9 |
+| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks; setup +15.6 ps at SS, hold +8.0 ps at FF over func, capture and shift; worst data slew 259.4 ps, clock slew 56.3 ps at TT (variant eco3) | part-signoff-11 (build/part8, commit 4e35507) |
+| Partition IR, full load | 0.5% a rail | VDD 0.39%, VSS 0.39% | part-signoff-11 |
+| Partition IR in shift mode | 0.5% a rail | VDD 0.16%, VSS 0.16% | part-shift-11 |
+| Partition outline | 52% utilization, at most 27,200 um2 | 190.08 x 140.4 um, 26,687.2 um2, 55.1% | part-signoff-11 |
 | Top setup, routed, SS | slack not negative | +6.1 ps worst over every mode and corner after the two-step ECO stage (top-eco-14) | top-slack-10 |
 | Top hold, routed | slack not negative | +0.2 ps worst over func, capture and shift at every corner (top-eco-14) | top-slack-10 |
 | Top slew | 320 ps data, 60 ps clock | no data pin over (top-eco-14); clock slew passed in top-signoff-9 | top-slack-10, top-signoff-9 |
@@ -74,14 +70,14 @@ top's from commits 1890353, b166aa3, 92abb42 and 2bb50d8.
 | Top routing, DRC, LVS | as the limits | 0 routing violations and 0 opens; DRC and LVS pass on build/top11's ECO variant | top-signoff-9 |
 | Top static IR drop | 1.9% a rail | full load VDD 1.62%, VSS 1.66%; shift VDD 0.64%, VSS 0.65% | top-signoff-9, top-shift-9 |
 | Top outline | about 2.5:1, at most 276,500 um2 | 800.5 x 339.1 um, 271,464.2 um2 | top-signoff-9 |
-| Power | as measured | partition 39.9 mW, top 330.5 mW at full load; 15.9 and 131.7 mW in shift | part-signoff-9, top-signoff-9, part-shift-9, top-shift-9 |
+| Power | as measured | partition 39.9 mW, top 330.5 mW at full load; 15.9 and 131.7 mW in shift | part-signoff-11, top-signoff-9, part-shift-11, top-shift-9 |
 | Idle standard-cell power | at most 15% of full load | 6.4% | `make check-idle-power` on part-signoff-3's database |
-| Hold buffers | under 8% of cell area | partition 4.17%; top 4.97% (3,660 buffers, 271.8 of 5,468.4 um2) after its ECO stage | `make check-hold-buffers-part` on build/part8 (part-checks-9), `make check-hold-buffers-top` on build/top11's eco variant (top-eco-12) |
-| SLVT share | at most 28% of cells | partition 9.4%, top 7.3% | `make check-slvt` on build/part8 (part-checks-9) and build/top11's eco variant (top-eco-12) |
-| Scan chains | 16 a partition, 8 at the top, within 5% | partition 16 of 563 to 564 flops (0.18%, part-checks-9), top 8 of 676 to 677 (0.15%, on the previous partition) | `make check-chains-part` on build/part8, `make doc-chains` on build/top11 |
+| Hold buffers | under 8% of cell area | partition 4.20%; top 4.97% (3,660 buffers, 271.8 of 5,468.4 um2) after its ECO stage | `make check-hold-buffers-part` on build/part8 eco3 (part-checks-11), `make check-hold-buffers-top` on build/top11's eco variant (top-eco-12) |
+| SLVT share | at most 28% of cells | partition 9.4%, top 7.3% | `make check-slvt` on build/part8 eco3 (part-checks-11) and build/top11's eco variant (top-eco-12) |
+| Scan chains | 16 a partition, 8 at the top, within 5% | partition 16 of 563 to 564 flops (0.18%, part-checks-11), top 8 of 676 to 677 (0.15%, on the previous partition) | `make check-chains-part` on build/part8, `make doc-chains` on build/top11 |
 | Scan flush, four-state outputs | every chain, no unknown control output | pass | `make checks` |
-| Coverage | 90% of lines and branches | partition 99.73% / 99.45%, top 99.45% / 98.48% | part-signoff-9; top in CI at commit 0edb2ba |
-| Mutants | 85% of the draw, 70% of control | 29 of 30 and 20 of 20 at each level | part-signoff-9; top at commit fc5cf9f |
+| Coverage | 90% of lines and branches | partition 99.73% / 99.45%, top 99.45% / 98.48% | part-signoff-11; top in CI at commit 0edb2ba |
+| Mutants | 85% of the draw, 70% of control | 29 of 30 and 20 of 20 at each level | part-signoff-11; top at commit fc5cf9f |
 | Flat timing of the hierarchy | as the levels | func and capture: setup -8.6 ps and hold -9.7 ps at SS on top paths (as the top's run), crossing hold -3.2 ps at FF on 7 endpoints; shift: passes at SS, crossing hold -18.1 ps at FF on 44 endpoints (the top's run on the views reads -10.5 ps); inside paths as the partition's run | flat-9 |
 
 ## State
@@ -93,9 +89,10 @@ Closed:
   passes. An extra bench with design probes (`RKE_TB_PROBES`) runs in the
   coverage and mutant checks and asserts the clock gate enables, the SRAM
   reads of dropped descriptors and `scan_en` low outside shift.
-- The partition on the mended RTL: DRC, LVS, equivalence, gate-level
-  simulation, the bench, coverage, mutants, IR and power pass
-  (part-signoff-9), and its shift-mode power and IR pass (part-shift-9).
+- The partition on the mended RTL: `SIGNOFF PASS` on build/part8's eco3
+  variant (part-signoff-11), its shift-mode power and IR (part-shift-11)
+  and the project's SLVT, hold-buffer and scan-chain checks
+  (part-checks-11).
 - On the previous RTL, the top's constraints in every mode passed sign-off's
   sdc, constrained and exceptions checks, and its routing, DRC, LVS, IR in
   both modes, crossings and clock slew passed (top-signoff-9, top-shift-9).
@@ -104,24 +101,25 @@ Closed:
   (`make checks-bad`, `make part-check-bad`, `make top-check-bad`,
   `make flat-timing-bad`).
 
-Open (each in `signoff/pending` with its figure):
-- The partition on the mended RTL (part-signoff-9): setup -29.8 ps on 5
-  endpoints, 4 data pins over the slew limit and 4 clock pins over the clock
-  slew limit. The worst path's clocks differ by 5.1 ps once pessimism is
-  removed, so the miss is in its 970 ps of data path, which passes two weak
-  drivers on the control-word read (runs/part/part-build-8.rst). The third
-  ECO round (part-eco3-9) closed these in the flow's report, but no
-  sign-off verdict on it has been read; the rebuild from synthesis
-  (part-make-10) had not reached it at this commit.
-- The top on the mended partition: global route only (top-grt-13), on the
-  routed base's views, not the finished variant's. No detailed route, ECO
-  stage or sign-off run on the mended partition (top-eco-14 on the previous
-  partition passed the slack and electrical checks alone, top-slack-10).
-- A rebuild of both levels from synthesis takes longer than one working
-  session on this machine. The partition's flow and three ECO rounds are
-  estimated at about 9 hours, from part-make-9's stage times scaled by the
-  1.9 to 2.0 times that part-make-10's tree, global route and detailed
-  route took here; the top's route and ECO stage come on top.
+Open (flat timing is the one row in `signoff/pending`; the top has no
+sign-off run on the mended partition to hold rows):
+- The top on the mended partition. build/top13, on the routed base's views,
+  reached global route (top-grt-13); its detailed route was killed for want
+  of memory with 28 markers left, each on an M3 shape of a power via stack
+  in the spine (top-route-13, runs/top/top-build-13.rst). build/top14, on
+  the eco3 views that the top's sign-off reads, was started at commit
+  4e35507 and had not reached detailed route at this commit. No ECO stage
+  or sign-off run of the top on the mended partition exists (top-eco-14 on
+  the previous partition passed the slack and electrical checks alone,
+  top-slack-10).
+- The top's detailed route must leave the spine's M3 via-stack shapes
+  clear or use less memory: its stubborn-tile iteration grew by about
+  6.5 GB at each tenth on this machine of 47 GB, and build/top11's route
+  had reached 39.5 GB in the same iterations on its previous machine.
+- A rebuild from synthesis takes longer than one working session on this
+  machine: the partition's flow, three ECO rounds and views took 29,856 s
+  (8.3 h, part-make-10 and part-eco3-10), and the top's route and ECO stage
+  come on top.
 - Flat timing of the hierarchy on the previous databases (flat-9) fails with
   the top: the same top paths as top-signoff-9, and crossing hold at FF
   -3.2 ps in func (a partition's output into its port, which the views
@@ -134,7 +132,18 @@ Open (each in `signoff/pending` with its figure):
   enable and a top row gate's test enable). The probe bench asserts both
   gates, and each assertion fails on its mutant when run on the RTL, but
   sign-off's mutant runs flatten the design and keep only the SRAM
-  instances, so no probe can see a clock gate there.
+  instances, so no probe can see a clock gate there. Sign-off names the
+  partition's survivor as `inst_valid` stuck at 1 in beat 8's gate enable
+  (part-signoff-11). Read from `rtl/part/rke_install.sv`, that mutant also
+  loads beat 8's register in a gap before the last beat, and the last beat
+  writes it again before `complete` lets it be read, so no port shows it;
+  this was reasoned from the source, not shown by a run.
+- Left from the review of the mended RTL: in `rke_sa_table` the retire
+  condition repeats its inner `if`, and `stale_set` decodes a second row
+  mask; the partition bench's `find_command_write` finds an install's
+  command slot from the pattern of `vd_ready` at the pins, so it depends on
+  that timing. None changes a result, and changing the RTL would need a new
+  partition build.
 - No clean `make signoff` has reached the top's sign-off. On the previous
   RTL, one started at commit 585dd5c repeated part-signoff-8 line for line
   before it was stopped. Release 1.0 is not made.
