@@ -65,12 +65,54 @@ M3 shape of one such via stack, 0.496 by 0.034 um across the vertical M3
 tracks.
 build/top10's route left one
 marker of the same kind (``net13960`` to VSS on M3, runs/top/top-build-10.rst).
+Each marker is a signal's M3 shape within spacing of, or over, the edge of
+such a bar, in a column where the M7 strap above makes a bar on every rail.
 Why the router could not clear them in its guide iterations, and why its
 stubborn-tile iteration grew by about 6.5 GB at each tenth, were not traced.
+Two ways to remove the cause were considered and not tried, since each
+changes the top's placement or grid and needs a new top build: keep the
+spine's cells from the M3 columns under the M7 straps, or join the M2 rails
+to the straps through fewer stacks in the spine.
 Nothing of this route is kept, and build/top13 is left at global route.
 
 Not done at this record: detailed route, the ECO stage and every sign-off
 run.
 The views that the top's sign-off reads are those of the partition's
-finished variant (eco3), and they have not been compared arc by arc with
-the routed base's views that this build was placed and routed on.
+finished variant (eco3). A one-off comparison of the two SS and FF views
+(a script not kept in the tree, pairing the 9,370 tables of each file in
+order; the arcs and the LEF are the same) found 9,316 tables changed, 1,974
+of them by more than 1 ps and 304 by more than 5 ps at SS in some entry,
+the largest the fall delay of ``ib_ctx_data[273]`` from ``clk`` (73.0 ps
+at SS, 26.6 ps at FF). The top is therefore built again from synthesis on
+the eco3 views, as build/top14.
+
+Top on the eco3 views (build/top14)
+-----------------------------------
+
+build/top14 is the same top flow from synthesis on the views of build/part8
+variant eco3, the partition signed off in part-signoff-11. Its flow is that
+of commit 2bb50d8; the commits after it up to c603a10 changed no top flow
+file.
+
+.. code-block:: text
+
+   make top-grt TOP_BUILD=/work/main/build/top14 PART_WORK=/work/main/build/part8 \
+     TOP_PART_VIEWS=/work/main/build/part8/results/asap7/rke_part/eco3/views
+   synth 123 s, floorplan 136 s, place 491 s, cts 728 s, grt 1399 s
+
+Global route (top-grt-14, flow SDC, its own report on ``5_1_grt.odb``):
+
+.. code-block:: text
+
+   Total overflow 0 (M2 18.00%, M3 9.22%, M4 17.29% of resource used)
+   [INFO RSZ-0032] Inserted 352 hold buffers.
+   rke: cells 41166 (flops 5426, clock gates 0, clock buffers 248), cell area 5419 um2, macro area 213498 um2
+   rke: setup wns 0.7 ps, tns 0.0 ps at slow
+   rke: hold wns 22.5 ps, tns 0.0 ps at slow
+   rke: hold wns 8.8 ps, tns 0.0 ps at fast
+
+``scripts/check_hold_buffers.tcl`` on the same database reads 4.92% of the
+cell area (limit under 8%). The four shift phases were balanced with 11 or
+12 delay buffers each, the pairs within 4.9 ps summed over both corners.
+Its detailed route (``make top-final`` with the same variables) was started
+after this record's figures were taken and had not finished at its commit.

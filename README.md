@@ -31,9 +31,11 @@ overflow, setup -0.6 ps on one endpoint and hold +9.5 ps at FF
 (top-grt-13). Its detailed route was killed for want of memory in the
 router's stubborn-tile iteration, with 28 markers left, all on M3 shapes of
 the power grid's via stacks in the spine (top-route-13,
-runs/top/top-build-13.rst). The top is being built again on the views of
-the signed-off eco3 variant (build/top14), which are the views that its
-sign-off reads. No figure of that build is given here. Every other top
+runs/top/top-build-13.rst). The top was built again from synthesis on the
+views of the signed-off eco3 variant (build/top14), which are the views
+that its sign-off reads. Its global route reads 0 overflow, setup +0.7 ps
+at SS and hold +8.8 ps at FF (top-grt-14); its detailed route had not
+finished at this commit. Every other top
 figure below comes from build/top11, built on build/part7's views of the
 previous RTL, and stands only as the record of that build. Its ECO stage
 runs in two steps since commit 92abb42 (`make top-eco-route`, then
@@ -66,7 +68,7 @@ from commit 4e35507 unless a row names another, and the top's from commits
 | Top hold, routed | slack not negative | +0.2 ps worst over func, capture and shift at every corner (top-eco-14) | top-slack-10 |
 | Top slew | 320 ps data, 60 ps clock | no data pin over (top-eco-14); clock slew passed in top-signoff-9 | top-slack-10, top-signoff-9 |
 | Top constraints (sdc, constrained, exceptions) | pass | 31 of 31, 26 of 26, 3 of 3 | top-signoff-9 |
-| Top global route | no overflow | on the mended partition's routed base views: 0 overflow, setup -0.6 ps on 1 endpoint, hold +26.5 ps SS and +9.5 ps FF (flow SDC) | top-grt-13 (build/top13, commit 2bb50d8) |
+| Top global route | no overflow | on the signed-off partition's eco3 views: 0 overflow, setup +0.7 ps, hold +22.5 ps SS and +8.8 ps FF (flow SDC), hold buffers 4.92% | top-grt-14 (build/top14, the flow of commit 2bb50d8) |
 | Top routing, DRC, LVS | as the limits | 0 routing violations and 0 opens; DRC and LVS pass on build/top11's ECO variant | top-signoff-9 |
 | Top static IR drop | 1.9% a rail | full load VDD 1.62%, VSS 1.66%; shift VDD 0.64%, VSS 0.65% | top-signoff-9, top-shift-9 |
 | Top outline | about 2.5:1, at most 276,500 um2 | 800.5 x 339.1 um, 271,464.2 um2 | top-signoff-9 |
@@ -107,8 +109,9 @@ sign-off run on the mended partition to hold rows):
   reached global route (top-grt-13); its detailed route was killed for want
   of memory with 28 markers left, each on an M3 shape of a power via stack
   in the spine (top-route-13, runs/top/top-build-13.rst). build/top14, on
-  the eco3 views that the top's sign-off reads, was started at commit
-  4e35507 and had not reached detailed route at this commit. No ECO stage
+  the eco3 views that the top's sign-off reads, reached global route with
+  0 overflow, setup +0.7 ps and hold +8.8 ps at FF (top-grt-14); its
+  detailed route had not finished at this commit. No ECO stage
   or sign-off run of the top on the mended partition exists (top-eco-14 on
   the previous partition passed the slack and electrical checks alone,
   top-slack-10).
