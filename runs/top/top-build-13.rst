@@ -67,6 +67,10 @@ build/top10's route left one
 marker of the same kind (``net13960`` to VSS on M3, runs/top/top-build-10.rst).
 Each marker is a signal's M3 shape within spacing of, or over, the edge of
 such a bar, in a column where the M7 strap above makes a bar on every rail.
+A second probe listed the standard cells within 0.1 um of each marker: 22
+of the 30 markers lie over an ``SDFHx1_ASAP7_75t_L`` scan flop, whose pins
+are then reached beside the bars; the rest lie over small logic cells and
+buffers.
 Why the router could not clear them in its guide iterations, and why its
 stubborn-tile iteration grew by about 6.5 GB at each tenth, were not traced.
 Two ways to remove the cause were considered and not tried, since each

@@ -129,8 +129,11 @@ sign-off run on the mended partition to hold rows):
   read as passing) and -18.1 ps in shift (`u_part6` into the spine, -10.5 ps
   on the views). The views now read crossing paths within 8 ps of flat
   timing, against 30 to 45 ps before (C5).
-- Clock latency (C7): about 880 ps from `clk` to the top's registers and
-  463 ps inside each partition at SS (`make report-clock-latency`).
+- Clock latency (C7): at SS, about 880 ps from `clk` to the top's
+  registers (build/top11) and 329.2 to 477.9 ps inside the partition in
+  func with a skew of 148.7 ps, and 58.3 ps of skew in capture (build/part8
+  eco3, `make report-clock-latency-part`, part-latency-11). What makes the
+  func skew larger than capture's was not traced.
 - Two clock-gate mutants survive (the partition's beat-8 install gate
   enable and a top row gate's test enable). The probe bench asserts both
   gates, and each assertion fails on its mutant when run on the RTL, but
