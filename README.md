@@ -29,9 +29,9 @@ build of the same RTL.
 reached global route on the views of build/part8's routed base with 0
 overflow, setup -0.6 ps on one endpoint and hold +9.5 ps at FF
 (top-grt-13). Its detailed route was killed for want of memory in the
-router's stubborn-tile iteration, with 28 markers left, all on M3 shapes of
-the power grid's via stacks in the spine (top-route-13,
-runs/top/top-build-13.rst). The top was built again from synthesis on the
+router's stubborn-tile iteration with 28 markers left; the 30 markers of
+its fifth iteration all sit on M3 shapes of the power grid's via stacks in
+the spine (top-route-13, runs/top/top-build-13.rst). The top was built again from synthesis on the
 views of the signed-off eco3 variant (build/top14), which are the views
 that its sign-off reads. Its global route reads 0 overflow, setup +0.7 ps
 at SS and hold +8.8 ps at FF (top-grt-14); its detailed route had not
@@ -107,8 +107,9 @@ Open (flat timing is the one row in `signoff/pending`; the top has no
 sign-off run on the mended partition to hold rows):
 - The top on the mended partition. build/top13, on the routed base's views,
   reached global route (top-grt-13); its detailed route was killed for want
-  of memory with 28 markers left, each on an M3 shape of a power via stack
-  in the spine (top-route-13, runs/top/top-build-13.rst). build/top14, on
+  of memory with 28 markers left, and the 30 markers of its fifth iteration
+  each sit on an M3 shape of a power via stack in the spine (top-route-13,
+  runs/top/top-build-13.rst). build/top14, on
   the eco3 views that the top's sign-off reads, reached global route with
   0 overflow, setup +0.7 ps and hold +8.8 ps at FF (top-grt-14); its
   detailed route had not finished at this commit. No ECO stage
