@@ -126,3 +126,4 @@ part-checks-11,rke_part,checks,,,,,,7669.7,,"make check-slvt-part check-hold-buf
 top-route-13,rke_top,route,,,,,,,,"make top-final on build/top13 (build/part8's routed base views) at commit 2bb50d8, 8 threads: detailed route killed for want of memory after 7097 s (signal 9, peak 45.4 GB by time; 47 GB machine with the partition's eco3 beside it) in stubborn-tile iteration 8 with 28 violations; the 30 markers of iteration 5 are all on M3 in the spine, each on a VSS or VDD via-stack shape; nothing kept; runs/top/top-build-13.rst"
 top-grt-14,rke_top,grt,0.7,0.0,8.8,0,,5419.0,41166,"make top-grt on build/top14 at commit c603a10's flow (that of 2bb50d8) on the views of build/part8 variant eco3, the signed-off partition (part-signoff-11): 0 overflow; setup +0.7 ps at SS; hold +22.5 ps SS and +8.8 ps FF; 352 hold buffers at global route; hold buffers 4.92% of the cell area (scripts/check_hold_buffers.tcl on 5_1_grt.odb); synth 123 s, floorplan 136 s, place 491 s, cts 728 s, grt 1399 s; runs/top/top-build-13.rst"
 part-latency-11,rke_part,checks,,,,,,,,"make report-clock-latency-part PART_WORK=build/part8 (variant eco3) at commit 800ff70: clk latency at SS 329.2 to 477.9 ps in func (skew 148.7 ps), 377.8 to 436.1 ps in capture (58.3 ps); shift_clk 420.3 to 477.9 ps at SS (57.5 ps); FF func 195.5 to 286.2 ps; a report without a limit"
+top-route-14,rke_top,route,,,,,0,,,"make top-final on build/top14 (eco3 views) at the flow of commit 2bb50d8, 8 threads: detailed route done in 6211 s with 0 violations (peak 34.9 GB by time); violations 14327 after its first iteration, 22 after the fifth, 4 after the eighth and 0 after the nineteenth; its final stage was running when this row was written, so no timing of the routed top is given; runs/top/top-build-13.rst"

@@ -118,5 +118,7 @@ Global route (top-grt-14, flow SDC, its own report on ``5_1_grt.odb``):
 ``scripts/check_hold_buffers.tcl`` on the same database reads 4.92% of the
 cell area (limit under 8%). The four shift phases were balanced with 11 or
 12 delay buffers each, the pairs within 4.9 ps summed over both corners.
-Its detailed route (``make top-final`` with the same variables) was started
-after this record's figures were taken and had not finished at its commit.
+Its detailed route (``make top-final`` with the same variables,
+top-route-14) finished in 6,211 s with 0 violations at a peak of 34.9 GB by
+``time``, running beside other work on the same 47 GB machine. Its final
+stage was running when this was written, so no routed timing is given.

@@ -34,8 +34,9 @@ its fifth iteration all sit on M3 shapes of the power grid's via stacks in
 the spine (top-route-13, runs/top/top-build-13.rst). The top was built again from synthesis on the
 views of the signed-off eco3 variant (build/top14), which are the views
 that its sign-off reads. Its global route reads 0 overflow, setup +0.7 ps
-at SS and hold +8.8 ps at FF (top-grt-14); its detailed route had not
-finished at this commit. Every other top
+at SS and hold +8.8 ps at FF (top-grt-14). Its detailed route finished
+with 0 violations in 6,211 s at a peak of 34.9 GB (top-route-14); its final
+stage, ECO stage and sign-off had not run at this commit. Every other top
 figure below comes from build/top11, built on build/part7's views of the
 previous RTL, and stands only as the record of that build. Its ECO stage
 runs in two steps since commit 92abb42 (`make top-eco-route`, then
@@ -111,8 +112,9 @@ sign-off run on the mended partition to hold rows):
   each sit on an M3 shape of a power via stack in the spine (top-route-13,
   runs/top/top-build-13.rst). build/top14, on
   the eco3 views that the top's sign-off reads, reached global route with
-  0 overflow, setup +0.7 ps and hold +8.8 ps at FF (top-grt-14); its
-  detailed route had not finished at this commit. No ECO stage
+  0 overflow, setup +0.7 ps and hold +8.8 ps at FF (top-grt-14), and its
+  detailed route finished with 0 violations (top-route-14); its final
+  stage was running at this commit. No ECO stage
   or sign-off run of the top on the mended partition exists (top-eco-14 on
   the previous partition passed the slack and electrical checks alone,
   top-slack-10).
