@@ -15,9 +15,10 @@ The partition on its current RTL is signed off (part-signoff-11,
 build/part8, variant eco3). The top is not: its last sign-off run
 (top-signoff-9, build/top11, variant eco: setup, hold and two slew pins
 still miss) was made on build/part7 (variant eco2), the partition's
-previous RTL, and the top has not yet been routed on the current one. Each figure below names the run that produced
-it. Figures from the older top build/top6 (top-signoff-7, top-sdc-9) and
-the older partition build/part5 (part-signoff-5, part-signoff-6) say so,
+previous RTL, and the top built on the current one (build/top14) has been
+routed but not yet timed or signed off. Each figure below names the run
+that produced it. Figures from the older top build/top6 (top-signoff-7,
+top-sdc-9) and the older partition build/part5 (part-signoff-5, part-signoff-6) say so,
 and they will change with the final databases.
 
 Pins
@@ -537,9 +538,9 @@ The power is taken at the TT corner. At full load it comes from the
 load (*Selfheal-RKE specification*, Power and IR drop). top-signoff-9 counts
 each partition at 39.44 mW, the full-load figure of the partition's
 previous RTL (part-signoff-8, build/part7), and top-shift-9 at 15.53 mW,
-its shift figure (part-shift-8). The specification's IR limit applies at 1.25 times the
-worst-load power, which at the full-load figure above is about 413 mW, or
-590 mA a rail. How the current divides among the bumps was not read.
+its shift figure (part-shift-8). The specification's IR limit applies at
+1.25 times the worst-load power, which at the full-load figure above is
+about 413 mW, or 590 mA a rail. How the current divides among the bumps was not read.
 
 The IR analysis holds each bump at the ideal supply and feeds it at 12
 points over its pad. The drop in your package and bump connections adds to

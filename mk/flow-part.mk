@@ -187,7 +187,7 @@ part-eco: part-final
 	  $(PART_ORFS) do-gds && \
 	  $(call part-mode-timing,$(PART_ECO_RESULTS),eco))
 	@grep -E "^rke: (repair|finish|after|cells|lowered|moved|destroyed|detailed|wires|[0-9]+ nets)" \
-	  $(PART_REPORTS)/eco_repair.log $(PART_REPORTS)/eco_finish.log $(wildcard $(PART_REPORTS)/eco_reroute.log)
+	  $(PART_REPORTS)/eco_repair.log $(PART_REPORTS)/eco_finish.log $$(ls $(PART_REPORTS)/eco_reroute.log 2>/dev/null)
 	$(call part-mode-summary,eco)
 
 # Second timing ECO round on variant eco's routed database, written as variant
@@ -221,7 +221,7 @@ part-eco2: part-eco
 	  $(PART_ORFS) do-gds && \
 	  $(call part-mode-timing,$(PART_ECO2_RESULTS),eco2))
 	@grep -E "^rke: (eco2|after|cells|wires|[0-9]+ (nets|threshold)|detailed|no access)" \
-	  $(PART_REPORTS)/eco2.log $(wildcard $(PART_REPORTS)/eco_reroute.log) $(PART_REPORTS)/eco2_swap.log
+	  $(PART_REPORTS)/eco2.log $$(ls $(PART_REPORTS)/eco_reroute.log 2>/dev/null) $(PART_REPORTS)/eco2_swap.log
 	$(call part-mode-summary,eco2)
 
 # Third timing ECO round on variant eco2's routed database, written as

@@ -254,7 +254,8 @@ it. The run took 1,697 s. Its figures:
      - worst data slew 259.4 ps (limit 320 ps), worst load 11.65 fF; 0 pins over
    * - clocks (15 of 15)
      - clock slew 56.3 ps at TT (limit 60 ps), port skew 38.6 ps at SS
-       (limit 50 ps), latency 406 ps (``clk``) and 445 ps (``shift_clk``) at SS
+       (limit 50 ps) about a mean arrival at the port registers of 406 ps
+       (``clk``) and 445 ps (``shift_clk``) at SS
    * - routing, drc, lvs, equiv
      - 0 router violations, 0 opens, 0 shorts; 0 judged DRC markers on the
        deck's 60 windows; LVS and equivalence pass

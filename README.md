@@ -36,7 +36,8 @@ views of the signed-off eco3 variant (build/top14), which are the views
 that its sign-off reads. Its global route reads 0 overflow, setup +0.7 ps
 at SS and hold +8.8 ps at FF (top-grt-14). Its detailed route finished
 with 0 violations in 6,211 s at a peak of 34.9 GB (top-route-14); its final
-stage, ECO stage and sign-off had not run at this commit. Every other top
+stage had not finished at this commit, and its ECO stage and sign-off had
+not run. Every other top
 figure below comes from build/top11, built on build/part7's views of the
 previous RTL, and stands only as the record of that build. Its ECO stage
 runs in two steps since commit 92abb42 (`make top-eco-route`, then
@@ -106,22 +107,15 @@ Closed:
 
 Open (flat timing is the one row in `signoff/pending`; the top has no
 sign-off run on the mended partition to hold rows):
-- The top on the mended partition. build/top13, on the routed base's views,
-  reached global route (top-grt-13); its detailed route was killed for want
-  of memory with 28 markers left, and the 30 markers of its fifth iteration
-  each sit on an M3 shape of a power via stack in the spine (top-route-13,
-  runs/top/top-build-13.rst). build/top14, on
-  the eco3 views that the top's sign-off reads, reached global route with
-  0 overflow, setup +0.7 ps and hold +8.8 ps at FF (top-grt-14), and its
-  detailed route finished with 0 violations (top-route-14); its final
-  stage was running at this commit. No ECO stage
-  or sign-off run of the top on the mended partition exists (top-eco-14 on
-  the previous partition passed the slack and electrical checks alone,
-  top-slack-10).
-- The top's detailed route must leave the spine's M3 via-stack shapes
-  clear or use less memory: its stubborn-tile iteration grew by about
-  6.5 GB at each tenth on this machine of 47 GB, and build/top11's route
-  had reached 39.5 GB in the same iterations on its previous machine.
+- The top on the mended partition: routed (build/top14, top-route-14, as
+  above), with no routed timing read, no ECO stage and no sign-off run
+  (top-eco-14 on the previous partition passed the slack and electrical
+  checks alone, top-slack-10).
+- The top's detailed route can leave markers on the spine's M3 via-stack
+  shapes and then outgrow this 47 GB machine: build/top13's did, growing
+  about 6.5 GB at each tenth of its stubborn-tile iteration (top-route-13),
+  while build/top14's cleared them at a peak of 34.9 GB. The cause was not
+  removed.
 - A rebuild from synthesis takes longer than one working session on this
   machine: the partition's flow, three ECO rounds and views took 29,856 s
   (8.3 h, part-make-10 and part-eco3-10), and the top's route and ECO stage
