@@ -755,15 +755,13 @@ proc rke::route_changes {rewired {upper {}}} {
     $net setSigType CLOCK
   }
   # Each global_route call sets its own iterations and congestion mode. In
-  # top-eco-15 (build/top14) the incremental route of 732 cleared nets stopped with
-  # GRT-0232 after 1 h 50 min at the default 50 iterations and wrote no
-  # report, where the full route of the same placement had 0 overflow at 30.
-  # So the route takes the flow's 30 iterations, keeps its guides where
-  # overflow is left, reports its congestion table and the overflowed cells,
-  # and leaves the verdict to the detailed route, whose markers fail the step.
-  file delete $::env(REPORTS_DIR)/eco_congestion.rpt
-  global_route -end_incremental -allow_congestion -congestion_iterations 30 -verbose \
-    -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  # top-eco-15 (build/top14) the incremental route of the changed nets, at
+  # the default 50 iterations, stopped with GRT-0232 after about an hour,
+  # where the full route of the same placement had 0 overflow at 30. So the
+  # route takes the flow's 30 iterations, keeps its guides where overflow is
+  # left and prints its congestion table, and the detailed route's markers
+  # decide the step.
+  global_route -end_incremental -allow_congestion -congestion_iterations 30 -verbose
   foreach net $upper {
     $net setSigType SIGNAL
   }
