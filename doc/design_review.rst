@@ -393,11 +393,11 @@ own figures wrongly.
        (runs/part/views-flat-c5.rst)
      - Hold within 3 ps of flat on build/part5's views; setup up to 15 ps
        worse than flat on ``ib_desc_data[105]``, whose pin wire a Liberty
-       pin cannot carry. On the current databases (flat-9 beside
-       top-signoff-9) the crossing paths read within 8 ps: shift hold at FF
-       -18.1 ps flat against -10.5 ps on the views, func hold at FF -3.2 ps
-       flat on a partition's output port path that the views read as
-       passing
+       pin cannot carry. On the current partition and the top before its
+       ECO stage (flat-10 beside top-slack-11), func hold at FF reads
+       -3.8 ps flat and +5.4 ps on the views on ``u_part3`` ``cm_data`` into
+       its ports: the view's clock-to-output arc is about 9 ps longer than
+       the flat path. Open: the views' min arcs were not changed
      - ``make flat-timing`` beside the top's sign-off run on the same
        databases
    * - C6

@@ -15,8 +15,10 @@ The partition on its current RTL is signed off (part-signoff-11,
 build/part8, variant eco3). The top is not: its last sign-off run
 (top-signoff-9, build/top11, variant eco: setup, hold and two slew pins
 still miss) was made on build/part7 (variant eco2), the partition's
-previous RTL, and the top built on the current one (build/top14) has been
-routed but not yet timed or signed off. Each figure below names the run
+previous RTL. The top built on the current one (build/top14) has been
+routed, and its routed base, before the ECO stage, fails sign-off's slack
+and electrical checks (top-slack-11); its ECO stage has not finished and it
+is not signed off. Each figure below names the run
 that produced it. Figures from the older top build/top6 (top-signoff-7,
 top-sdc-9) and the older partition build/part5 (part-signoff-5, part-signoff-6) say so,
 and they will change with the final databases.

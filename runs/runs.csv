@@ -127,3 +127,9 @@ top-route-13,rke_top,route,,,,,,,,"make top-final on build/top13 (build/part8's 
 top-grt-14,rke_top,grt,0.7,0.0,8.8,0,,5419.0,41166,"make top-grt on build/top14 at commit c603a10's flow (that of 2bb50d8) on the views of build/part8 variant eco3, the signed-off partition (part-signoff-11): 0 overflow; setup +0.7 ps at SS; hold +22.5 ps SS and +8.8 ps FF; 352 hold buffers at global route; hold buffers 4.92% of the cell area (scripts/check_hold_buffers.tcl on 5_1_grt.odb); synth 123 s, floorplan 136 s, place 491 s, cts 728 s, grt 1399 s; runs/top/top-build-13.rst"
 part-latency-11,rke_part,checks,,,,,,,,"make report-clock-latency-part PART_WORK=build/part8 (variant eco3) at commit 800ff70: clk latency at SS 329.2 to 477.9 ps in func (skew 148.7 ps), 377.8 to 436.1 ps in capture (58.3 ps); shift_clk 420.3 to 477.9 ps at SS (57.5 ps); FF func 195.5 to 286.2 ps; a report without a limit"
 top-route-14,rke_top,route,,,,,0,,,"make top-final on build/top14 (eco3 views) at the flow of commit 2bb50d8, 8 threads: detailed route done in 6211 s with 0 violations (peak 34.9 GB by time); violations 14327 after its first iteration, 22 after the fifth, 4 after the eighth and 0 after the nineteenth; its final stage was running when this row was written, so no timing of the routed top is given; runs/top/top-build-13.rst"
+top-final-14,rke_top,final,,,,,,,,make top-final on build/top14 (eco3 views) at the flow of commit 2bb50d8: final report and GDS done in 391 s after top-route-14; its timing is read by sign-off in top-slack-11
+top-slack-11,rke_top,signoff,-8.9,-52.0,-239.8,,,,,"signoff run signoff/rke_top.toml -j 4 --only slack,electrical on build/top14 variant base (before its ECO stage) with build/part8 eco3 views at commit f015ee5 (322 s): setup -8.9 ps at SS on 11 endpoints (u_axi_slave.ar_held into u_install_stage.beat[342]); func hold -6.9 ps SS (1 endpoint) and -7.6 ps FF (3, AXI address inputs); shift hold -239.8 ps SS (48), -185.9 ps TT (75), -158.1 ps FF (97; core registers into the AXI registers, the gap that the ECO stage's axi_clk chain closes); 123 slew pins at SS, worst 470.3 ps; the ECO stage's input, not a sign-off candidate"
+flat-10,both,flat,-8.9,-52.0,-239.8,,,,,"make flat-timing FLAT_JOBS=1 on build/part8 (eco3) and build/top14 variant base with sign-off's extraction of top-slack-11 (FLAT_TOP_SPEF and FLAT_TOP_REPORT from that run) at commit f015ee5: inside paths equal part-signoff-11 (setup 15.6 ps SS; hold 26.9 ps SS and 8.0 ps FF); func and capture crossing setup +4.7 ps and hold +24.6 ps at SS; crossing hold -3.8 ps at FF on 8 endpoints (the five listed are u_part3 cm_data into the ports p3_cm_data, where top-slack-11 on the views reads +5.4 ps on cm_data[15]: the view's clk to cm_data[15] arc is 254.2 ps after the top's early derate and flat timing's inside path 244.8 ps); shift crossing hold -28.8 ps at FF; top paths as top-slack-11; every session fails"
+top-eco-15,rke_top,eco,3.5,0.0,4.3,,,,,"make top-eco on build/top14 at commit f015ee5: eco_route edits (before: setup -8.9 ps, hold -8.0/-8.6 ps, 127 slew pins; 72 threshold-voltage swaps; axi_clk chain of 29 buffers with 12 moved ahead of the multiplexer and 1 removed, shift gap 315.3 to 25.9 ps at slow; 709 repeaters on 204 nets, 506 beside the path; 11 buffers sized; 6 clock leaf buffers; 110 AXI hold buffers; 1285 cells added or resized; session setup +3.5 ps, hold +16.0/+4.3 ps, 1 slew pin, on placement estimates); global_route -end_incremental then stopped with GRT-0232 after about an hour (3730 s of the stage's 4219 s) and wrote no congestion report; nothing written"
+top-eco-16,rke_top,eco,3.5,0.0,4.3,,,,,"make top-eco on build/top14 at commit 16665e8 (the incremental global route allows congestion at 30 iterations, and named a congestion report file): the same edits and session figures as top-eco-15; global route of 1933 nets in minutes with 1508 overflow left (M2 583, M3 661, M4 220; at most 11 horizontal and 6 vertical on one edge), and no report file written; detailed route stopped on DRT-1231 (no access point for slice[7].u_drops.count[115] SE) and its second session, routing 1994 nets, was stopped by hand so that the procedure's comment could be corrected (commit 5625209); no result"
+top-eco-17,rke_top,eco,,,,,,,,"make top-eco on build/top14 at commit 5625209 (the route of top-eco-16 without the report file option), started at 14:27 UTC; running when this row was written, so no result; the stage key of eco_route is written only when that step finishes"

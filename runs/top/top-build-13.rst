@@ -121,4 +121,113 @@ cell area (limit under 8%). The four shift phases were balanced with 11 or
 Its detailed route (``make top-final`` with the same variables,
 top-route-14) finished in 6,211 s with 0 violations at a peak of 34.9 GB by
 ``time``, running beside other work on the same 47 GB machine. Its final
-stage was running when this was written, so no routed timing is given.
+stage (top-final-14) wrote the report and GDS in 391 s.
+
+Sign-off's timing checks on the routed base (top-slack-11)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base variant is the ECO stage's input, not a sign-off candidate; these
+checks were run to see what the stage has to mend.
+
+.. code-block:: text
+
+   signoff run signoff/rke_top.toml -j 4 --only slack,electrical --out <own folder> \
+     -D part_work=<build/part8> -D part_variant=eco3 -D part_views=<build/part8 eco3 views> \
+     -D top_work=<build/top14> -D top_variant=base
+
+.. code-block:: text
+
+   FAIL  slack        45 of 54 items passed, 322 s
+           fail setup/func/SS: -0.008917 ns (at least 0), u_axi_slave.ar_held$_SDFF_PN0_/QN to u_install_stage.beat[342]$_SDFFE_PN0P_/D; 11 of 12553 endpoints miss
+           fail hold/func/SS: -0.006868 ns (at least 0), top_scan_in[7] to u_axi_slave.ar_addr[15]$_DFFE_PP_/SI; 1 of 12688 endpoints miss
+           fail hold/func/FF: -0.007557 ns (at least 0), s_axi_araddr[13] to u_axi_slave.ar_addr[13]$_DFFE_PP_/D; 3 of 12688 endpoints miss
+           fail hold/shift/SS: -0.23982 ns (at least 0), u_install_stage.beat[542]$_SDFFE_PN0P_/QN to u_axi_slave.s_axi_rdata[30]$_SDFFE_PN0P_/D; 48 of 12688 endpoints miss
+           fail hold/shift/FF: -0.15814 ns (at least 0), u_top_regs.state[0]$_SDFFE_PN0P_/QN to u_axi_slave.state[2]$_DFF_P_/D; 97 of 12688 endpoints miss
+   FAIL  electrical   10 of 19 items passed, 323 s
+           fail slew/func/SS: 123 pins over; worst _30059_/A 0.4703 ns (at most 0.32)
+
+(Capture repeats func; shift at TT misses by -185.9 ps on 75 endpoints.)
+The shift-mode misses are the AXI registers' clock gap to the core
+registers, which the ECO stage's axi_clk chain closes; the slew pins are the
+long nets that its repeaters split.
+
+Flat timing of the routed base (flat-10)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing FLAT_JOBS=1`` on build/part8 eco3 and build/top14 base,
+with sign-off's extraction and report of top-slack-11 named by
+``FLAT_TOP_SPEF`` and ``FLAT_TOP_REPORT``, at commit f015ee5:
+
+.. code-block:: text
+
+   mode    corner inside setup/hold  crossing setup/hold  top setup/hold (ps)
+   func    SS     15.6 / 26.9        4.7 / 24.6           -8.9 / -6.9
+   func    FF     355.7 / 8.0        188.6 / -3.8         330.3 / -7.6
+   capture SS, FF as func
+   shift   SS     8745.6 / 26.9      1132.4 / 27.5        555.4 / -239.8
+   shift   FF     9085.7 / 8.0       1543.7 / -28.8       745.1 / -158.1
+
+Inside paths equal part-signoff-11's. The crossing hold miss at FF in func
+and capture is on 8 endpoints; the five that the report lists are
+``u_part3`` ``cm_data`` bits 15, 0, 3, 2 and 5 into the ports
+``p3_cm_data``, as in flat-9 on the previous partition. Top-slack-11 reads the same path at +5.4 ps on the views. On
+``cm_data[15]`` the clock reaches the partition pin at about 246 ps in both;
+the view's clock-to-output arc is 254.2 ps after the top's 0.95 early
+derate, and flat timing's path from that pin to the partition's output
+buffer is 244.8 ps, so the view reads this hold about 9 ps too well. The
+ECO stage mends hold at register endpoints only, on the views, so it does
+not see these ports. The shift crossing miss at FF is the same AXI gap as
+the top's.
+
+The ECO stage (top-eco-15, top-eco-16, top-eco-17)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   make top-eco TOP_BUILD=/work/main/build/top14 PART_WORK=/work/main/build/part8 \
+     TOP_PART_VIEWS=/work/main/build/part8/results/asap7/rke_part/eco3/views
+
+top-eco-15, at commit f015ee5, made its edits in about 8 minutes:
+
+.. code-block:: text
+
+   rke: before: setup -8.9 ps (tns -52.0 ps) at slow, 188.3 ps at fast; hold -8.0 ps at slow, -8.6 ps at fast; 127 slew and 0 capacitance violations
+   rke: after 72 threshold-voltage swaps: setup 3.5 ps (tns 0.0 ps) at slow, ...
+   rke: gaps after the change: shift 25.9 ps at slow, -5.0 ps at fast; func 26.9 ps at slow, -32.3 ps at fast
+   rke: 709 repeaters on 204 nets with loads over 272 ps (203 traced on their routed wire), ... 506 of them beside the path on rows within 12 um; 6 longer stages routed on M4 and up
+   rke: 6 clock leaf buffers for sinks over 55 ps, groups at most 30 um across
+   rke: after 110 hold buffers at the AXI registers: setup 3.5 ps (tns 0.0 ps) at slow, 188.3 ps at fast; hold 16.0 ps at slow, 4.3 ps at fast; 1 slew and 0 capacitance violations
+   rke: cells added or resized 1285, threshold-voltage swaps 0
+   rke: wires of 732 nets cleared
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   eco_route: FAILED after 4219 s
+
+The incremental global route ran about an hour at its default 50
+iterations and stopped without a report. On build/top11 the same procedure
+had routed (top-eco-14). Reports of OpenROAD's incremental global route
+stopping in this way name ``-allow_congestion`` as the way through; the
+cause inside the router was not traced here.
+
+top-eco-16, at commit 16665e8, gave the incremental route
+``-allow_congestion``, the flow's 30 iterations and ``-verbose``. The same
+edits then routed 1,933 nets globally in minutes with overflow left:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1459465         36232            2.48%             5 /  0 / 583
+   M3             1691059         14587            0.86%             0 /  3 / 661
+   M4             1300559         21131            1.62%             5 /  0 / 220
+   M5             1353700          4450            0.33%             0 /  2 / 15
+   M6             1073952          3405            0.32%             1 /  0 / 27
+   M7              828054           202            0.02%             0 /  1 /  2
+   Total          7706789         80007            1.04%            11 /  6 / 1508
+
+Its detailed route stopped on DRT-1231 (no access point for
+``slice[7].u_drops.count[115]`` SE), and the second session started on
+1,994 nets. That run was stopped by hand so that the procedure's comment,
+which named a congestion report file that the route had not written and
+gave the first stop's time wrongly, could be corrected (commit 5625209);
+the option went with it. top-eco-17 runs the corrected stage from its
+start; it was running when this record was written, so the stage has no
+result here.

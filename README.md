@@ -35,9 +35,15 @@ the spine (top-route-13, runs/top/top-build-13.rst). The top was built again fro
 views of the signed-off eco3 variant (build/top14), which are the views
 that its sign-off reads. Its global route reads 0 overflow, setup +0.7 ps
 at SS and hold +8.8 ps at FF (top-grt-14). Its detailed route finished
-with 0 violations in 6,211 s at a peak of 34.9 GB (top-route-14); its final
-stage had not finished at this commit, and its ECO stage and sign-off had
-not run. Every other top
+with 0 violations in 6,211 s at a peak of 34.9 GB (top-route-14), and its
+final stage wrote the GDS (top-final-14). Sign-off's slack and electrical
+checks on that routed base, the ECO stage's input, read setup -8.9 ps,
+func hold -7.6 ps at FF, shift hold -239.8 ps at SS and 123 slew pins
+(top-slack-11). **Its ECO stage has not finished**: the first run stopped
+in the incremental global route with GRT-0232 (top-eco-15); the route now
+allows congestion and leaves the verdict to the detailed route (commit
+5625209), and that stage was running at this commit (top-eco-17). The
+top's sign-off has not run on the mended partition. Every other top
 figure below comes from build/top11, built on build/part7's views of the
 previous RTL, and stands only as the record of that build. Its ECO stage
 runs in two steps since commit 92abb42 (`make top-eco-route`, then
@@ -49,7 +55,7 @@ top-eco-12's result) gave `SIGNOFF FAIL rke_top: 26 passed`, with routing,
 DRC, LVS, IR, crossings and clock slew passing. Every figure below names its
 run, and the run table is `runs/runs.csv`. The partition's figures come
 from commit 4e35507 unless a row names another, and the top's from commits
-1890353, b166aa3, 92abb42 and 2bb50d8.
+1890353, b166aa3, 92abb42, 2bb50d8 and f015ee5.
 
 ![Routed partition of build/part8 after its third timing ECO round (variant eco3, the run of part-signoff-11): the two key SRAMs on the west edge, the receive-state and salt SRAMs on the east edge, the transmit packet-number SRAM on the north edge, and the standard cells between them](doc/images/rke_part.png)
 
@@ -82,7 +88,7 @@ from commit 4e35507 unless a row names another, and the top's from commits
 | Scan flush, four-state outputs | every chain, no unknown control output | pass | `make checks` |
 | Coverage | 90% of lines and branches | partition 99.73% / 99.45%, top 99.45% / 98.48% | part-signoff-11; top in CI at commit 0edb2ba |
 | Mutants | 85% of the draw, 70% of control | 29 of 30 and 20 of 20 at each level | part-signoff-11; top at commit fc5cf9f |
-| Flat timing of the hierarchy | as the levels | func and capture: setup -8.6 ps and hold -9.7 ps at SS on top paths (as the top's run), crossing hold -3.2 ps at FF on 7 endpoints; shift: passes at SS, crossing hold -18.1 ps at FF on 44 endpoints (the top's run on the views reads -10.5 ps); inside paths as the partition's run | flat-9 |
+| Flat timing of the hierarchy | as the levels | on build/part8 eco3 and build/top14 before its ECO stage: inside paths as part-signoff-11; crossing hold -3.8 ps at FF in func and capture on 8 endpoints (views +5.4 ps), -28.8 ps at FF in shift; top paths as top-slack-11 | flat-10 |
 
 ## State
 
@@ -107,10 +113,21 @@ Closed:
 
 Open (flat timing is the one row in `signoff/pending`; the top has no
 sign-off run on the mended partition to hold rows):
-- The top on the mended partition: routed (build/top14, top-route-14, as
-  above), with no routed timing read, no ECO stage and no sign-off run
-  (top-eco-14 on the previous partition passed the slack and electrical
-  checks alone, top-slack-10).
+- The top on the mended partition: routed (build/top14, top-route-14,
+  top-final-14) and read by sign-off's slack and electrical checks before
+  its ECO stage (top-slack-11, failing as above). The ECO stage stopped in
+  its incremental global route (top-eco-15), and its corrected run
+  (top-eco-17) had not finished at this commit; no sign-off run (top-eco-14
+  on the previous partition passed the slack and electrical checks alone,
+  top-slack-10).
+- Flat timing on build/part8 eco3 and build/top14 before its ECO stage
+  (flat-10): inside paths equal part-signoff-11's; crossing hold at FF
+  misses by -3.8 ps on 8 endpoints, among them `u_part3` `cm_data` into the
+  ports `p3_cm_data`, which the views read at +5.4 ps. The partition view's
+  clock-to-output arc there is about 9 ps longer than the flat path, and
+  the top's ECO stage mends hold at register endpoints only, so it will not
+  see these ports. Neither the views' min arcs nor the stage were changed
+  (C5).
 - The top's detailed route can leave markers on the spine's M3 via-stack
   shapes and then outgrow this 47 GB machine: build/top13's did, growing
   about 6.5 GB at each tenth of its stubborn-tile iteration (top-route-13),
@@ -120,17 +137,21 @@ sign-off run on the mended partition to hold rows):
   machine: the partition's flow, three ECO rounds and views took 29,856 s
   (8.3 h, part-make-10 and part-eco3-10), and the top's route and ECO stage
   come on top.
-- Flat timing of the hierarchy on the previous databases (flat-9) fails with
-  the top: the same top paths as top-signoff-9, and crossing hold at FF
-  -3.2 ps in func (a partition's output into its port, which the views
-  read as passing) and -18.1 ps in shift (`u_part6` into the spine, -10.5 ps
-  on the views). The views now read crossing paths within 8 ps of flat
-  timing, against 30 to 45 ps before (C5).
 - Clock latency (C7): at SS, about 880 ps from `clk` to the top's
   registers (build/top11) and 329.2 to 477.9 ps inside the partition in
   func with a skew of 148.7 ps, and 58.3 ps of skew in capture (build/part8
-  eco3, `make report-clock-latency-part`, part-latency-11). What makes the
-  func skew larger than capture's was not traced.
+  eco3, `make report-clock-latency-part`, part-latency-11). The two skews
+  do not cover the same registers. In func the spread runs from the salt
+  SRAM's clock pin (329.2 ps), on the fourth level of the register tree,
+  to `u_ob.s2_drop` (477.9 ps), whose leaf the third ECO round delayed by
+  two BUFx2 for a setup capture. Both sit behind the idle clock gate
+  `u_clk_root.u_idle_gate`, whose test enable is `test_mode`, and OpenSTA
+  passes no rising edge through an ICG with that pin held at 1; so the
+  capture and shift rise figures cover only the registers outside that
+  gate, such as the port registers, and their falling edges through the
+  gate spread as widely (358.2 to 523.6 ps at SS in capture). This was read
+  from the latency reports and a one-off trace of the clock nets in
+  eco3's `6_final.v`, which is not kept.
 - Two clock-gate mutants survive (the partition's beat-8 install gate
   enable and a top row gate's test enable). The probe bench asserts both
   gates, and each assertion fails on its mutant when run on the RTL, but
