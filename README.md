@@ -113,13 +113,8 @@ Closed:
 
 Open (flat timing is the one row in `signoff/pending`; the top has no
 sign-off run on the mended partition to hold rows):
-- The top on the mended partition: routed (build/top14, top-route-14,
-  top-final-14) and read by sign-off's slack and electrical checks before
-  its ECO stage (top-slack-11, failing as above). The ECO stage stopped in
-  its incremental global route (top-eco-15), and its corrected run
-  (top-eco-17) had not finished at this commit; no sign-off run (top-eco-14
-  on the previous partition passed the slack and electrical checks alone,
-  top-slack-10).
+- The top on the mended partition: its ECO stage (top-eco-17) and
+  sign-off, as stated at the head of this file.
 - Flat timing on build/part8 eco3 and build/top14 before its ECO stage
   (flat-10): inside paths equal part-signoff-11's; crossing hold at FF
   misses by -3.8 ps on 8 endpoints, among them `u_part3` `cm_data` into the
