@@ -706,6 +706,13 @@ signed off, the README says so and lists what is still open.
        ``_TT``, ``_FF``
      - Timing model of each corner, written one corner a session from an SDC
        with every clock and the test inputs free, with derated check arcs
+   * - Clock-to-output spreads
+     - ``rke_part_SS.spreads``, ``_TT``, ``_FF``
+     - For each clock edge, output and output transition of the partition,
+       the latest arrival less the earliest, without derates. A Liberty arc
+       holds one delay, the latest path's, so hold on a partition output
+       timed from the Liberty view alone is optimistic by this spread. The
+       top's ECO stage takes it off the arcs' min delays
    * - Netlist
      - ``rke_part.v``, ``rke_top.v``
      - Final Verilog of each level, for gate-level simulation, LVS and flat
@@ -728,8 +735,10 @@ signed off, the README says so and lists what is still open.
      - Static drop per rail at both levels, in func and shift mode, with the
        power that each was run at
 
-The top's Liberty view has arcs on ``clk``, ``axi_clk`` and ``test_clk``
-only. Its shift phases are generated inside the block and a timing model
+The top's Liberty view has no spreads file, so hold on its outputs read
+from that view is optimistic in the same way: time it on the netlist with
+its SPEF. The top's Liberty view has arcs on ``clk``, ``axi_clk`` and
+``test_clk`` only. Its shift phases are generated inside the block and a timing model
 ties every arc to a clock port, so time shift mode at chip level on the
 netlist with its SPEF and the shift-mode SDC.
 

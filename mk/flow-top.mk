@@ -100,8 +100,10 @@ TOP_CTS_INPUTS = flow/top/cts_pre.tcl flow/top/cts_post.tcl flow/lib/scan.tcl
 TOP_GRT_INPUTS = flow/top/grt_post.tcl flow/lib/report.tcl
 TOP_FINAL_INPUTS = flow/top/final.tcl
 TOP_ECO_PROCS = flow/top/eco_procs.tcl flow/lib/wires.tcl flow/lib/timing_eco.tcl flow/lib/route_eco.tcl flow/lib/clock.tcl flow/lib/report.tcl flow/lib/setup.tcl
-TOP_ECO_ROUTE_INPUTS = flow/top/eco.tcl flow/top/reroute.tcl $(TOP_ECO_PROCS) $(TOP_KEYS)/final
-TOP_ECO_INPUTS = flow/top/eco_repair.tcl flow/top/repair_procs.tcl flow/top/reroute.tcl $(TOP_ECO_PROCS) \
+# The ECO stage takes the spreads of the views' clock-to-output arcs off their min delays
+TOP_VIEW_SPREADS = $(TOP_PART_VIEWS)/rke_part_SS.spreads $(TOP_PART_VIEWS)/rke_part_FF.spreads
+TOP_ECO_ROUTE_INPUTS = flow/top/eco.tcl flow/top/reroute.tcl $(TOP_ECO_PROCS) $(TOP_VIEW_SPREADS) $(TOP_KEYS)/final
+TOP_ECO_INPUTS = flow/top/eco_repair.tcl flow/top/repair_procs.tcl flow/top/reroute.tcl $(TOP_ECO_PROCS) $(TOP_VIEW_SPREADS) \
 	$(TOP_BUILD)/results/asap7/rke_top/eco_route/keys/eco_route
 
 # Synthesis with the partition as a black box
@@ -160,6 +162,8 @@ top-final: top-route
 # paths, balances the AXI tree in shift mode, adds repeaters and clock leaf
 # buffers, delays the partition clock pins, repairs hold on the placement
 # estimate of the nets it changes, routes them and writes variant eco_route.
+# Both steps time hold from each partition output's earliest path, which the
+# views' one delay an arc leaves out: the views stage writes each arc's spread.
 # flow/top/eco_repair.tcl then times that routed variant on its own
 # extraction, as sign-off does, mends what is left and writes variant eco.
 # The flow's own steps write each variant's final report, netlist,

@@ -71,7 +71,8 @@ views:
 	$(MAKE) --no-print-directory views-top
 
 # Partition
-# Its LEF and Liberty are those that part-views wrote for the top. The kit's
+# Its LEF, Liberty and clock-to-output spreads are those that part-views
+# wrote for the top. The kit's
 # extraction rules have a single corner, so the final parasitics are copied
 # once for each corner's name rather than extracted again.
 views-part:
@@ -83,6 +84,7 @@ views-part:
 	cp $(PART_VIEWS)/rke_part.lef $(VIEWS_PART)/rke_part.lef
 	for corner in $(VIEWS_CORNERS); do \
 	  cp $(PART_VIEWS)/rke_part_$$corner.lib $(VIEWS_PART)/rke_part_$$corner.lib && \
+	  cp $(PART_VIEWS)/rke_part_$$corner.spreads $(VIEWS_PART)/rke_part_$$corner.spreads && \
 	  cp $(PART_FINISHED)/6_final.spef $(VIEWS_PART)/rke_part_$$corner.spef || exit 1; \
 	done
 	@for mode in $(VIEWS_MODES); do \

@@ -126,3 +126,60 @@ proc rke::merge_check_arcs {view models data_slews} {
   file delete {*}$models
   rke::step "derated $setup_arcs setup and $hold_arcs hold constraints in [file tail $view]"
 }
+
+# Spread of the clock-to-output arcs of a view, one line for each clock
+# edge, output port and output transition: the latest arrival, from which
+# write_timing_model writes the arc, less the earliest, in ps
+# The Liberty arc has one delay, so the top times hold on a partition's
+# output from its latest path. The top's ECO stage takes these spreads off
+# the arcs' min delays (rke::view_spreads in flow/top/eco_procs.tcl). The
+# arrivals are read without the SDC's derates, as write_timing_model reads
+# them, and unconstrained paths count, as they do there. A port that no
+# clocked path reaches gets no line; one that the earliest path reaches but
+# no latest fails the step.
+proc rke::write_output_spreads {file} {
+  unset_timing_derate
+  set arrivals [dict create]
+  foreach clock [all_clocks] {
+    # The arcs relate to the clock's port: virtual and inner clocks have none
+    set sources [get_property $clock sources]
+    if {[llength $sources] != 1 || ![get_property [lindex $sources 0] is_port]} {
+      continue
+    }
+    set clock_name [get_full_name [lindex $sources 0]]
+    foreach edge {rise fall} {
+      foreach rf {rise fall} {
+        foreach side {max min} {
+          foreach path [find_timing_paths -${edge}_from $clock -${rf}_to [all_outputs] -path_delay $side \
+              -unconstrained -group_path_count 100000 -endpoint_path_count 1] {
+            set port [get_full_name [get_property $path endpoint]]
+            set arrival [get_property [lindex [get_property $path points] end] arrival]
+            set key [list $clock_name $edge $port $rf]
+            if {[dict exists $arrivals $key $side]} {
+              set known [dict get $arrivals $key $side]
+              set arrival [expr {$side eq "max" ? max($known, $arrival) : min($known, $arrival)}]
+            }
+            dict set arrivals $key $side $arrival
+          }
+        }
+      }
+    }
+  }
+  set channel [open $file w]
+  puts $channel "# clock edge port transition spread_ps (written by flow/lib/views.tcl, rke::write_output_spreads)"
+  set worst {0.0 ""}
+  dict for {key sides} $arrivals {
+    if {![dict exists $sides max] || ![dict exists $sides min]} {
+      close $channel
+      rke::fail "output spread of $key: only the [dict keys $sides] arrival was found"
+    }
+    set spread [expr {[dict get $sides max] - [dict get $sides min]}]
+    puts $channel [format "%s %.3f" $key $spread]
+    if {$spread > [lindex $worst 0]} {
+      set worst [list $spread $key]
+    }
+  }
+  close $channel
+  rke::step [format "wrote the spreads of %d clock-to-output arcs to %s; the widest %.1f ps (%s)" \
+    [dict size $arrivals] [file tail $file] {*}$worst]
+}

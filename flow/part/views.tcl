@@ -32,6 +32,10 @@ set view $views/rke_part_$corner.lib
 write_timing_model -library_name rke_part_$corner -cell_name rke_part $view
 rke::step "wrote rke_part_$corner.lib"
 
+# Spread of its clock-to-output arcs, read before the check-arc models below
+# change the delays
+rke::write_output_spreads $views/rke_part_$corner.spreads
+
 # Derate the check arcs
 # write_timing_model sets the SDC's derates aside, and the top does not derate
 # a view's setup and hold arcs, so these would leave out the partition's OCV

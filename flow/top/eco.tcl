@@ -16,7 +16,8 @@
 #   5. delay buffers ahead of each partition's clk pin, the smallest delay
 #      that gives its engine inputs the setup margin;
 #   6. setup and hold repair, and hold buffers or a slower driver at the
-#      endpoints that repair_timing leaves;
+#      endpoints that repair_timing leaves, with hold timed from each
+#      partition output's earliest path, which the views leave out;
 #   7. legalization of the new and resized cells, and a new route of every
 #      net whose pins changed or moved, finished in a session of its own
 #      (flow/top/reroute.tcl) where the route stops or leaves markers.
@@ -31,10 +32,13 @@ set setup_margin 10
 set hold_guard 15
 set passes 10
 
-rke::require_inputs {RKE_ODB RKE_SPEF TOP_FLOW_SDC}
+rke::require_inputs {RKE_ODB RKE_SPEF TOP_FLOW_SDC PART_FAST_LIB}
 # As in top-eco-3, the SDC is read before the parasitics (see
 # rke::open_routed_top).
 rke::open_routed_top sdc_first
+# Hold from the partitions' earliest paths (see rke::apply_view_spreads)
+rke::apply_view_spreads [file dirname $::env(PART_FAST_LIB)]
+rke::eco_figures "with the partitions' output spreads"
 
 # 1. Threshold-voltage swaps
 # The swaps come before the global router follows changes, because swaps by

@@ -47,6 +47,103 @@ proc rke::open_routed_top {order} {
   rke::eco_figures "before"
 }
 
+# Min delay of a cell arc at a corner, from the input transition edge to the
+# output transition rf, in ps
+# report_dcalc prints each arc of the edge as a line "FROM ^ -> TO v"
+# followed by its delay calculation; the first "Delay = " after a header is
+# that arc's delay. A report with no such arc fails the step.
+proc rke::arc_min_delay {from to edge rf corner} {
+  sta::redirect_string_begin
+  report_dcalc -from $from -to $to -scene $corner -min -digits 4
+  set text [sta::redirect_string_end]
+  set symbols [list [dict get {rise ^ fall v} $edge] [dict get {rise ^ fall v} $rf]]
+  set delay ""
+  set current ""
+  foreach line [split $text \n] {
+    if {[regexp {^\S+ ([\^v]) -> \S+ ([\^v])$} [string trim $line] -> from_edge to_edge]} {
+      set current [list $from_edge $to_edge]
+    } elseif {$current ne "" && [regexp {^Delay = (-?[0-9.]+)} [string trim $line] -> value]} {
+      if {$current eq $symbols && ($delay eq "" || $value < $delay)} {
+        set delay $value
+      }
+      set current ""
+    }
+  }
+  if {$delay eq ""} {
+    rke::fail "no $edge to $rf arc from [get_full_name $from] to [get_full_name $to] at $corner in report_dcalc"
+  }
+  return $delay
+}
+
+# Take the spread of the partitions' clock-to-output arcs off their min delays
+# A partition's Liberty view holds one delay for each clock-to-output arc,
+# that of the latest path (write_timing_model), so the top times hold on a
+# partition's output from that path, not from the earliest one. The views
+# stage writes each arc's spread, the latest arrival less the earliest
+# (rke::write_output_spreads, flow/lib/views.tcl). Here each partition
+# instance's arc gets, at each corner, its min delay less that spread as an
+# assigned min delay, so that hold repair and every figure of the session
+# time the earliest path. Max delays keep the view's. The assigned delay is
+# fixed, so a later change of the output's load is not followed. A missing
+# or unparsed spreads file, or a spread that matches no arc, fails the step.
+# Returns the count of assigned delays.
+proc rke::apply_view_spreads {views} {
+  set count 0
+  set widest {0.0 ""}
+  foreach {corner view} {slow SS fast FF} {
+    set file $views/rke_part_$view.spreads
+    if {![file readable $file]} {
+      rke::fail "cannot read the output spreads $file"
+    }
+    set spreads {}
+    set channel [open $file r]
+    while {[gets $channel line] >= 0} {
+      if {[string match "#*" $line] || [string trim $line] eq ""} {
+        continue
+      }
+      if {[llength $line] != 5 || ![string is double -strict [lindex $line 4]] || [lindex $line 4] < 0
+          || [lindex $line 1] ni {rise fall} || [lindex $line 3] ni {rise fall}} {
+        close $channel
+        rke::fail "$file: unparsed line '$line'"
+      }
+      lappend spreads $line
+    }
+    close $channel
+    foreach inst [get_cells -hierarchical -filter "ref_name == rke_part"] {
+      set pins [dict create]
+      foreach pin [get_pins -of_objects $inst] {
+        dict set pins [get_property $pin lib_pin_name] $pin
+      }
+      # An assigned delay sets every arc of the edge to one output
+      # transition, so where both clock edges reach a port the earlier of
+      # the two takes both.
+      set earliest [dict create]
+      foreach line $spreads {
+        lassign $line clock edge port rf spread
+        if {![dict exists $pins $clock] || ![dict exists $pins $port]} {
+          rke::fail "$file: [get_full_name $inst] has no pin $clock or $port"
+        }
+        set delay [expr {[rke::arc_min_delay [dict get $pins $clock] [dict get $pins $port] $edge $rf $corner] - $spread}]
+        set key [list $clock $port $rf]
+        if {![dict exists $earliest $key] || $delay < [dict get $earliest $key]} {
+          dict set earliest $key $delay
+        }
+        if {$spread > [lindex $widest 0]} {
+          set widest [list $spread "[get_full_name $inst]/$port $rf at $corner"]
+        }
+      }
+      dict for {key delay} $earliest {
+        lassign $key clock port rf
+        set_assigned_delay -cell -min -$rf -scene $corner -from [dict get $pins $clock] -to [dict get $pins $port] $delay
+        incr count
+      }
+    }
+  }
+  rke::step [format "%d clock-to-output min delays of the partitions take off their spread, the widest %.1f ps (%s)" \
+    $count {*}$widest]
+  return $count
+}
+
 # Driver of a net, a pin or an input port, or nothing where it has not one
 proc rke::single_driver {net} {
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -358,10 +455,11 @@ proc rke::report_endpoints {side corner count} {
 }
 
 # Mend the hold misses that repair_timing leaves, one endpoint at a time
-# repair_timing can leave a few (RSZ-0064). Each endpoint within the margin
-# at either corner first has its driver sized, if that is a buffer with no
-# other load, then takes up to three buffers at its pin while they improve,
-# each sized to leave the most of the smaller of its hold slack and its
+# repair_timing can leave a few (RSZ-0064). Each register endpoint within
+# the margin at either corner first has its driver sized, if that is a
+# buffer with no other load, then takes up to three buffers at its pin while
+# they improve; an output port takes them at the input of its buffer. Each is
+# sized to leave the most of the smaller of its hold slack and its
 # setup slack less the margins. The buffers are named hold_eco_*, so that
 # the hold-buffer check counts them. Only endpoints whose names match the
 # pattern are mended. Returns the count of buffers.
@@ -377,14 +475,25 @@ proc rke::mend_hold {hold_margin setup_margin {pattern *}} {
     }
   }
   set added 0
-  dict for {name pin} $ends {
-    if {[get_property $pin is_port]} {
-      continue
+  dict for {name end} $ends {
+    # An output port takes its buffers ahead of the buffer that drives it,
+    # which keeps its size, since it drives the port's load. A port that no
+    # lone buffer drives is left as it is and named.
+    set pin $end
+    set port [get_property $end is_port]
+    if {$port} {
+      set driver [rke::net_driver [[sta::sta_to_db_port $end] getNet]]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+          || [llength [rke::net_loads [$driver getNet]]] != 0} {
+        rke::step "  hold at $name: the port has no lone driving buffer, left as it is"
+        continue
+      }
+      set pin [get_pins [[$driver getInst] getName]/A]
     }
-    set score_of {apply {{pin hold_margin setup_margin} {
-      expr {min([get_property $pin slack_min] - $hold_margin, [get_property $pin slack_max] - $setup_margin)}
+    set score_of {apply {{end hold_margin setup_margin} {
+      expr {min([get_property $end slack_min] - $hold_margin, [get_property $end slack_max] - $setup_margin)}
     }}}
-    set score [{*}$score_of $pin $hold_margin $setup_margin]
+    set score [{*}$score_of $end $hold_margin $setup_margin]
     set start $score
     set count 0
     lassign [rke::pin_location $pin] x y
@@ -393,7 +502,7 @@ proc rke::mend_hold {hold_margin setup_margin {pattern *}} {
     # net timed on the placement estimate, which is faster than the routed
     # wire on the long nets into the partitions and hides the buffer's delay.
     set driver [rke::net_driver [[sta::sta_to_db_pin $pin] getNet]]
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
+    if {!$port && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
         && [llength [rke::net_loads [$driver getNet]]] == 1} {
       set cell [get_cells [[$driver getInst] getName]]
       set best_master [get_property $cell ref_name]
@@ -402,7 +511,7 @@ proc rke::mend_hold {hold_margin setup_margin {pattern *}} {
           BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_SL \
           BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R} {
         replace_cell $cell $master
-        set trial [{*}$score_of $pin $hold_margin $setup_margin]
+        set trial [{*}$score_of $end $hold_margin $setup_margin]
         if {$trial > $best_score} {
           set best_score $trial
           set best_master $master
@@ -420,7 +529,7 @@ proc rke::mend_hold {hold_margin setup_margin {pattern *}} {
       foreach master {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R \
           BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R} {
         replace_cell $buffer $master
-        set trial [{*}$score_of $pin $hold_margin $setup_margin]
+        set trial [{*}$score_of $end $hold_margin $setup_margin]
         if {$trial > $best_score} {
           set best_score $trial
           set best_master $master
@@ -754,13 +863,12 @@ proc rke::route_changes {rewired {upper {}}} {
   foreach net $upper {
     $net setSigType CLOCK
   }
-  # Each global_route call sets its own iterations and congestion mode. In
-  # top-eco-15 (build/top14) the incremental route of the changed nets, at
-  # the default 50 iterations, stopped with GRT-0232 after about an hour,
-  # where the full route of the same placement had 0 overflow at 30. So the
-  # route takes the flow's 30 iterations, keeps its guides where overflow is
-  # left and prints its congestion table, and the detailed route's markers
-  # decide the step.
+  # Each global_route call sets its own iterations and congestion mode. The
+  # incremental route of the changed nets takes the flow's 30 iterations,
+  # keeps its guides where overflow is left and prints its congestion table,
+  # and the detailed route's markers decide the step: at the default 50
+  # iterations without leave to keep overflow it can stop with GRT-0232
+  # (top-eco-15).
   global_route -end_incremental -allow_congestion -congestion_iterations 30 -verbose
   foreach net $upper {
     $net setSigType SIGNAL

@@ -9,8 +9,9 @@
 #   1. threshold-voltage swaps on the setup paths within the margin;
 #   2. larger buffers where an output exceeds the slew target, and repeaters
 #      on the rows along the nets whose loads still exceed it;
-#   3. hold buffers or a slower driver at each register endpoint within the
-#      hold margin;
+#   3. hold buffers or a slower driver at each register endpoint, and hold
+#      buffers at each output port, within the hold margin, with hold timed
+#      from each partition output's earliest path, which the views leave out;
 #   4. legalization of the new and resized cells, and a new route of every
 #      net whose pins changed or moved, finished in a session of its own
 #      (flow/top/reroute.tcl) where the route stops or leaves markers.
@@ -23,8 +24,10 @@ set setup_margin 10
 set hold_guard 15
 set passes 10
 
-rke::require_inputs {RKE_ODB RKE_SPEF TOP_FLOW_SDC}
+rke::require_inputs {RKE_ODB RKE_SPEF TOP_FLOW_SDC PART_FAST_LIB}
 rke::open_routed_top sdc_first
+# Hold from the partitions' earliest paths (see rke::apply_view_spreads)
+rke::apply_view_spreads [file dirname $::env(PART_FAST_LIB)]
 foreach {side corner} {max slow min slow min fast} {
   rke::report_endpoints $side $corner 8
 }
