@@ -397,7 +397,13 @@ own figures wrongly.
        ECO stage (flat-10 beside top-slack-11), func hold at FF reads
        -3.8 ps flat and +5.4 ps on the views on ``u_part3`` ``cm_data`` into
        its ports: the view's clock-to-output arc is about 9 ps longer than
-       the flat path. Open: the views' min arcs were not changed
+       the flat path. Cause: a Liberty arc holds one delay, and
+       write_timing_model gives it the latest path's, while hold needs the
+       earliest; on build/part8's tree database at FF every output's arc
+       spreads by 5 ps or more (``cm_data[15]`` 9.5 ps), mostly the clock
+       tree's max against min slew. The views stage now writes each arc's
+       spread and the top's ECO stage takes it off the arcs' min delays
+       (commit 7c4ae72). Open: no top has been through that stage
      - ``make flat-timing`` beside the top's sign-off run on the same
        databases
    * - C6

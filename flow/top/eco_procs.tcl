@@ -47,32 +47,87 @@ proc rke::open_routed_top {order} {
   rke::eco_figures "before"
 }
 
-# Min delay of a cell arc at a corner, from the input transition edge to the
-# output transition rf, in ps
-# report_dcalc prints each arc of the edge as a line "FROM ^ -> TO v"
-# followed by its delay calculation; the first "Delay = " after a header is
-# that arc's delay. A report with no such arc fails the step.
-proc rke::arc_min_delay {from to edge rf corner} {
+# Delay edges out of a pin, as a dict from each load pin's full name to its edge
+# get_timing_edges and set_assigned_delay search every edge out of the pin
+# on each call, which at a partition's clock pin with about 900 outputs
+# took about 4 ms a call; one pass here serves them all.
+proc rke::out_edges {pin} {
+  set edges [dict create]
+  set iterator [[lindex [$pin vertices] 0] out_edge_iterator]
+  while {[$iterator has_next]} {
+    set edge [$iterator next]
+    if {![sta::timing_role_is_check [$edge role]]} {
+      dict set edges [get_full_name [[$edge to] pin]] $edge
+    }
+  }
+  $iterator finish
+  return $edges
+}
+
+# Min delays of an edge's arcs at a corner, in ps, as a dict keyed by input
+# and output transition ({rise fall} and so on)
+# The edge's arc_delays lists each arc's delay in seconds at every analysis
+# point, min and max for each corner in the order of CORNERS. The first
+# call at each corner checks them against report_dcalc, whose report gives
+# each arc as a line "FROM ^ -> TO v" followed by its calculation, the first
+# "Delay = " after a header being that arc's delay; a difference, a missing
+# arc or an unparsed report fails the step.
+proc rke::arc_min_delays {edge corner} {
+  set index [lsearch -exact $::env(CORNERS) $corner]
+  if {$index < 0} {
+    rke::fail "no corner $corner in CORNERS"
+  }
+  set from [[$edge from] pin]
+  set to [[$edge to] pin]
+  set delays [dict create]
+  foreach arc [$edge timing_arcs] {
+    set key [list [dict get {^ rise v fall} [$arc from_edge]] [dict get {^ rise v fall} [$arc to_edge]]]
+    set values [$edge arc_delays $arc]
+    if {[llength $values] != 2 * [llength $::env(CORNERS)]} {
+      rke::fail "[llength $values] analysis points on the arc to [get_full_name $to], not two for each corner"
+    }
+    set value [expr {1e12 * [lindex $values [expr {2 * $index}]]}]
+    if {![dict exists $delays $key] || $value < [dict get $delays $key]} {
+      dict set delays $key $value
+    }
+  }
+  if {[dict size $delays] == 0} {
+    rke::fail "no arc from [get_full_name $from] to [get_full_name $to]"
+  }
+  if {![info exists ::rke::arc_delays_checked($corner)]} {
+    set reported [rke::reported_min_delays $from $to $corner]
+    if {[lsort [dict keys $reported]] ne [lsort [dict keys $delays]]} {
+      rke::fail "report_dcalc gives the arcs [dict keys $reported] to [get_full_name $to], arc_delays [dict keys $delays]"
+    }
+    dict for {key value} $delays {
+      if {abs($value - [dict get $reported $key]) > 0.01} {
+        rke::fail [format "arc %s to %s at %s: %.4f ps by arc_delays, %.4f ps by report_dcalc" \
+          $key [get_full_name $to] $corner $value [dict get $reported $key]]
+      }
+    }
+    rke::step "arc delays of [get_full_name $to] at $corner agree with report_dcalc"
+    set ::rke::arc_delays_checked($corner) 1
+  }
+  return $delays
+}
+
+# Min delays of the arcs between two pins at a corner by report_dcalc, in ps,
+# keyed as by rke::arc_min_delays
+proc rke::reported_min_delays {from to corner} {
   sta::redirect_string_begin
   report_dcalc -from $from -to $to -scene $corner -min -digits 4
   set text [sta::redirect_string_end]
-  set symbols [list [dict get {rise ^ fall v} $edge] [dict get {rise ^ fall v} $rf]]
-  set delay ""
+  set reported [dict create]
   set current ""
   foreach line [split $text \n] {
     if {[regexp {^\S+ ([\^v]) -> \S+ ([\^v])$} [string trim $line] -> from_edge to_edge]} {
-      set current [list $from_edge $to_edge]
+      set current [list [dict get {^ rise v fall} $from_edge] [dict get {^ rise v fall} $to_edge]]
     } elseif {$current ne "" && [regexp {^Delay = (-?[0-9.]+)} [string trim $line] -> value]} {
-      if {$current eq $symbols && ($delay eq "" || $value < $delay)} {
-        set delay $value
-      }
+      dict set reported $current $value
       set current ""
     }
   }
-  if {$delay eq ""} {
-    rke::fail "no $edge to $rf arc from [get_full_name $from] to [get_full_name $to] at $corner in report_dcalc"
-  }
-  return $delay
+  return $reported
 }
 
 # Take the spread of the partitions' clock-to-output arcs off their min delays
@@ -83,19 +138,21 @@ proc rke::arc_min_delay {from to edge rf corner} {
 # (rke::write_output_spreads, flow/lib/views.tcl). Here each partition
 # instance's arc gets, at each corner, its min delay less that spread as an
 # assigned min delay, so that hold repair and every figure of the session
-# time the earliest path. Max delays keep the view's. The assigned delay is
-# fixed, so a later change of the output's load is not followed. A missing
-# or unparsed spreads file, or a spread that matches no arc, fails the step.
-# Returns the count of assigned delays.
+# time the earliest path. Max delays keep the view's. An assigned delay
+# sets every arc of the edge to one output transition, so where both clock
+# edges reach a port the earlier of the two takes both. The assigned delay
+# is fixed, so a later change of the output's load is not followed. A
+# missing or unparsed spreads file, a spread that matches no arc, or an
+# assigned delay that the edge's arc_delays do not then give fails the step. Returns
+# the count of assigned delays.
 proc rke::apply_view_spreads {views} {
-  set count 0
-  set widest {0.0 ""}
+  set spreads [dict create]
   foreach {corner view} {slow SS fast FF} {
     set file $views/rke_part_$view.spreads
     if {![file readable $file]} {
       rke::fail "cannot read the output spreads $file"
     }
-    set spreads {}
+    set lines {}
     set channel [open $file r]
     while {[gets $channel line] >= 0} {
       if {[string match "#*" $line] || [string trim $line] eq ""} {
@@ -106,42 +163,77 @@ proc rke::apply_view_spreads {views} {
         close $channel
         rke::fail "$file: unparsed line '$line'"
       }
-      lappend spreads $line
+      lappend lines $line
     }
     close $channel
-    foreach inst [get_cells -hierarchical -filter "ref_name == rke_part"] {
-      set pins [dict create]
-      foreach pin [get_pins -of_objects $inst] {
-        dict set pins [get_property $pin lib_pin_name] $pin
-      }
-      # An assigned delay sets every arc of the edge to one output
-      # transition, so where both clock edges reach a port the earlier of
-      # the two takes both.
+    dict set spreads $corner $lines
+  }
+  # Every delay is read before any is assigned, because each assignment
+  # leaves the next read to time the design again.
+  set widest {0.0 ""}
+  set assigned {}
+  foreach inst [get_cells -hierarchical -filter "ref_name == rke_part"] {
+    set name [get_full_name $inst]
+    set edges [dict create]
+    foreach {corner view} {slow SS fast FF} {
       set earliest [dict create]
-      foreach line $spreads {
+      foreach line [dict get $spreads $corner] {
         lassign $line clock edge port rf spread
-        if {![dict exists $pins $clock] || ![dict exists $pins $port]} {
-          rke::fail "$file: [get_full_name $inst] has no pin $clock or $port"
+        if {![dict exists $edges $clock]} {
+          set clock_pin [get_pins -quiet $name/$clock]
+          if {[llength $clock_pin] != 1} {
+            rke::fail "rke_part_$view.spreads: $name has no pin $clock"
+          }
+          dict set edges $clock [rke::out_edges $clock_pin]
         }
-        set delay [expr {[rke::arc_min_delay [dict get $pins $clock] [dict get $pins $port] $edge $rf $corner] - $spread}]
+        if {![dict exists $edges $clock $name/$port]} {
+          rke::fail "rke_part_$view.spreads: no arc from $name/$clock to $name/$port"
+        }
+        set timing_edge [dict get $edges $clock $name/$port]
+        set delays [rke::arc_min_delays $timing_edge $corner]
+        if {![dict exists $delays [list $edge $rf]]} {
+          rke::fail "rke_part_$view.spreads: no $edge to $rf arc from $name/$clock to $name/$port"
+        }
+        set delay [expr {[dict get $delays [list $edge $rf]] - $spread}]
         set key [list $clock $port $rf]
         if {![dict exists $earliest $key] || $delay < [dict get $earliest $key]} {
           dict set earliest $key $delay
         }
         if {$spread > [lindex $widest 0]} {
-          set widest [list $spread "[get_full_name $inst]/$port $rf at $corner"]
+          set widest [list $spread "$name/$port $rf at $corner"]
         }
       }
       dict for {key delay} $earliest {
         lassign $key clock port rf
-        set_assigned_delay -cell -min -$rf -scene $corner -from [dict get $pins $clock] -to [dict get $pins $port] $delay
-        incr count
+        lappend assigned [list $corner $rf [dict get $edges $clock $name/$port] $delay]
+      }
+    }
+  }
+  set scenes [dict create]
+  foreach entry $assigned {
+    lassign $entry corner rf timing_edge delay
+    if {![dict exists $scenes $corner]} {
+      dict set scenes $corner [sta::find_scene $corner]
+    }
+    foreach arc [$timing_edge timing_arcs] {
+      if {[$arc to_edge_name] eq $rf} {
+        sta::set_arc_delay $timing_edge $arc [dict get $scenes $corner] min [sta::time_ui_sta $delay]
+      }
+    }
+  }
+  # Each assignment read back
+  foreach entry $assigned {
+    lassign $entry corner rf timing_edge delay
+    dict for {key value} [rke::arc_min_delays $timing_edge $corner] {
+      if {[lindex $key 1] eq $rf && abs($value - $delay) > 0.01} {
+        rke::fail [format "assigned %.4f ps to %s %s at %s, the timer gives %.4f ps" \
+          $delay [get_full_name [[$timing_edge to] pin]] $rf $corner $value]
       }
     }
   }
   rke::step [format "%d clock-to-output min delays of the partitions take off their spread, the widest %.1f ps (%s)" \
-    $count {*}$widest]
-  return $count
+    [llength $assigned] {*}$widest]
+  return [llength $assigned]
 }
 
 # Driver of a net, a pin or an input port, or nothing where it has not one
@@ -482,7 +574,7 @@ proc rke::mend_hold {hold_margin setup_margin {pattern *}} {
     set pin $end
     set port [get_property $end is_port]
     if {$port} {
-      set driver [rke::net_driver [[sta::sta_to_db_port $end] getNet]]
+      set driver [rke::net_driver [[sta::sta_to_db_port [get_ports [get_full_name $end]]] getNet]]
       if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
           || [llength [rke::net_loads [$driver getNet]]] != 0} {
         rke::step "  hold at $name: the port has no lone driving buffer, left as it is"
