@@ -274,3 +274,40 @@ Its shift-mode run (part-shift-11, ``signoff run signoff/rke_part_shift.toml
 9.4%, hold buffers 4.20%, 16 chains of 563 to 564 flops, 0.18%) are in
 ``runs/runs.csv``. ``make part-image`` drew ``doc/images/rke_part.png`` from
 this eco3 database.
+
+Third build at commit c267b89 (part-make-11)
+--------------------------------------------
+
+The machine was replaced again, and build/part8 with every other build
+folder went with it. ``make part-views PART_WORK=build/part8`` ran from
+synthesis on the new machine at commit c267b89, whose flow is that of
+4e35507 for every partition stage, at 8 threads. Up to the routed base
+each stage repeats part-make-10's figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Stage
+     - Figures
+     - Time
+   * - Synthesis
+     - 41,212 cells, 12,352.1 um2
+     - 184 s
+   * - Floorplan, global placement, placement
+     - setup -62.1 ps at SS; hold +6.8 / -8.9 ps, then +6.7 / -9.5 ps
+     - 105, 774, 176 s
+   * - Tree
+     - hold -31.1 / -38.9 ps before global route's repair
+     - 1,386 s
+   * - Global route
+     - 0 overflow; 49,789 cells; setup -53.4 ps (tns -818.9 ps); hold
+       -18.9 / -19.6 ps
+     - 1,379 s
+   * - Detailed route, final
+     - setup -116.4 ps (tns -1,043.5 ps); hold -23.6 / -24.4 ps
+     - 3,906, 893 s
+
+The first ECO round started at 00:46 UTC and was running when this record
+was written; the rounds and the views go on from the first stage without
+a key when ``make part-views PART_WORK=build/part8`` is run again.

@@ -23,39 +23,63 @@ result (part-signoff-11, variant eco3, commit 4e35507) gives
 `SIGNOFF PASS rke_part: 28 passed`, with setup +15.6 ps at SS and hold
 +8.0 ps at FF. That result comes from a rebuild at commit 2bb50d8
 (part-make-10, part-eco3-10), which repeated every figure of the first
-build of the same RTL.
+build of the same RTL. The machine that held it was replaced, and every
+build folder went with it; part-signoff-11 stands for the database that it
+read. A third build from synthesis (part-make-11, commit c267b89's flow,
+which is 4e35507's for every partition stage) repeats part-make-10 exactly
+up to its routed base (49,789 cells, setup -116.4 ps); its ECO rounds and
+views were running when this commit was made.
 
-**The top has not been routed on the mended partition.** build/top13
+**The top has not been signed off on the mended partition.** build/top13
 reached global route on the views of build/part8's routed base with 0
 overflow, setup -0.6 ps on one endpoint and hold +9.5 ps at FF
 (top-grt-13). Its detailed route was killed for want of memory in the
 router's stubborn-tile iteration with 28 markers left; the 30 markers of
 its fifth iteration all sit on M3 shapes of the power grid's via stacks in
-the spine (top-route-13, runs/top/top-build-13.rst). The top was built again from synthesis on the
-views of the signed-off eco3 variant (build/top14), which are the views
-that its sign-off reads. Its global route reads 0 overflow, setup +0.7 ps
-at SS and hold +8.8 ps at FF (top-grt-14). Its detailed route finished
-with 0 violations in 6,211 s at a peak of 34.9 GB (top-route-14), and its
-final stage wrote the GDS (top-final-14). Sign-off's slack and electrical
-checks on that routed base, the ECO stage's input, read setup -8.9 ps,
-func hold -7.6 ps at FF, shift hold -239.8 ps at SS and 123 slew pins
-(top-slack-11). **Its ECO stage has not finished**: the first run stopped
-in the incremental global route with GRT-0232 (top-eco-15); the route now
-allows congestion and leaves the verdict to the detailed route (commit
-5625209), and that stage was running at this commit (top-eco-17). The
-top's sign-off has not run on the mended partition. Every other top
-figure below comes from build/top11, built on build/part7's views of the
-previous RTL, and stands only as the record of that build. Its ECO stage
-runs in two steps since commit 92abb42 (`make top-eco-route`, then
-`make top-eco`). On its first run (top-eco-14, runs/top/top-eco-14.rst)
-sign-off's slack and electrical checks alone (top-slack-10) passed every
-item, setup +6.1 ps and hold +0.2 ps over func, capture and shift at every
-corner. The last whole sign-off run of the top (top-signoff-9, on
-top-eco-12's result) gave `SIGNOFF FAIL rke_top: 26 passed`, with routing,
-DRC, LVS, IR, crossings and clock slew passing. Every figure below names its
-run, and the run table is `runs/runs.csv`. The partition's figures come
-from commit 4e35507 unless a row names another, and the top's from commits
-1890353, b166aa3, 92abb42, 2bb50d8 and f015ee5.
+the spine (top-route-13, runs/top/top-build-13.rst). The top was built
+again from synthesis on the views of the signed-off eco3 variant
+(build/top14), which are the views that its sign-off reads. Its global
+route reads 0 overflow, setup +0.7 ps at SS and hold +8.8 ps at FF
+(top-grt-14). Its detailed route finished with 0 violations in 6,211 s at
+a peak of 34.9 GB (top-route-14), and its final stage wrote the GDS
+(top-final-14). Sign-off's slack and electrical checks on that routed
+base, the ECO stage's input, read setup -8.9 ps, func hold -7.6 ps at FF,
+shift hold -239.8 ps at SS and 123 slew pins (top-slack-11). **Its ECO
+stage gave no result**: the first run stopped in the incremental global
+route with GRT-0232 (top-eco-15); the route now allows congestion and
+leaves the verdict to the detailed route (commit 5625209), and the run of
+that stage (top-eco-17) was lost with the machine. The top's next build
+starts from synthesis on part-make-11's views. On the routed base's
+database, the views script of this commit writes the FF Liberty view byte
+for byte as that of commit c267b89 (runs/part/view-spreads.rst), so
+build/top14's figures up to its final stage are expected to repeat; that
+has not been run.
+
+Flat timing on build/top14's routed base found hold at FF missed by
+-3.8 ps on `u_part3` `cm_data` into its ports, which the views read at
++5.4 ps (flat-10). The cause: a Liberty arc holds one delay, and
+write_timing_model gives each clock-to-output arc the latest path's, while
+hold needs the earliest. On build/part8's routed base every output arc
+spreads so, by 8.9 to 19.7 ps at FF and 18.2 to 38.7 ps at SS, mostly the
+clock tree's max against min slew. Since commits 7c4ae72 and 75d90dc the
+views stage writes each arc's spread, and both steps of the top's ECO
+stage take it off the partitions' min delays and mend hold at output ports
+as well as at registers (runs/part/view-spreads.rst). No top has been
+through that stage yet.
+
+Every other top figure below comes from build/top11, built on
+build/part7's views of the previous RTL, and stands only as the record of
+that build. Its ECO stage runs in two steps since commit 92abb42
+(`make top-eco-route`, then `make top-eco`). On its first run (top-eco-14,
+runs/top/top-eco-14.rst) sign-off's slack and electrical checks alone
+(top-slack-10) passed every item, setup +6.1 ps and hold +0.2 ps over
+func, capture and shift at every corner. The last whole sign-off run of
+the top (top-signoff-9, on top-eco-12's result) gave
+`SIGNOFF FAIL rke_top: 26 passed`, with routing, DRC, LVS, IR, crossings
+and clock slew passing. Every figure below names its run, and the run
+table is `runs/runs.csv`. The partition's figures come from commit 4e35507
+unless a row names another, and the top's from commits 1890353, b166aa3,
+92abb42, 2bb50d8 and f015ee5.
 
 ![Routed partition of build/part8 after its third timing ECO round (variant eco3, the run of part-signoff-11): the two key SRAMs on the west edge, the receive-state and salt SRAMs on the east edge, the transmit packet-number SRAM on the north edge, and the standard cells between them](doc/images/rke_part.png)
 
@@ -113,16 +137,23 @@ Closed:
 
 Open (flat timing is the one row in `signoff/pending`; the top has no
 sign-off run on the mended partition to hold rows):
-- The top on the mended partition: its ECO stage (top-eco-17) and
-  sign-off, as stated at the head of this file.
+- The top on the mended partition: a new build from synthesis on
+  part-make-11's views, its ECO stage and sign-off, as stated at the head
+  of this file. In order: `make part-views PART_WORK=build/part8` (it
+  goes on from the first stage whose key is missing), the partition's
+  whole sign-off run on it, `make top-eco TOP_BUILD=build/top15
+  PART_WORK=build/part8 TOP_PART_VIEWS=build/part8/results/asap7/rke_part/eco3/views`,
+  the top's sign-off, shift and project checks, `make top-image` and
+  `make flat-timing`.
 - Flat timing on build/part8 eco3 and build/top14 before its ECO stage
   (flat-10): inside paths equal part-signoff-11's; crossing hold at FF
   misses by -3.8 ps on 8 endpoints, among them `u_part3` `cm_data` into the
-  ports `p3_cm_data`, which the views read at +5.4 ps. The partition view's
-  clock-to-output arc there is about 9 ps longer than the flat path, and
-  the top's ECO stage mends hold at register endpoints only, so it will not
-  see these ports. Neither the views' min arcs nor the stage were changed
-  (C5).
+  ports `p3_cm_data`, which the views read at +5.4 ps, and by -28.8 ps in
+  shift. The ECO stage now times hold from the partitions' earliest paths
+  and mends output ports (C5), which no run has tested on a routed top.
+  Sign-off's own top run still reads the views as written, one delay an
+  arc, so its hold on the partitions' outputs is optimistic by their
+  spread; flat timing is the check that sees it.
 - The top's detailed route can leave markers on the spine's M3 via-stack
   shapes and then outgrow this 47 GB machine: build/top13's did, growing
   about 6.5 GB at each tenth of its stubborn-tile iteration (top-route-13),
