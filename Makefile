@@ -3,6 +3,11 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
+# OpenROAD-flow-scripts: the flow's vars.sh, which the scripted sessions
+# source, takes the current folder when FLOW_HOME is not in the environment
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 .PHONY: all help
 all: help
 
