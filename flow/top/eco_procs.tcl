@@ -143,8 +143,8 @@ proc rke::reported_min_delays {from to corner} {
 # edges reach a port the earlier of the two takes both. The assigned delay
 # is fixed, so a later change of the output's load is not followed. A
 # missing or unparsed spreads file, a spread that matches no arc, or an
-# assigned delay that the edge's arc_delays do not then give fails the step. Returns
-# the count of assigned delays.
+# assigned delay that the edge's arc_delays do not then give fails the
+# step. Returns the count of assigned delays.
 proc rke::apply_view_spreads {views} {
   set spreads [dict create]
   foreach {corner view} {slow SS fast FF} {
