@@ -133,5 +133,5 @@ flat-10,both,flat,-8.9,-52.0,-239.8,,,,,"make flat-timing FLAT_JOBS=1 on build/p
 top-eco-15,rke_top,eco,3.5,0.0,4.3,,,,,"make top-eco on build/top14 at commit f015ee5: eco_route edits (before: setup -8.9 ps, hold -8.0/-8.6 ps, 127 slew pins; 72 threshold-voltage swaps; axi_clk chain of 29 buffers with 12 moved ahead of the multiplexer and 1 removed, shift gap 315.3 to 25.9 ps at slow; 709 repeaters on 204 nets, 506 beside the path; 11 buffers sized; 6 clock leaf buffers; 110 AXI hold buffers; 1285 cells added or resized; session setup +3.5 ps, hold +16.0/+4.3 ps, 1 slew pin, on placement estimates); global_route -end_incremental then stopped with GRT-0232 after about an hour (3730 s of the stage's 4219 s) and wrote no congestion report; nothing written"
 top-eco-16,rke_top,eco,3.5,0.0,4.3,,,,,"make top-eco on build/top14 at commit 16665e8 (the incremental global route allows congestion at 30 iterations, and named a congestion report file): the same edits and session figures as top-eco-15; global route of 1933 nets in minutes with 1508 overflow left (M2 583, M3 661, M4 220; at most 11 horizontal and 6 vertical on one edge), and no report file written; detailed route stopped on DRT-1231 (no access point for slice[7].u_drops.count[115] SE) and its second session, routing 1994 nets, was stopped by hand so that the procedure's comment could be corrected (commit 5625209); no result"
 top-eco-17,rke_top,eco,,,,,,,,"make top-eco on build/top14 at commit 5625209, started at 14:27 UTC; in its first detailed-route session (9,896 violations at 70% of iteration 0 when last read) when the session ended, and build/top14 went with the machine before a later session read it: no result"
-part-make-11,rke_part,final,-116.4,-1043.5,-24.4,0,,7609.0,49789,"make part-views PART_WORK=build/part8 from synthesis at commit c267b89 on a replaced machine (8 threads; the partition stages' flow is that of 4e35507): synthesis 41212 cells (184 s), global placement setup -62.1 ps and hold +6.8/-8.9 ps (774 s), tree 1386 s, global route 0 overflow and -53.4 ps (1379 s), detailed route 3906 s, routed base -116.4 ps (tns -1043.5 ps) with hold -23.6/-24.4 ps (final 893 s): every figure as part-make-10; its ECO rounds and views were running when this row was written; runs/part/part-build-8.rst"
+part-make-11,rke_part,final,-116.4,-1043.5,-24.4,0,,7609.0,49789,"make part-views PART_WORK=build/part8 from synthesis at commit c267b89 on a replaced machine (8 threads; the partition stages' flow is that of 4e35507): synthesis 41212 cells (184 s), global placement setup -62.1 ps and hold +6.8/-8.9 ps (774 s), tree 1386 s, global route 0 overflow and -53.4 ps (1379 s), detailed route 3906 s, routed base -116.4 ps (tns -1043.5 ps) with hold -23.6/-24.4 ps (final 893 s), first ECO round -51.1 ps (repair +30.0 ps on estimated wires with 705 cells and 654 swaps; 10265 s): every figure as part-make-10; eco2, eco3 and the views were running when this row was written; runs/part/part-build-8.rst"
 view-spreads-1,rke_part,views,,,,,,,,"rke::write_output_spreads (commit 7c4ae72) on build/part8: at FF on 4_cts.odb every one of 3744 clock-to-output arcs spreads by 5 ps or more (clk mean 8.2 ps, cm_data[15] 9.5 ps); the views script on the routed base's 6_final.odb, SS and FF: clk 18.2 to 36.9 ps at SS and 8.9 to 19.7 ps at FF (cm_data[15] 22.0 and 10.6 ps), FF Liberty view byte for byte that of commit c267b89; rke::apply_view_spreads on a scratch top of placed views took 825 s at 7c4ae72 and 20 s at 75d90dc, moving p3_cm_data[0] hold at FF from 65.5 to 57.5 ps; runs/part/view-spreads.rst"

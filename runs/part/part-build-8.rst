@@ -308,6 +308,12 @@ each stage repeats part-make-10's figures:
      - setup -116.4 ps (tns -1,043.5 ps); hold -23.6 / -24.4 ps
      - 3,906, 893 s
 
-The first ECO round started at 00:46 UTC and was running when this record
-was written; the rounds and the views go on from the first stage without
-a key when ``make part-views PART_WORK=build/part8`` is run again.
+   * - First ECO round (eco)
+     - repair +30.0 ps on estimated wires (705 cells, 654 swaps); after
+       its route -74.0 ps, after 108 swaps -51.1 ps (tns -174.8 ps); hold
+       +21.5 / +7.5 ps
+     - 10,265 s
+
+The second round started at 03:50 UTC and was running when this record was
+written; the rounds and the views go on from the first stage without a key
+when ``make part-views PART_WORK=build/part8`` is run again.

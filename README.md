@@ -27,8 +27,9 @@ build of the same RTL. The machine that held it was replaced, and every
 build folder went with it; part-signoff-11 stands for the database that it
 read. A third build from synthesis (part-make-11, commit c267b89's flow,
 which is 4e35507's for every partition stage) repeats part-make-10 exactly
-up to its routed base (49,789 cells, setup -116.4 ps); its ECO rounds and
-views were running when this commit was made.
+up to its routed base (49,789 cells, setup -116.4 ps) and its first ECO
+round (-51.1 ps); its other two rounds and the views were running when
+this commit was made.
 
 **The top has not been signed off on the mended partition.** build/top13
 reached global route on the views of build/part8's routed base with 0
