@@ -400,10 +400,11 @@ own figures wrongly.
        the flat path. Cause: a Liberty arc holds one delay, and
        write_timing_model gives it the latest path's, while hold needs the
        earliest; on build/part8's tree database at FF every output's arc
-       spreads by 5 ps or more (``cm_data[15]`` 9.5 ps), mostly the clock
-       tree's max against min slew. The views stage now writes each arc's
-       spread and the top's ECO stage takes it off the arcs' min delays
-       (commit 7c4ae72). Open: no top has been through that stage
+       spreads by 5 ps or more (``cm_data[15]`` 9.5 ps, of which 6.3 ps
+       in the clock tree, from its max against its min slew). The views
+       stage now writes each arc's spread and the top's ECO stage takes it
+       off the arcs' min delays (commit 7c4ae72). Open: no top has been
+       through that stage
      - ``make flat-timing`` beside the top's sign-off run on the same
        databases
    * - C6

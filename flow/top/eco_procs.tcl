@@ -177,6 +177,8 @@ proc rke::apply_view_spreads {views} {
     set edges [dict create]
     foreach {corner view} {slow SS fast FF} {
       set earliest [dict create]
+      # Each edge's delays are read once a corner, for both its transitions
+      set read [dict create]
       foreach line [dict get $spreads $corner] {
         lassign $line clock edge port rf spread
         if {![dict exists $edges $clock]} {
@@ -190,7 +192,10 @@ proc rke::apply_view_spreads {views} {
           rke::fail "rke_part_$view.spreads: no arc from $name/$clock to $name/$port"
         }
         set timing_edge [dict get $edges $clock $name/$port]
-        set delays [rke::arc_min_delays $timing_edge $corner]
+        if {![dict exists $read $clock $port]} {
+          dict set read $clock $port [rke::arc_min_delays $timing_edge $corner]
+        }
+        set delays [dict get $read $clock $port]
         if {![dict exists $delays [list $edge $rf]]} {
           rke::fail "rke_part_$view.spreads: no $edge to $rf arc from $name/$clock to $name/$port"
         }

@@ -61,8 +61,9 @@ Flat timing on build/top14's routed base found hold at FF missed by
 +5.4 ps (flat-10). The cause: a Liberty arc holds one delay, and
 write_timing_model gives each clock-to-output arc the latest path's, while
 hold needs the earliest. On build/part8's routed base every output arc
-spreads so, by 8.9 to 19.7 ps at FF and 18.2 to 38.7 ps at SS, mostly the
-clock tree's max against min slew. Since commits 7c4ae72 and 75d90dc the
+spreads so, by 8.9 to 19.7 ps at FF and 18.2 to 38.7 ps at SS; on
+`cm_data[15]`, the one path read apart, most of it is the clock tree's max
+against min slew. Since commits 7c4ae72 and 75d90dc the
 views stage writes each arc's spread, and both steps of the top's ECO
 stage take it off the partitions' min delays and mend hold at output ports
 as well as at registers (runs/part/view-spreads.rst). No top has been
