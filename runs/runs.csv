@@ -135,3 +135,8 @@ top-eco-16,rke_top,eco,3.5,0.0,4.3,,,,,"make top-eco on build/top14 at commit 16
 top-eco-17,rke_top,eco,,,,,,,,"make top-eco on build/top14 at commit 5625209, started at 14:27 UTC; in its first detailed-route session (9,896 violations at 70% of iteration 0 when last read) when the session ended, and build/top14 went with the machine before a later session read it: no result"
 part-make-11,rke_part,final,-116.4,-1043.5,-24.4,0,,7609.0,49789,"make part-views PART_WORK=build/part8 from synthesis at commit c267b89 on a replaced machine (8 threads; the partition stages' flow is that of 4e35507): synthesis 41212 cells (184 s), global placement setup -62.1 ps and hold +6.8/-8.9 ps (774 s), tree 1386 s, global route 0 overflow and -53.4 ps (1379 s), detailed route 3906 s, routed base -116.4 ps (tns -1043.5 ps) with hold -23.6/-24.4 ps (final 893 s), first ECO round -51.1 ps (repair +30.0 ps on estimated wires with 705 cells and 654 swaps; 10265 s): every figure as part-make-10; eco2, eco3 and the views were running when this row was written; runs/part/part-build-8.rst"
 view-spreads-1,rke_part,views,,,,,,,,"rke::write_output_spreads (commit 7c4ae72) on build/part8: at FF on 4_cts.odb every one of 3744 clock-to-output arcs spreads by 5 ps or more (clk mean 8.2 ps, cm_data[15] 9.5 ps); the views script on the routed base's 6_final.odb, SS and FF: clk 18.2 to 36.9 ps at SS and 8.9 to 19.7 ps at FF (cm_data[15] 22.0 and 10.6 ps), FF Liberty view byte for byte that of commit c267b89; rke::apply_view_spreads on a scratch top of placed views took 825 s at 7c4ae72 and 20 s at 75d90dc, moving p3_cm_data[0] hold at FF from 65.5 to 57.5 ps; runs/part/view-spreads.rst"
+part-make-12,rke_part,final,-116.4,-1043.5,-24.4,0,,7609.0,49789,"make part-views PART_WORK=build/part8 from synthesis at commit 7bbedf7 on a replaced machine (8 threads; the partition stages' flow is that of 4e35507): synthesis 41212 cells (79 s), floorplan 51 s, global placement setup -62.1 ps and hold +6.7/-9.5 ps after placement (299 and 76 s), tree 572 s, global route 0 overflow and -53.4 ps (686 s), detailed route 1765 s, routed base -116.4 ps (tns -1043.5 ps) with hold -23.6/-24.4 ps (final 467 s): every figure as part-make-10 and part-make-11, each stage about 2.1 to 2.6 times as fast as on the previous machine; runs/part/part-build-8.rst"
+part-eco3-12,rke_part,eco3,15.6,0.0,8.0,,0,7669.7,50433,"make part-views continued from part-make-12 at commit 7bbedf7: eco 4969 s (+30.0 ps on estimated wires with 705 cells and 654 swaps; -51.1 ps after 108 swaps), eco2 1837 s (+19.9 ps estimated; -52.1 ps routed, 29 swaps, result -29.8 ps, tns -79.6 ps), eco3 2357 s (setup +15.6 ps SS, hold +26.9 ps SS and +8.0 ps FF, 0 swaps; 50433 cells), views 337 s (one corner a session; spreads of 3744 clock-to-output arcs 8.9 to 20.6 ps at FF and 18.3 to 38.8 ps at SS); every figure as part-eco3-10; synthesis to views 13495 s; runs/part/part-build-8.rst"
+part-signoff-12,rke_part,signoff,15.6,0.0,8.0,,0,7669.7,50433,"whole signoff run --record -j 6 on build/part8 variant eco3 (part-eco3-12) at commit 7bbedf7: SIGNOFF PASS rke_part, 28 passed (frozen, antenna, rebuilt, levels, faults, record not applicable); runs/signoff.csv unchanged, every figure as part-signoff-11: slack 54 of 54 (setup +15.6 ps SS, hold +8.0 ps FF), electrical 19 of 19 (worst data slew 259.4 ps), clocks 15 of 15 (clock slew 56.3 ps at TT, port skew 38.6 ps), routing 0 violations, DRC, LVS, equiv, gatesim 24 of 24, bench 16 of 16, coverage 99.73% and 99.45%, mutants 29 of 30 (survivor: inst_valid stuck at 1 in beat 8's gate enable) and 20 of 20, IR VDD and VSS 0.39%, power 39.9 mW; 1553 s; runs/part/part-build-8.rst"
+part-shift-12,rke_part,signoff,,,,,,,,"signoff run signoff/rke_part_shift.toml --only power,ir on build/part8 variant eco3 at commit 7bbedf7: shift power 15.87 mW; IR 0.16% a rail against 0.5%; pass"
+part-checks-12,rke_part,checks,,,,,,7669.7,,"make check-slvt-part check-hold-buffers-part check-chains-part on build/part8 variant eco3 at commit 7bbedf7: SLVT 9.4%; hold buffers 4.20%; 16 chains of 563 to 564 flops (0.18%), 9019 of 9019 scan flops; all pass; make part-image drew doc/images/rke_part.png byte for byte as before"

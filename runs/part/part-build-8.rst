@@ -317,3 +317,69 @@ each stage repeats part-make-10's figures:
 The second round started at 03:50 UTC and was running when this record was
 written; the rounds and the views go on from the first stage without a key
 when ``make part-views PART_WORK=build/part8`` is run again.
+
+Fourth build at commit 7bbedf7 (part-make-12, part-eco3-12, part-signoff-12)
+-----------------------------------------------------------------------------
+
+The machine was replaced once more while the third build's third ECO
+round ran, and build/part8 went with it. ``make part-views PART_WORK=build/part8`` ran from
+synthesis at commit 7bbedf7 at 8 threads, on a machine that ran each stage
+2.1 to 2.6 times as fast. The partition stages' flow is that of 4e35507;
+the views stage also writes the clock-to-output spreads
+(runs/part/view-spreads.rst). Every figure repeats part-make-10 and
+part-eco3-10:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Stage
+     - Figures
+     - Time
+   * - Synthesis
+     - 41,212 cells, 12,352.1 um2
+     - 79 s
+   * - Floorplan, global placement, placement
+     - setup -62.1 ps at SS; hold +6.7 / -9.5 ps after placement
+     - 51, 299, 76 s
+   * - Tree
+     - hold -31.1 / -38.9 ps before global route's repair
+     - 572 s
+   * - Global route
+     - 0 overflow; 49,789 cells; setup -53.4 ps (tns -818.9 ps); hold
+       -18.9 / -19.6 ps
+     - 686 s
+   * - Detailed route, final
+     - setup -116.4 ps (tns -1,043.5 ps); hold -23.6 / -24.4 ps
+     - 1,765, 467 s
+   * - First ECO round (eco)
+     - repair +30.0 ps on estimated wires (705 cells, 654 swaps); after
+       108 swaps -51.1 ps (tns -174.8 ps); hold +21.5 / +7.5 ps
+     - 4,969 s
+   * - Second ECO round (eco2)
+     - sizing +19.9 ps on estimated wires; routed -52.1 ps; 29 swaps;
+       result -29.8 ps (tns -79.6 ps)
+     - 1,837 s
+   * - Third ECO round (eco3)
+     - setup +15.6 ps at SS; hold +26.9 ps at SS and +8.0 ps at FF;
+       50,433 cells; its swap step 0 swaps
+     - 2,357 s
+   * - Views, one corner a session
+     - spreads of 3,744 clock-to-output arcs: 8.9 to 20.6 ps at FF, 18.3
+       to 38.8 ps at SS
+     - 337 s
+
+Synthesis to views took 13,495 s.
+
+.. code-block:: text
+
+   signoff run signoff/rke_part.toml -j 6 --record \
+     -D part_work=/work/main/build/part8 -D part_variant=eco3
+   SIGNOFF PASS rke_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run (part-signoff-12) took 1,553 s and left ``runs/signoff.csv``
+unchanged: each figure equals part-signoff-11's in the table above, the
+mutant survivor included. Its shift-mode run (part-shift-12: 15.87 mW, IR
+0.16% a rail) and the project's checks (part-checks-12: SLVT 9.4%, hold
+buffers 4.20%, 16 chains of 563 to 564 flops) pass, and ``make
+part-image`` drew ``doc/images/rke_part.png`` byte for byte as before.
