@@ -403,8 +403,10 @@ own figures wrongly.
        spreads by 5 ps or more (``cm_data[15]`` 9.5 ps, of which 6.3 ps
        in the clock tree, from its max against its min slew). The views
        stage now writes each arc's spread and the top's ECO stage takes it
-       off the arcs' min delays (commit 7c4ae72). Open: no top has been
-       through that stage
+       off the arcs' min delays (commit 7c4ae72). On build/top15 the
+       stage's first step assigned 59,904 such delays, the widest spread
+       38.8 ps at SS (runs/top/top-build-15.rst). Open: the stage's result
+       on that top, and flat timing on it
      - ``make flat-timing`` beside the top's sign-off run on the same
        databases
    * - C6

@@ -12,78 +12,48 @@ counters and the shift-clock generator for staggered-clock scan.
 
 The design is **not signed off**: the partition is, the top is not.
 
-Commit 5a091b7 mended three faults of the partition RTL (a control-word
-injection taken by a write that left the word unchanged, an install's
-reopen undone by a close found before it, and engine readies high in the
-first cycle of the units' reset), each with a bench case that fails on the
-RTL before it. The partition was built again from synthesis on that RTL
-and finished by three scripted timing ECO rounds (build/part8,
-runs/part/part-build-8.rst). The whole sign-off run on the third round's
-result (part-signoff-11, variant eco3, commit 4e35507) gives
-`SIGNOFF PASS rke_part: 28 passed`, with setup +15.6 ps at SS and hold
-+8.0 ps at FF. That result comes from a rebuild at commit 2bb50d8
-(part-make-10, part-eco3-10), which repeated every figure of the first
-build of the same RTL. The machine that held it was replaced, and every
-build folder went with it; part-signoff-11 stands for the database that it
-read. A third build from synthesis (part-make-11, commit c267b89's flow,
-which is 4e35507's for every partition stage) repeats part-make-10 exactly
-up to its routed base (49,789 cells, setup -116.4 ps) and its first ECO
-round (-51.1 ps); its other two rounds and the views were running when
-this commit was made.
+- **RTL.** Commit 5a091b7 mended three faults of the partition: an
+  install's reopen undone by a close found before it, a control-word
+  injection taken by a write that left the word unchanged, and engine
+  readies high in the first cycle of the units' reset. Each has a bench
+  case that fails on the RTL before the mend.
+- **Partition.** build/part8, built from synthesis on that RTL at commit
+  7bbedf7 and finished by three scripted timing ECO rounds (part-make-12,
+  part-eco3-12), gives `SIGNOFF PASS rke_part: 28 passed` (part-signoff-12):
+  setup +15.6 ps at SS and hold +8.0 ps at FF over func, capture and
+  shift. Every figure repeats the earlier builds of the same RTL
+  (runs/part/part-build-8.rst).
+- **Top.** build/top15 is built from synthesis on the eco3 views of that
+  partition at commit 7bbedf7. Its global route repeats top-grt-14: 0
+  overflow, setup +0.7 ps at SS, hold +8.8 ps at FF (top-grt-15). Its
+  detailed route finished with 0 violations (top-route-15) and its final
+  stage wrote the GDS (top-final-15). Its ECO stage was running when this
+  commit was made: the first step's session took the partitions' spreads
+  off 59,904 clock-to-output min delays and went on with the edits of the
+  earlier runs of that step (runs/top/top-build-15.rst). No ECO stage has
+  yet finished on a top of the mended partition, and no sign-off run has
+  read one.
+- **Hold on the partitions' outputs.** A Liberty arc holds one delay, and
+  write_timing_model gives each clock-to-output arc the latest path's,
+  while hold needs the earliest. The views stage writes each arc's spread,
+  8.9 to 20.6 ps at FF and 18.3 to 38.8 ps at SS on eco3 (part-eco3-12),
+  and the top's ECO stage takes it off the partitions' min delays and
+  mends hold at output ports as well as at registers
+  (runs/part/view-spreads.rst). Sign-off's own top run reads the views as
+  written, so its hold on the partitions' outputs is optimistic by that
+  spread; flat timing is the check that sees it.
+- **Flat timing** last ran on the eco3 partition and build/top14's routed
+  top before its ECO stage (flat-10): crossing hold at FF missed by
+  -3.8 ps on `u_part3` `cm_data` into the ports `p3_cm_data`, which the
+  views read at +5.4 ps, and by -28.8 ps in shift. It is the one row in
+  `signoff/pending`.
 
-**The top has not been signed off on the mended partition.** build/top13
-reached global route on the views of build/part8's routed base with 0
-overflow, setup -0.6 ps on one endpoint and hold +9.5 ps at FF
-(top-grt-13). Its detailed route was killed for want of memory in the
-router's stubborn-tile iteration with 28 markers left; the 30 markers of
-its fifth iteration all sit on M3 shapes of the power grid's via stacks in
-the spine (top-route-13, runs/top/top-build-13.rst). The top was built
-again from synthesis on the views of the signed-off eco3 variant
-(build/top14), which are the views that its sign-off reads. Its global
-route reads 0 overflow, setup +0.7 ps at SS and hold +8.8 ps at FF
-(top-grt-14). Its detailed route finished with 0 violations in 6,211 s at
-a peak of 34.9 GB (top-route-14), and its final stage wrote the GDS
-(top-final-14). Sign-off's slack and electrical checks on that routed
-base, the ECO stage's input, read setup -8.9 ps, func hold -7.6 ps at FF,
-shift hold -239.8 ps at SS and 123 slew pins (top-slack-11). **Its ECO
-stage gave no result**: the first run stopped in the incremental global
-route with GRT-0232 (top-eco-15); the route now allows congestion and
-leaves the verdict to the detailed route (commit 5625209), and the run of
-that stage (top-eco-17) was lost with the machine. The top's next build
-starts from synthesis on part-make-11's views. On the routed base's
-database, the views script of this commit writes the FF Liberty view byte
-for byte as that of commit c267b89 (runs/part/view-spreads.rst), so
-build/top14's figures up to its final stage are expected to repeat; that
-has not been run.
+The other top figures below come from build/top11, built on build/part7's
+views of the previous RTL, and stand only as the record of that build. Its
+last whole sign-off run (top-signoff-9) gave `SIGNOFF FAIL rke_top: 26
+passed`. Every figure names its run, and the run table is `runs/runs.csv`.
 
-Flat timing on build/top14's routed base found hold at FF missed by
--3.8 ps on `u_part3` `cm_data` into its ports, which the views read at
-+5.4 ps (flat-10). The cause: a Liberty arc holds one delay, and
-write_timing_model gives each clock-to-output arc the latest path's, while
-hold needs the earliest. On build/part8's routed base every output arc
-spreads so, by 8.9 to 19.7 ps at FF and 18.2 to 38.7 ps at SS; on
-`cm_data[15]`, the one path read apart, most of it is the clock tree's max
-against min slew. Since commits 7c4ae72 and 75d90dc the
-views stage writes each arc's spread, and both steps of the top's ECO
-stage take it off the partitions' min delays and mend hold at output ports
-as well as at registers (runs/part/view-spreads.rst). No top has been
-through that stage yet.
-
-Every other top figure below comes from build/top11, built on
-build/part7's views of the previous RTL, and stands only as the record of
-that build. Its ECO stage runs in two steps since commit 92abb42
-(`make top-eco-route`, then `make top-eco`). On its first run (top-eco-14,
-runs/top/top-eco-14.rst) sign-off's slack and electrical checks alone
-(top-slack-10) passed every item, setup +6.1 ps and hold +0.2 ps over
-func, capture and shift at every corner. The last whole sign-off run of
-the top (top-signoff-9, on top-eco-12's result) gave
-`SIGNOFF FAIL rke_top: 26 passed`, with routing, DRC, LVS, IR, crossings
-and clock slew passing. Every figure below names its run, and the run
-table is `runs/runs.csv`. The partition's figures come from commit 4e35507
-unless a row names another, and the top's from commits 1890353, b166aa3,
-92abb42, 2bb50d8 and f015ee5.
-
-![Routed partition of build/part8 after its third timing ECO round (variant eco3, the run of part-signoff-11): the two key SRAMs on the west edge, the receive-state and salt SRAMs on the east edge, the transmit packet-number SRAM on the north edge, and the standard cells between them](doc/images/rke_part.png)
+![Routed partition of build/part8 after its third timing ECO round (variant eco3, the run of part-signoff-12): the two key SRAMs on the west edge, the receive-state and salt SRAMs on the east edge, the transmit packet-number SRAM on the north edge, and the standard cells between them](doc/images/rke_part.png)
 
 ![Routed top of build/top11 after its ECO stage (variant eco, the run of top-signoff-9): eight partitions in two rows, the top's logic in the spine between them, the test pins in the west strip and the engine port buffers in the strips along the north and south edges](doc/images/rke_top.png)
 
@@ -94,26 +64,26 @@ unless a row names another, and the top's from commits 1890353, b166aa3,
 | Inbound throughput, half ambiguous | at least 298 Mpps | 333.2 (partition), 333.3 (worst top port) | `make sim-part`, `make sim-top` at commit 191173b |
 | Outbound throughput | at least 298 Mpps | 500.0 | same |
 | Descriptor to first context, from idle | at most 6 cycles | 5 | same, run `latency` |
-| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks; setup +15.6 ps at SS, hold +8.0 ps at FF over func, capture and shift; worst data slew 259.4 ps, clock slew 56.3 ps at TT (variant eco3) | part-signoff-11 (build/part8, commit 4e35507) |
-| Partition IR, full load | 0.5% a rail | VDD 0.39%, VSS 0.39% | part-signoff-11 |
-| Partition IR in shift mode | 0.5% a rail | VDD 0.16%, VSS 0.16% | part-shift-11 |
-| Partition outline | 52% utilization, at most 27,200 um2 | 190.08 x 140.4 um, 26,687.2 um2, 55.1% | part-signoff-11 |
+| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks; setup +15.6 ps at SS, hold +8.0 ps at FF over func, capture and shift; worst data slew 259.4 ps, clock slew 56.3 ps at TT (variant eco3) | part-signoff-12 (build/part8, commit 7bbedf7) |
+| Partition IR, full load | 0.5% a rail | VDD 0.39%, VSS 0.39% | part-signoff-12 |
+| Partition IR in shift mode | 0.5% a rail | VDD 0.16%, VSS 0.16% | part-shift-12 |
+| Partition outline | 52% utilization, at most 27,200 um2 | 190.08 x 140.4 um, 26,687.2 um2, 55.1% | part-signoff-12 |
 | Top setup, routed, SS | slack not negative | +6.1 ps worst over every mode and corner after the two-step ECO stage (top-eco-14) | top-slack-10 |
 | Top hold, routed | slack not negative | +0.2 ps worst over func, capture and shift at every corner (top-eco-14) | top-slack-10 |
 | Top slew | 320 ps data, 60 ps clock | no data pin over (top-eco-14); clock slew passed in top-signoff-9 | top-slack-10, top-signoff-9 |
 | Top constraints (sdc, constrained, exceptions) | pass | 31 of 31, 26 of 26, 3 of 3 | top-signoff-9 |
-| Top global route | no overflow | on the signed-off partition's eco3 views: 0 overflow, setup +0.7 ps, hold +22.5 ps SS and +8.8 ps FF (flow SDC), hold buffers 4.92% | top-grt-14 (build/top14, the flow of commit 2bb50d8) |
+| Top global route | no overflow | on the signed-off partition's eco3 views: 0 overflow, setup +0.7 ps, hold +22.5 ps SS and +8.8 ps FF (flow SDC), 352 hold buffers | top-grt-15 (build/top15, commit 7bbedf7) |
 | Top routing, DRC, LVS | as the limits | 0 routing violations and 0 opens; DRC and LVS pass on build/top11's ECO variant | top-signoff-9 |
 | Top static IR drop | 1.9% a rail | full load VDD 1.62%, VSS 1.66%; shift VDD 0.64%, VSS 0.65% | top-signoff-9, top-shift-9 |
 | Top outline | about 2.5:1, at most 276,500 um2 | 800.5 x 339.1 um, 271,464.2 um2 | top-signoff-9 |
-| Power | as measured | partition 39.9 mW, top 330.5 mW at full load; 15.9 and 131.7 mW in shift | part-signoff-11, top-signoff-9, part-shift-11, top-shift-9 |
+| Power | as measured | partition 39.9 mW, top 330.5 mW at full load; 15.9 and 131.7 mW in shift | part-signoff-12, top-signoff-9, part-shift-12, top-shift-9 |
 | Idle standard-cell power | at most 15% of full load | 6.4% | `make check-idle-power` on part-signoff-3's database |
-| Hold buffers | under 8% of cell area | partition 4.20%; top 4.97% (3,660 buffers, 271.8 of 5,468.4 um2) after its ECO stage | `make check-hold-buffers-part` on build/part8 eco3 (part-checks-11), `make check-hold-buffers-top` on build/top11's eco variant (top-eco-12) |
-| SLVT share | at most 28% of cells | partition 9.4%, top 7.3% | `make check-slvt` on build/part8 eco3 (part-checks-11) and build/top11's eco variant (top-eco-12) |
-| Scan chains | 16 a partition, 8 at the top, within 5% | partition 16 of 563 to 564 flops (0.18%, part-checks-11), top 8 of 676 to 677 (0.15%, on the previous partition) | `make check-chains-part` on build/part8, `make doc-chains` on build/top11 |
+| Hold buffers | under 8% of cell area | partition 4.20%; top 4.97% (3,660 buffers, 271.8 of 5,468.4 um2) after its ECO stage | `make check-hold-buffers-part` on build/part8 eco3 (part-checks-12), `make check-hold-buffers-top` on build/top11's eco variant (top-eco-12) |
+| SLVT share | at most 28% of cells | partition 9.4%, top 7.3% | `make check-slvt` on build/part8 eco3 (part-checks-12) and build/top11's eco variant (top-eco-12) |
+| Scan chains | 16 a partition, 8 at the top, within 5% | partition 16 of 563 to 564 flops (0.18%, part-checks-12), top 8 of 676 to 677 (0.15%, on the previous partition) | `make check-chains-part` on build/part8, `make doc-chains` on build/top11 |
 | Scan flush, four-state outputs | every chain, no unknown control output | pass | `make checks` |
-| Coverage | 90% of lines and branches | partition 99.73% / 99.45%, top 99.45% / 98.48% | part-signoff-11; top in CI at commit 0edb2ba |
-| Mutants | 85% of the draw, 70% of control | 29 of 30 and 20 of 20 at each level | part-signoff-11; top at commit fc5cf9f |
+| Coverage | 90% of lines and branches | partition 99.73% / 99.45%, top 99.45% / 98.48% | part-signoff-12; top in CI at commit 0edb2ba |
+| Mutants | 85% of the draw, 70% of control | 29 of 30 and 20 of 20 at each level | part-signoff-12; top at commit fc5cf9f |
 | Flat timing of the hierarchy | as the levels | on build/part8 eco3 and build/top14 before its ECO stage: inside paths as part-signoff-11; crossing hold -3.8 ps at FF in func and capture on 8 endpoints (views +5.4 ps), -28.8 ps at FF in shift; top paths as top-slack-11 | flat-10 |
 
 ## State
@@ -126,9 +96,9 @@ Closed:
   coverage and mutant checks and asserts the clock gate enables, the SRAM
   reads of dropped descriptors and `scan_en` low outside shift.
 - The partition on the mended RTL: `SIGNOFF PASS` on build/part8's eco3
-  variant (part-signoff-11), its shift-mode power and IR (part-shift-11)
+  variant (part-signoff-12), its shift-mode power and IR (part-shift-12)
   and the project's SLVT, hold-buffer and scan-chain checks
-  (part-checks-11).
+  (part-checks-12).
 - On the previous RTL, the top's constraints in every mode passed sign-off's
   sdc, constrained and exceptions checks, and its routing, DRC, LVS, IR in
   both modes, crossings and clock slew passed (top-signoff-9, top-shift-9).
@@ -139,32 +109,29 @@ Closed:
 
 Open (flat timing is the one row in `signoff/pending`; the top has no
 sign-off run on the mended partition to hold rows):
-- The top on the mended partition: a new build from synthesis on
-  part-make-11's views, its ECO stage and sign-off, as stated at the head
-  of this file. In order: `make part-views PART_WORK=build/part8` (it
-  goes on from the first stage whose key is missing), the partition's
-  whole sign-off run on it, `make top-eco TOP_BUILD=build/top15
-  PART_WORK=build/part8 TOP_PART_VIEWS=build/part8/results/asap7/rke_part/eco3/views`,
-  the top's sign-off, shift and project checks, `make top-image` and
-  `make flat-timing`.
-- Flat timing on build/part8 eco3 and build/top14 before its ECO stage
-  (flat-10): inside paths equal part-signoff-11's; crossing hold at FF
-  misses by -3.8 ps on 8 endpoints, among them `u_part3` `cm_data` into the
-  ports `p3_cm_data`, which the views read at +5.4 ps, and by -28.8 ps in
-  shift. The ECO stage now times hold from the partitions' earliest paths
-  and mends output ports (C5), which no run has tested on a routed top.
-  Sign-off's own top run still reads the views as written, one delay an
-  arc, so its hold on the partitions' outputs is optimistic by their
-  spread; flat timing is the check that sees it.
+- The top on the mended partition. build/top15 goes on with `make top-eco
+  TOP_BUILD=build/top15 PART_WORK=build/part8
+  TOP_PART_VIEWS=build/part8/results/asap7/rke_part/eco3/views`, which
+  keeps every stage whose key is present, then the top's whole sign-off
+  run, its shift run, the project's checks, `make top-image` and `make
+  flat-timing` with the top's sign-off extraction.
+- Flat timing on the databases that sign off. The last run (flat-10) read
+  the eco3 partition with build/top14's routed top before its ECO stage:
+  inside paths equal the partition's sign-off figures; crossing hold at FF
+  missed by -3.8 ps on 8 endpoints, among them `u_part3` `cm_data` into
+  the ports `p3_cm_data`, and by -28.8 ps in shift. The ECO stage that
+  takes the views' spreads off their min delays (C5) had not run on a
+  routed top then.
 - The top's detailed route can leave markers on the spine's M3 via-stack
-  shapes and then outgrow this 47 GB machine: build/top13's did, growing
+  shapes and then outgrow a 47 GB machine: build/top13's did, growing
   about 6.5 GB at each tenth of its stubborn-tile iteration (top-route-13),
   while build/top14's cleared them at a peak of 34.9 GB. The cause was not
   removed.
-- A rebuild from synthesis takes longer than one working session on this
-  machine: the partition's flow, three ECO rounds and views took 29,856 s
-  (8.3 h, part-make-10 and part-eco3-10), and the top's route and ECO stage
-  come on top.
+- A rebuild from synthesis to the top's sign-off takes longer than one
+  working session: on the present machine the partition's flow, three ECO
+  rounds and views took 13,495 s (part-make-12, part-eco3-12), and the
+  top's flow, route and ECO stage and both levels' sign-off runs come on
+  top.
 - Clock latency (C7): at SS, about 880 ps from `clk` to the top's
   registers (build/top11) and 329.2 to 477.9 ps inside the partition in
   func with a skew of 148.7 ps, and 58.3 ps of skew in capture (build/part8
@@ -186,7 +153,7 @@ sign-off run on the mended partition to hold rows):
   sign-off's mutant runs flatten the design and keep only the SRAM
   instances, so no probe can see a clock gate there. Sign-off names the
   partition's survivor as `inst_valid` stuck at 1 in beat 8's gate enable
-  (part-signoff-11). Read from `rtl/part/rke_install.sv`, that mutant also
+  (part-signoff-12). Read from `rtl/part/rke_install.sv`, that mutant also
   loads beat 8's register in a gap before the last beat, and the last beat
   writes it again before `complete` lets it be read, so no port shows it;
   this was reasoned from the source, not shown by a run.
