@@ -66,7 +66,19 @@ repair (repair_timing, which also sees the assigned delays) left -8.0 ps at
 FF on ``ib_desc_valid`` of ``u_part0`` and ``u_part4``, which the
 single-endpoint mend raised to +5.0 ps by sizing the buffer that drives
 each (0 buffers added), and the mend at the AXI registers then added hold
-buffers there. That is where the step stood when this record was written
-(11:45 UTC): its route, its second step (eco) and every sign-off run of
+buffers there: 110 of them, leaving the session at setup +3.5 ps, hold
++16.0 ps at SS and +4.3 ps at FF and 1 slew pin on placement estimates, as
+in top-eco-15.
+
+Its route then took the path of top-eco-16. The incremental global route
+finished with congestion: 1,965 nets, 1,508 overflow (M2 583, M3 661, M4
+220), as in top-eco-16. The detailed route stopped on a pin
+without access point (``slice[7].u_drops.count[115]`` SE), so the round
+kept its database and ``flow/top/reroute.tcl`` took over in a session of
+its own with 2,026 nets to route. That session met a second such pin
+(``u_top_regs.reg_wdata[19]`` SE), cleared that net's wires and routed
+again; at 12:02 UTC its iteration 0 stood at 10,247 violations at 80%.
+That is where the stage stood when this record was written: its route had
+not finished, and its second step (eco) and every sign-off run of
 build/top15 had not run. The stage goes on with the ``make top-eco``
 command above.
