@@ -72,13 +72,52 @@ in top-eco-15.
 
 Its route then took the path of top-eco-16. The incremental global route
 finished with congestion: 1,965 nets, 1,508 overflow (M2 583, M3 661, M4
-220), as in top-eco-16. The detailed route stopped on a pin
-without access point (``slice[7].u_drops.count[115]`` SE), so the round
-kept its database and ``flow/top/reroute.tcl`` took over in a session of
-its own with 2,026 nets to route. That session met a second such pin
-(``u_top_regs.reg_wdata[19]`` SE), cleared that net's wires and routed
-again; at 12:02 UTC its iteration 0 stood at 10,247 violations at 80%.
-That is where the stage stood when this record was written: its route had
-not finished, and its second step (eco) and every sign-off run of
-build/top15 had not run. The stage goes on with the ``make top-eco``
-command above.
+220), as in top-eco-16. The detailed route stopped on a pin without access
+point (``slice[7].u_drops.count[115]`` SE), so the round kept its database
+(``6_1_fill-failed.odb``) and ``flow/top/reroute.tcl`` took over in a
+session of its own with 2,026 nets to route. That session stopped on a
+second such pin (``u_top_regs.reg_wdata[19]`` SE, at 20% of iteration 0)
+and a third (``slice[1].u_drops.count[33]`` SI, at 80%, with 10,247
+violations), clearing each net's wires and routing again; each attempt took up to
+about 10 minutes. The third attempt stood at 19,444 violations at 80% of
+iteration 0 when the session was stopped by hand at 12:13 UTC, and the make
+run ended ``eco_route: FAILED after 2146 s``. The step has no key, its
+second step (eco) and every sign-off run of build/top15 have not run, and
+top-eco-18 has no result.
+
+Trial: every net routed again (top-reroute-trial-1)
+---------------------------------------------------
+
+'signoff help closing' gives, for DRT-1231 after an ECO, clearing every
+wire and keeping the guides. A scratch session, not kept in the tree, read
+a copy of the step's ``6_1_fill-failed.odb`` with the step's variables,
+cleared the wires of all 50,361 routed signal nets (52,387 nets carry
+guides) and ran one ``detailed_route`` with the arguments of
+``rke::route_args`` at 8 threads. It met no pin without access point, but
+it does not converge as the base route did:
+
+.. code-block:: text
+
+   violations after iterations 0 to 4:   18,907  5,200  4,061  759  557
+   after iteration 9, 19, 29 and 32:     463  386  225  213
+   (base route, top-route-15: 0 after iteration 18)
+
+Of the 359 markers in its report after iteration 25 (232 shorts, 81
+end-of-line keep-outs, 34 cut spacings, 12 spacings), 157 are shorts
+between the port nets ``p0_ib_desc_data`` (109) or ``p4_ib_desc_data``
+(48) and the instances ``u_part0`` or ``u_part4``, on M3 at x = 11.41 um
+near y 11.6 um and 322 um, at the west edge; by layer the markers are
+mostly on M5 (89) and M6 (125). A reading of the two databases with odb
+found that the step's legalization moved only 10 existing cells, among
+them the input buffers ``input1348`` and ``input152`` by 2.7 and 2.9 um
+west, and that ``p0_ib_desc_data[38]``, which in the base runs from its
+port pin at (17.95, 0) um to the hold buffer ``hold18161`` at (17.1, 0.5)
+um, runs in the step's database to a new hold buffer ``hold20287`` at
+(10.3, 1.35) um, in the strip under ``u_part0`` (whose outline starts at
+x 10.37 um, y 4.32 um). The step's hold repair worked on those inputs
+(u_part0 and u_part4 input hold -15.5 ps at FF after the partition clock
+step). That the new hold buffers crowd the corner strips and cause both
+the markers and the lost access points is read from these figures and
+one net; it was not traced further, nor why those inputs' hold fell
+during the step. The trial was still routing when this record was
+written, and nothing of it is kept.

@@ -27,12 +27,14 @@ The design is **not signed off**: the partition is, the top is not.
   partition at commit 7bbedf7. Its global route repeats top-grt-14: 0
   overflow, setup +0.7 ps at SS, hold +8.8 ps at FF (top-grt-15). Its
   detailed route finished with 0 violations (top-route-15) and its final
-  stage wrote the GDS (top-final-15). Its ECO stage was running when this
-  commit was made: the first step's session took the partitions' spreads
-  off 59,904 clock-to-output min delays and went on with the edits of the
-  earlier runs of that step (runs/top/top-build-15.rst). No ECO stage has
-  yet finished on a top of the mended partition, and no sign-off run has
-  read one.
+  stage wrote the GDS (top-final-15). Its ECO stage gave no result
+  (top-eco-18): the first step's session took the partitions' spreads off
+  59,904 clock-to-output min delays and made the edits of the earlier runs,
+  but its route stopped on a different pin without access point in each of
+  three attempts and was stopped; a trial route of every net on that step's
+  database did not converge either (top-reroute-trial-1,
+  runs/top/top-build-15.rst). No sign-off run has read a top of the mended
+  partition.
 - **Hold on the partitions' outputs.** A Liberty arc holds one delay, and
   write_timing_model gives each clock-to-output arc the latest path's,
   while hold needs the earliest. The views stage writes each arc's spread,
@@ -42,11 +44,9 @@ The design is **not signed off**: the partition is, the top is not.
   (runs/part/view-spreads.rst). Sign-off's own top run reads the views as
   written, so its hold on the partitions' outputs is optimistic by that
   spread; flat timing is the check that sees it.
-- **Flat timing** last ran on the eco3 partition and build/top14's routed
-  top before its ECO stage (flat-10): crossing hold at FF missed by
-  -3.8 ps on `u_part3` `cm_data` into the ports `p3_cm_data`, which the
-  views read at +5.4 ps, and by -28.8 ps in shift. It is the one row in
-  `signoff/pending`.
+- **Flat timing** has not run on databases that sign off; its last run
+  (flat-10) is the one row in `signoff/pending`, as the open list below
+  says.
 
 The other top figures below come from build/top11, built on build/part7's
 views of the previous RTL, and stand only as the record of that build. Its
@@ -109,12 +109,17 @@ Closed:
 
 Open (flat timing is the one row in `signoff/pending`; the top has no
 sign-off run on the mended partition to hold rows):
-- The top on the mended partition. build/top15 goes on with `make top-eco
-  TOP_BUILD=build/top15 PART_WORK=build/part8
-  TOP_PART_VIEWS=build/part8/results/asap7/rke_part/eco3/views`, which
-  keeps every stage whose key is present, then the top's whole sign-off
-  run, its shift run, the project's checks, `make top-image` and `make
-  flat-timing` with the top's sign-off extraction.
+- The top on the mended partition: the ECO stage's route. Rerunning `make
+  top-eco TOP_BUILD=build/top15 PART_WORK=build/part8
+  TOP_PART_VIEWS=build/part8/results/asap7/rke_part/eco3/views` as it
+  stands is expected to repeat top-eco-18, since every earlier stage
+  repeated exactly. In the trial route, 157 of 359 markers
+  were shorts of the `p0_ib_desc_data` and `p4_ib_desc_data` port nets into
+  `u_part0` and `u_part4` at the west edge, where the stage's hold repair
+  put new hold buffers on those nets in the corner strips; why those
+  inputs' hold fell during the stage was not read. After the route: the
+  top's whole sign-off run, its shift run, the project's checks, `make
+  top-image` and `make flat-timing` with the top's sign-off extraction.
 - Flat timing on the databases that sign off. The last run (flat-10) read
   the eco3 partition with build/top14's routed top before its ECO stage:
   inside paths equal the partition's sign-off figures; crossing hold at FF
